@@ -1,0 +1,289 @@
+Limequat-SRT interface manual
+=============================
+
+This manual gives what is seen at the ports and registers of ``limequat_srt``.
+The arithmetic behind the detector samples, the sequencer's states and the
+effect of each reset are in the specification.
+
+Ports
+-----
+
+Every port belongs to one interface, and each interface sits on one edge of
+the block. Valid/ready ports follow the usual rule: a transfer happens on a
+rising clock edge where valid and ready are both high, and valid, once
+asserted, holds with its data until ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``adc_clk``
+     - in
+     - 1
+     -
+     - sample clock, forwarded with the samples, 1.0 GHz
+   * - ``adc_rst_n``
+     - in
+     - 1
+     - async
+     - ADC-side reset, active low
+   * - ``adc_valid``
+     - in
+     - 1
+     - adc_clk
+     - high with each cycle of samples of a sector, rising with sample 0
+   * - ``adc_data_a``
+     - in
+     - 16
+     - adc_clk
+     - reader A, two samples, the earlier in bits 7:0
+   * - ``adc_data_b``
+     - in
+     - 16
+     - adc_clk
+     - reader B, two samples, the earlier in bits 7:0
+   * - ``dec_valid``
+     - in
+     - 1
+     - core_clk
+     - decision word valid
+   * - ``dec_ready``
+     - out
+     - 1
+     - core_clk
+     - decision word taken; low during a sector and in core reset
+   * - ``dec_kind``
+     - in
+     - 1
+     - core_clk
+     - 0 neighbor-track array, 1 previous-attempt array
+   * - ``dec_last``
+     - in
+     - 1
+     - core_clk
+     - last word of one array's load
+   * - ``dec_data``
+     - in
+     - 128
+     - core_clk
+     - decisions, bit ``i`` of word ``w`` is sector bit ``128w + i``
+   * - ``det_valid``
+     - out
+     - 1
+     - core_clk
+     - detector beat valid
+   * - ``det_ready``
+     - in
+     - 1
+     - core_clk
+     - detector takes the beat
+   * - ``det_last``
+     - out
+     - 1
+     - core_clk
+     - last beat of a sector, or the closing beat of an aborted one
+   * - ``det_data``
+     - out
+     - 16
+     - core_clk
+     - two output samples, the earlier in bits 7:0
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 250 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB-Lite reset, active low
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
+     - in
+     -
+     - hclk
+     - AHB-Lite subordinate inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - hclk
+     - AHB-Lite subordinate outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - done interrupt, level, high while IRQ_STATUS.DONE and IRQ_ENABLE.DONE
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test: reset synchronizers transparent
+   * - ``scan_en``
+     - in
+     - 1
+     - static in a mode
+     - scan shift enable, opens every clock gate
+   * - ``scan_in[17:0]``
+     - in
+     - 18
+     - per chain
+     - chains 0 to 15 on core_clk, 16 on adc_clk, 17 on hclk
+   * - ``scan_out[17:0]``
+     - out
+     - 18
+     - per chain
+     - chain outputs, tied low in the RTL
+
+AHB-Lite transfers
+------------------
+
+The block is a 32-bit AHB-Lite subordinate in a 4 KB region. A transfer is
+taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. Only word
+transfers (``hsize = 2``) at word-aligned addresses are accepted. A transfer
+of another size, to an unmapped address, or refused by the rules below gets a
+two-cycle ERROR response (``hreadyout`` low with ``hresp`` high, then both
+high). Writes to read-only bits are ignored. Reads of write-only registers
+return 0.
+
+Writes to CMD and TAPCMD are held in wait states (``hreadyout`` low) until the
+core has acted on them. Every other transfer completes with no wait state.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 16 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C535254
+     - block identifier
+   * - 0x004
+     - CMD
+     - WO
+     - 0
+     - [0] START, [1] ABORT
+   * - 0x008
+     - LENGTH
+     - RW
+     - 0
+     - [16:0] samples per reader ``L``
+   * - 0x00C
+     - TAPSEL
+     - RW
+     - 0
+     - [5:0] ENTRY used at start, [8] WRITEBACK enable
+   * - 0x010
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY, [1] CORE_RESET, [6:4] CAUSE of the last sector
+   * - 0x014
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] DONE, set when a sector ends
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] DONE
+   * - 0x020
+     - BEATS
+     - RO
+     - 0
+     - [16:0] beats taken by the detector in the last sector, closing beat excluded
+   * - 0x024
+     - PHASE
+     - RO
+     - 0
+     - [15:0] ``tau`` of the last pair of the first pass, sign-extended to 32 bits
+   * - 0x040 to 0x05C
+     - TAPDATA0 to TAPDATA7
+     - RW
+     - 0
+     - TAPDATAi holds bits ``[32i+31:32i]`` of a tap-set entry
+   * - 0x060
+     - TAPCMD
+     - WO
+     - 0
+     - [5:0] ENTRY, [8] WRITE
+
+Commands
+~~~~~~~~
+
+CMD.START requests a sector with the current LENGTH and TAPSEL. The write is
+held until the sequencer answers. It completes with OKAY if the sector starts
+and with ERROR if it is refused. STATUS.BUSY is high from the accepted start
+until the sector's status arrives, and STATUS.CAUSE then holds the cause of
+its end. IRQ_STATUS.DONE is set at the same time.
+
+CMD.ABORT ends an active sector with cause 1. It completes with OKAY, also
+when no sector is active, in which case it has no effect. Writing both bits at
+once starts no sector and aborts an active one.
+
+TAPCMD with WRITE = 1 writes TAPDATA0 to TAPDATA7 to the entry, and with
+WRITE = 0 reads the entry into them. The write is held until the access has
+completed. START, ABORT and TAPCMD get ERROR while the core is in reset
+(STATUS.CORE_RESET high), and a command waiting for the core when the core
+reset asserts is answered with ERROR.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - TAPCMD and the sequencer's load at start
+     - The sequencer goes first, and the TAPCMD access waits. A TAPCMD
+       access to the entry being loaded completes after the load, so the
+       sector uses the entry as it was before that write.
+   * - TAPCMD and the end-of-sector write-back
+     - The write-back's read, merge and write are one operation, and a
+       TAPCMD access waits until it ends. A write to the same entry during
+       the sector keeps all its fields except the interference taps, which
+       the write-back replaces.
+   * - START during a decision load
+     - A load in progress clears that array's loaded mark, so the start is
+       refused. A load that ended with ``dec_last`` after fewer words than
+       ``ceil(L/128)`` is refused too.
+   * - Decision loader and bit readers
+     - ``dec_ready`` is low during a sector, so the loader never meets the
+       readers. The two readers of one array share its port, and the
+       first-pass reader goes first.
+   * - Window writer and read streams
+     - A stream reads only words already written, and the writer overwrites a
+       word only when no stream can still read it. The order of the three
+       streams on the ports changes timing, never data.
+   * - Phase history writer and smoother
+     - The smoother reads only words already written, and the first pass
+       overwrites a word only after the smoother has passed it.
+   * - ABORT and the end of a sector
+     - An ABORT that arrives after the last beat has been taken has no
+       effect, and the sector ends with cause 0.
+   * - Core reset and a waiting command
+     - The command gets ERROR, and the sector, if any, ends with cause 6.

@@ -1,0 +1,689 @@
+Limequat-SRT specification
+==========================
+
+Limequat-SRT is a sector re-timer for the read channel of a two-dimensional
+magnetic recording (TDMR) hard-disk controller. On a retry read, two readers
+over one track deliver 8-bit samples. The block recovers the sampling phase of
+the primary reader against the decisions of the previous read attempt, smooths
+that phase over the sector, re-interpolates both readers along the smoothed
+phase, cancels interference from the neighbor track and sends two 2-D equalized
+8-bit samples per core cycle to the detector.
+
+The block is one flat ASAP7 design, top module ``limequat_srt``, with 10 SRAM
+macros and about 50,000 standard cells. It runs at 1.125 GHz on ``core_clk``.
+Ports and registers are listed in the interface manual (``doc/interface.rst``),
+and this document refers to them by name.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Sector operation
+----------------
+
+A sector is a run of ``L`` samples per reader, where ``L`` is even and lies
+between 64 and 65,536. Software loads the tap store and the two decision arrays,
+writes the sector length and the tap-set entry, and issues the start command.
+The block then does the following:
+
+1. The sequencer checks the start against the rules in `Start command`_,
+   captures the configuration, reads the tap-set entry into the coefficient
+   registers and arms the capture.
+2. The capture takes ``C = L + 40`` samples per reader from the sample port
+   into the capture FIFO. The 40 extra samples cover the phase range of 32
+   samples and the reach of the interpolation filters.
+3. The window writer packs the samples into the sample window.
+4. The first pass runs the timing loop on reader A and writes one phase point
+   every 16 samples into the phase history.
+5. The smoother averages the phase points, and the second pass re-interpolates
+   both readers along the smoothed phase, equalizes, cancels the interference
+   and sends ``L / 2`` beats to the detector, the last one with ``det_last``.
+6. When the detector has taken the last beat, the sequencer optionally writes
+   the adapted interference taps back to the tap store, reports the status to
+   the register file and raises the done interrupt.
+
+The first pass runs about 1,100 samples ahead of the second pass. The window
+holds 2,048 samples per reader, so about 900 samples of detector back-pressure
+are absorbed before the capture FIFO starts to fill.
+
+Number formats
+--------------
+
+All arithmetic is two's complement and exact. The operators below have these
+meanings:
+
+- ``a >>> s`` is an arithmetic right shift, which rounds toward minus infinity.
+- ``satN(v)`` limits ``v`` to the range of an ``N``-bit signed number, from
+  ``-2^(N-1)`` to ``2^(N-1) - 1``.
+- ``a & m`` is the bitwise AND of the two's-complement value, so
+  ``v & 1023`` is the fraction of a position in 1/1,024 of a sample.
+
+Widths given for intermediate values are the smallest that hold every value
+that the inputs can produce. The RTL may carry more bits, never fewer, and
+only the saturations named here change a value.
+
+Samples ``x`` are 8-bit signed. The timing offset ``tau`` and every phase value
+are 16-bit signed numbers in 1/1,024 of a sample. Positions are in the same
+unit.
+
+Sample capture
+--------------
+
+Each ``adc_clk`` cycle with ``adc_valid`` high carries two samples of each
+reader. Sample ``2i`` of reader A is ``adc_data_a[7:0]`` and sample ``2i + 1``
+is ``adc_data_a[15:8]`` in the ``i``-th cycle of the sector, and reader B is
+the same on ``adc_data_b``.
+
+``adc_valid`` rises with sample 0 and stays high for at least ``C / 2``
+cycles. Once the arm has reached the ``adc_clk`` domain, the capture starts in
+the first cycle in which ``adc_valid`` is high after a cycle in which it was
+low. The capture then takes ``C / 2`` consecutive cycles and stops. Any value
+of ``adc_valid`` after that is ignored until the next arm. Two faults abort
+the sector:
+
+- Late start: ``adc_valid`` is already high in the first ``adc_clk`` cycle
+  after the arm takes effect.
+- Capture gap: ``adc_valid`` is low in a cycle before ``C / 2`` cycles have
+  been taken.
+
+Each captured cycle becomes one capture FIFO entry
+``{b[2i+1], b[2i], a[2i+1], a[2i]}`` of 32 bits. The FIFO has 16 entries with
+Gray-coded pointers and two-stage synchronizers in each direction. The core
+side reads one entry per cycle, faster than the 1.0 GHz write rate. The write
+side sees at most 7 entries occupied while the core drains the FIFO at full
+rate, because the read pointer reaches it through a two-stage synchronizer,
+two ``adc_clk`` cycles and a core cycle late. The FIFO therefore fills only
+when the window writer is stopped by a full window. A capture cycle that finds
+the FIFO full sets the overflow flag and aborts the sector.
+
+Sample window
+-------------
+
+The window writer packs eight samples of a reader into a 64-bit word. Word
+``w`` of a reader holds samples ``8w`` to ``8w + 7``, sample ``8w + i`` in bits
+``[8i+7:8i]``. Each reader has two two-port 128x64 banks: word ``w`` goes to
+bank ``w & 1`` at address ``(w >> 1) & 127``. The window is therefore a
+circular buffer of 256 words (2,048 samples) per reader. Both readers' words
+are written in the same cycle.
+
+At the end of the capture, the writer writes the last partial word with the
+missing samples set to zero, so that no read stream waits for a word that
+never completes.
+
+Three read streams take samples from the window: FA (first pass, reader A), SA
+and SB (second pass, readers A and B). SB owns reader B's read ports. FA and SA
+share reader A's read ports, and FA goes first. Each stream keeps a four-word
+line buffer in registers, refilled ahead of its pointer from the macros'
+outputs. Two rules order the writer against the streams:
+
+- A stream reads word ``w`` only after the writer has written it.
+- The writer writes word ``w`` only when no stream can still read word
+  ``w - 256``.
+
+A sample with a negative index reads as zero. No index reaches ``C`` (the
+largest is ``L + 32``). Stalls caused by these rules change the timing of the
+output, never its values.
+
+First pass
+----------
+
+The first pass processes the sector in pairs. Pair ``j``, for ``j`` from 0 to
+``L/2 - 1``, produces the two output samples ``k = 2j`` and ``k = 2j + 1``
+(lanes 0 and 1).
+
+Position and read pointer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pair ``j`` uses the timing offset ``tau[j]``. Its read pointer and phase are
+
+.. code-block:: text
+
+   n[j]  = 2j + (tau[j] >>> 10)
+   mu[j] = tau[j] & 1023
+
+Lane ``l`` interpolates reader A at position ``n[j] + l + mu[j]/1024`` from
+the four samples ``x[n+l-1]``, ``x[n+l]``, ``x[n+l+1]`` and ``x[n+l+2]``, so the
+pair needs samples ``n - 1`` to ``n + 3``.
+
+Interpolator
+~~~~~~~~~~~~
+
+Every interpolator lane is a cubic Farrow filter with Catmull-Rom weights,
+scaled by two so that the sub-filters need only adds and shifts. With the four
+samples written ``xm``, ``x0``, ``x1``, ``x2`` and the phase ``mu`` (0 to
+1,023):
+
+.. code-block:: text
+
+   c3 = -xm + 3*x0 - 3*x1 + x2        (12 bits)
+   c2 = 2*xm - 5*x0 + 4*x1 - x2       (12 bits)
+   c1 = x1 - xm                       (10 bits)
+   c0 = 2*x0                          (9 bits)
+   h2 = c2 + ((c3 * mu) >>> 10)       (13 bits)
+   h1 = c1 + ((h2 * mu) >>> 10)       (13 bits)
+   y  = c0 + ((h1 * mu) >>> 10)       (13 bits)
+
+The output ``y`` is twice the interpolated sample. The sub-filters take one
+pipeline stage and each Horner step one more.
+
+Interference prediction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbor-track decisions give ``dn[i] = 2*N[i] - 1`` for ``0 <= i < L``,
+where ``N[i]`` is bit ``i`` of the neighbor array, and ``dn[i] = 0`` outside
+that range. With the three interference taps ``g0``, ``g1``, ``g2`` of the
+tap set (10 bits signed):
+
+.. code-block:: text
+
+   z[k] = y[k] - (g0*dn[k+1] + g1*dn[k] + g2*dn[k-1])     (14 bits)
+
+Equalizer
+~~~~~~~~~
+
+The first-pass equalizer has ``EQ_TAPS`` taps ``wf[t]`` (10 bits signed,
+1.0 = 256). ``z[i]`` is zero for ``i < 0``.
+
+.. code-block:: text
+
+   e[k] = sat12((sum over t < EQ_TAPS of wf[t] * z[k-t]) >>> 8)
+
+Target and error
+~~~~~~~~~~~~~~~~
+
+The previous attempt's decisions give ``a[i] = 2*A[i] - 1`` for
+``0 <= i < L`` and zero outside. With the partial-response target ``p0``,
+``p1``, ``p2`` of the tap set (4 bits signed):
+
+.. code-block:: text
+
+   P[k]   = 32 * (p0*a[k] + p1*a[k-1] + p2*a[k-2])        (11 bits)
+   err[k] = e[k] - P[k]                                   (13 bits)
+
+Timing error detector
+~~~~~~~~~~~~~~~~~~~~~
+
+The Mueller and Muller detector runs over both lanes of the pair, with
+``err[-1] = P[-1] = 0``:
+
+.. code-block:: text
+
+   m[j] = err[2j]*P[2j-1]   - err[2j-1]*P[2j]
+        + err[2j+1]*P[2j]   - err[2j]*P[2j+1]             (26 bits)
+   q[j] = sat16(m[j] >>> 6)
+
+A positive ``q`` means that the samples are taken early.
+
+Loop filter and phase accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop filter is second order, with the proportional and integral gains
+given as right shifts ``kp`` and ``ki`` (4 bits each) in the tap set. The
+integrator ``v`` (24 bits) and ``tau`` start each sector at zero.
+
+.. code-block:: text
+
+   v      = sat24(v + (q[j] >>> ki))
+   u[j]   = sat10((q[j] >>> kp) + (v >>> 8))
+   tau[j+12] = sat16(tau[j+11] + u[j])
+
+``tau[j] = 0`` for ``j <= 11``. The correction computed from pair ``j`` first
+steers pair ``j + 12``. This delay is counted in pairs and does not depend on
+stalls: every stage of the loop advances only when a pair enters it, and the
+loop filter and accumulator change only for a real pair. ``u`` is limited to
+half a sample per pair, so the read pointer moves by one to three samples a
+pair.
+
+Pipeline
+~~~~~~~~
+
+The loop, counted from the read pointer register back to the same register,
+is 12 cycles at full rate. One register stage is spare for the physical
+design, which would make it 13 cycles and the delay 13 pairs, a change of
+this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 0
+     - read pointer selects samples ``n - 1`` to ``n + 3`` from the FA line buffer
+   * - 1
+     - Farrow sub-filters ``c0`` to ``c3``, both lanes
+   * - 2 to 4
+     - Horner steps ``h2``, ``h1``, ``y``
+   * - 5
+     - interference prediction subtracted, giving ``z``
+   * - 6, 7
+     - equalizer products, then their sum, giving ``e``
+   * - 8
+     - target ``P`` and error ``err``
+   * - 9
+     - timing error detector, giving ``q``
+   * - 10
+     - loop filter, giving ``u``
+   * - 11
+     - phase accumulator and carry into the read pointer
+
+Phase history
+~~~~~~~~~~~~~
+
+Phase point ``pt`` is ``tau[8*pt]``, the offset of samples ``16*pt`` to
+``16*pt + 15``, for ``pt`` from 0 to ``Pmax = (L/2 - 1) >> 3``. The points are
+known at stage 0, when pair ``8*pt`` reads its samples. Four points make a
+64-bit word: word ``w`` holds point ``4w + i`` in bits ``[16i+15:16i]`` and is
+written to the phase history (two-port 64x64) at address ``w & 63``. The last
+word is completed with copies of point ``Pmax`` and written when pair
+``L/2 - 1`` has read its samples.
+
+The first pass writes word ``w`` only when the smoother no longer needs word
+``w - 64``. The first pass is also held back by the window, so this rule never
+stalls it in a sector that the window admits, and it is kept only to make the
+order explicit.
+
+Smoother
+--------
+
+The smoother gives every output sample a smoothed offset. Points outside the
+sector take the value of the nearest point inside it:
+``tp[i] = tau[8*clamp(i, 0, Pmax)]``. The running sum over 128 points is
+
+.. code-block:: text
+
+   S[pt] = sum over i from pt-64 to pt+63 of tp[i]        (23 bits)
+
+and the offset of sample ``k``, with ``pt = k >> 4`` and ``f = k & 15``, is
+
+.. code-block:: text
+
+   ts[k] = (16*S[pt] + f*(S[pt+1] - S[pt])) >>> 11        (16 bits)
+
+The smoother computes ``S[pt+1]`` from ``S[pt]`` by adding ``tp[pt+64]`` and
+subtracting ``tp[pt-64]``, so it needs point ``min(pt + 64, Pmax)`` to be
+written before sample ``16*pt`` can be processed. The second pass trails the
+first by 1,024 samples plus the phase-history word and the pipeline.
+
+Second pass
+-----------
+
+The second pass also works in pairs ``j`` (samples ``k = 2j`` and
+``2j + 1``). Each sample has its own position:
+
+.. code-block:: text
+
+   pos[k] = 1024*k + ts[k]
+   n[k]   = pos[k] >>> 10
+   mu[k]  = pos[k] & 1023
+
+Both readers are interpolated at ``pos[k]`` with the Farrow filter of the
+first pass, giving ``ya[k]`` and ``yb[k]`` (four lanes). The pair needs
+samples ``n[2j] - 1`` to ``n[2j] + 4`` of each reader, since
+``n[2j+1] - n[2j]`` is 0, 1 or 2.
+
+2-D equalizer and canceller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``EQ_TAPS`` taps per reader, ``wa[t]`` and ``wb[t]`` (10 bits signed,
+1.0 = 256), and ``ya[i] = yb[i] = 0`` for ``i < 0``:
+
+.. code-block:: text
+
+   s[k] = sat12((sum over t of wa[t]*ya[k-t] + wb[t]*yb[k-t]) >>> 8)
+   c[k] = s[k] - (h0*dn[k+1] + h1*dn[k] + h2*dn[k-1])    (13 bits)
+   out[k] = sat8((c[k] + 1) >>> 1)
+
+``h0`` to ``h2`` are the canceller's taps, ``ht = Ht >>> 8``, where ``Ht`` is an
+18-bit register that holds eight more fraction bits.
+
+LMS adaptation
+~~~~~~~~~~~~~~
+
+At sector start ``Ht = gt * 256``, from the interference taps of the tap set.
+The error is taken against the previous attempt's target, and each pair adds
+the gradient of both lanes, with the step given as a right shift ``lms`` (4
+bits) in the tap set:
+
+.. code-block:: text
+
+   eps[k] = c[k] - P[k]                                   (14 bits)
+   Ht = sat18(Ht + ((eps[2j]*dn[2j+1-t] + eps[2j+1]*dn[2j+2-t]) >>> lms))
+
+The taps that pair ``j`` uses hold the updates of pairs 0 to ``j - 4``. Like
+the timing loop, this delay is counted in pairs and the taps change only for a
+real pair, so stalls do not move it.
+
+Output
+~~~~~~
+
+Beat ``j`` carries ``det_data = {out[2j+1], out[2j]}`` and ``det_last`` is high
+on beat ``L/2 - 1``. The output passes through a two-entry skid buffer, and
+the second pass stops while the buffer is full. After the last pair the
+pipelines are flushed with empty slots, which produce no beat and change no
+tap.
+
+Decision arrays
+---------------
+
+Each decision array (neighbor track and previous attempt) holds 65,536 bits
+in two single-port 256x128 macros. Bit ``i`` is bit ``i & 127`` of word
+``i >> 7``. Words 0 to 255 are in the first macro and words 256 to 511 in the
+second.
+
+Loading
+~~~~~~~
+
+Decision words arrive on the 128-bit decision stream between sectors.
+``dec_kind`` selects the array (0 neighbor, 1 previous attempt) and
+``dec_last`` marks the last word of one array's load. Each array has its own
+word counter, so loads of the two arrays may be interleaved word by word.
+
+- The first word of a load clears the array's loaded mark and is written at
+  word 0. Each further word goes to the next address.
+- The word with ``dec_last`` sets the loaded mark and records the word count.
+- Words past the 512th of one load are accepted and discarded, and the count
+  stays at 512.
+- A core reset clears both loaded marks and counters, so an interrupted load
+  must be restarted from its first word.
+
+``dec_ready`` is low while a sector is active (from the accepted start until
+the sector's status is reported) and while the core is in reset, and high
+otherwise.
+
+Reading
+~~~~~~~
+
+Each array's port is shared by two bit readers, one for each pass. A reader
+prefetches 128-bit words into a two-word line buffer. The first-pass reader
+goes first. The readers need bits ``2j - 2`` to ``2j + 2`` for pair ``j``.
+
+Tap store
+---------
+
+The tap store is one 64x256 single-port macro that holds one tap set per head
+and zone. Fields are placed for ``EQ_TAPS = 6``. Taps with ``t >= EQ_TAPS``
+are stored and ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[10t+9:10t]``
+     - ``wf[t]``, t < 6
+     - first-pass equalizer
+   * - ``[60+10t+9:60+10t]``
+     - ``wa[t]``
+     - second-pass equalizer, reader A
+   * - ``[120+10t+9:120+10t]``
+     - ``wb[t]``
+     - second-pass equalizer, reader B
+   * - ``[180+10t+9:180+10t]``
+     - ``g[t]``, t < 3
+     - interference taps (first-pass prediction, LMS start, write-back)
+   * - ``[213:210]``
+     - ``kp``
+     - proportional gain shift
+   * - ``[217:214]``
+     - ``ki``
+     - integral gain shift
+   * - ``[218+4i+3:218+4i]``
+     - ``p[i]``, i < 3
+     - partial-response target, signed
+   * - ``[233:230]``
+     - ``lms``
+     - LMS step shift
+   * - ``[255:234]``
+     - reserved
+     - stored and read back, no effect
+
+Software reaches an entry through the eight TAPDATA registers and the TAPCMD
+register. The sequencer reads the entry at sector start and, when write-back is
+enabled, writes the adapted taps back at the end. The write-back reads the
+entry again, replaces only the interference field ``[209:180]`` with
+``ht`` (``Ht >>> 8``, saturated to 10 bits) and writes it, and no AHB access
+reaches the store between that read and that write. A TAPCMD access and the
+sequencer never use the store in the same cycle, and the sequencer goes first.
+An AHB write to the entry in use during a sector therefore keeps every field
+but the interference taps, which the write-back replaces.
+
+Sequencer
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Action
+   * - ``IDLE``
+     - waits for a start request from the register file and answers it
+   * - ``LOAD``
+     - reads the tap-set entry into the coefficient registers and clears the passes
+   * - ``ARM``
+     - sends the arm to the ``adc_clk`` domain
+   * - ``RUN``
+     - both passes run until the last beat is taken or an abort arrives
+   * - ``FLUSH``
+     - on an abort, drops the output pipeline and sends the closing beat
+   * - ``WRITEBACK``
+     - re-reads the entry and writes the adapted interference taps (normal end only)
+   * - ``REPORT``
+     - sends the status to the register file and returns to ``IDLE``
+
+Start command
+~~~~~~~~~~~~~
+
+A write of 1 to CMD.START is held in wait states while the request crosses to
+``core_clk`` and the sequencer answers it. The start is refused with an ERROR
+response when any of these holds, and accepted with OKAY otherwise:
+
+- a sector is active, or the core is in reset;
+- ``L`` is odd, below 64 or above 65,536;
+- either decision array is not loaded, or holds fewer than ``ceil(L/128)``
+  words.
+
+Abort and status
+~~~~~~~~~~~~~~~~
+
+A sector ends with one of these causes, reported in STATUS.CAUSE:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Code
+     - Cause
+     - Output
+   * - 0
+     - complete
+     - ``L/2`` beats, the last with ``det_last``
+   * - 1
+     - software abort (CMD.ABORT)
+     - closing beat
+   * - 2
+     - capture FIFO overflow
+     - closing beat
+   * - 3
+     - ``adc_rst_n`` asserted
+     - closing beat
+   * - 4
+     - late start
+     - closing beat
+   * - 5
+     - capture gap
+     - closing beat
+   * - 6
+     - ``core_rst_n`` asserted
+     - ``det_valid`` falls, no closing beat
+   * - 7
+     - ``hresetn`` asserted
+     - closing beat
+
+On an abort other than a core reset, beats not yet taken are dropped and one
+closing beat with ``det_data = 0`` and ``det_last = 1`` is offered; the sector
+ends when the detector takes it. BEATS then counts the beats taken before the
+closing beat.
+
+Resets
+------
+
+Each clock has its own reset (``core_rst_n``, ``adc_rst_n``, ``hresetn``),
+asserted low and asynchronously at the port. A reset synchronizer of two
+stages in each domain asserts asynchronously and releases on the second rising
+edge of the domain's clock after the port rises. Every other register resets
+synchronously from a synchronizer's output, and datapath registers that need
+no reset have none. In test mode the synchronizers pass the port's reset
+through unchanged.
+
+The capture FIFO, its overflow flag and the capture arm are reset when either
+``adc_rst_n`` or ``core_rst_n`` is asserted. The two resets are combined ahead
+of one synchronizer on each of the two clocks, so the Gray pointers restart
+together. On the core side the combined reset passes through two more
+ordinary ``core_clk`` stages, so that it also asserts synchronously, because
+the window writer and the sequencer keep running through an ADC reset and must
+see the FIFO reset and the abort request in the same cycle.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Reset
+     - Effect
+     - Ports ready again
+   * - ``core_rst_n``
+     - Flushes the capture FIFO on both sides, stops any sector, clears both
+       decision arrays' loaded marks, clears the tap-store access in flight
+       with an ERROR response. ``dec_ready`` and ``det_valid`` fall in the
+       cycle the reset asserts, and no transfer completes into the core while
+       it is in reset. The register file keeps its contents, reports
+       STATUS.CORE_RESET, sets STATUS.CAUSE to 6 for an active sector and
+       answers START, ABORT and TAPCMD with ERROR.
+     - ``dec_ready`` rises at the second ``core_clk`` rising edge after
+       ``core_rst_n`` rises. A decision word offered in that cycle is taken.
+   * - ``adc_rst_n``
+     - Flushes the capture FIFO and the capture arm. An active sector is
+       aborted with cause 3.
+     - The capture takes samples again after the next arm.
+   * - ``hresetn``
+     - Returns the register file to its reset values and aborts an active
+       sector with cause 7, which is readable in STATUS once the AHB side is
+       out of reset. The decision arrays and the tap store keep their contents.
+     - ``hreadyout`` is high in reset. The register file takes a transfer
+       whose address phase is at or after the second ``hclk`` rising edge
+       after ``hresetn`` rises. An earlier transfer is ignored (a write has no
+       effect, a read returns 0, both with OKAY).
+
+A core reset withdraws ``det_valid`` without ``det_last``. This is the one
+exception to the rule that valid holds until ready, and the detector must
+treat ``core_rst_n`` as the end of a sector.
+
+Clocks and skew schedule
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - controller PLL, main clock
+     - 889 ps
+     - 26.7 ps
+     - 10 ps
+   * - ``adc_clk``
+     - forwarded with the samples, asynchronous
+     - 1,000 ps
+     - 30 ps
+     - 10 ps
+   * - ``hclk``
+     - SoC fabric, asynchronous to both
+     - 4,000 ps
+     - 120 ps
+     - 10 ps
+
+Mode ``func`` has the three clocks above. Mode ``shift`` is scan shift, with
+``scan_en`` and ``test_mode`` at 1 and every clock at 100 MHz from its own
+port. Both modes are signed off at SS (0.63 V, 100 C), TT and FF with 5% OCV.
+
+``core_clk`` enters at the centre of the south edge. A root buffer drives one
+clock gate for each unit group (window writer, first pass, second pass,
+decision loader and readers, tap store), placed near the root, and the tree is
+built below each gate. Registers that must run between sectors (sequencer,
+synchronizers, handshakes, gate enables) stay on an ungated branch. Synthesis
+adds gates for register banks with their own enable. Every clock gate opens
+when ``scan_en`` is high.
+
+Insertion delay is at most 350 ps at every sink. The tree to unscheduled
+flops, root gate included, is budgeted at 300 ps, which leaves 50 ps for late
+offsets. Flops without a scheduled offset lie within 80 ps of each other, and
+every register on a port path within 30 ps of its clock's mean arrival at
+every corner, because the port budgets count from that mean. The skew
+schedule (``constraints/skew_schedule.tcl``) names for each entry its sinks,
+the path that needs it, its offset from the mean arrival of unscheduled flops
+and the achieved value, which must lie within 20 ps. Macro clock pins take
+early or zero offsets, because each macro input already needs about 20 ps of
+hold delay at FF and a late macro clock adds to it. No port register and no
+synchronizer stage has an offset.
+
+Floorplan sizes
+---------------
+
+The die is 1.6 times as wide as it is tall, at a starting utilization of 54%
+of the core, fixed at RTL freeze from the synthesized cell area and the macro
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram_256x128
+     - 16.72 x 84.00
+     - 4
+     - 5,618
+   * - fakeregfile_128x64
+     - 8.36 x 33.60
+     - 4
+     - 1,124
+   * - fakeregfile_64x64
+     - 8.36 x 28.00
+     - 1
+     - 234
+   * - fakeram7_64x256
+     - 33.25 x 46.80
+     - 1
+     - 1,556
+   * - total
+     -
+     - 10
+     - 8,532
+
+The core area is ``(cell area + 8,532 um2) / 0.54``, its height
+``sqrt(area / 1.6)`` and its width 1.6 times that. The outline that the
+synthesized area gives is recorded with the flow settings.
+
+The decision macros are 84 um tall (311.1 rows), so flush with the north edge
+means less than one row from it, with the sliver blocked. Because the tap
+store's pins face west or east in R0 or MY, it stands in a column clear of the
+decision arrays (46.8 + 84 + 14 um exceeds a core of about 132 um).
+
+Test
+----
+
+Scan replaces every flop except the reset synchronizer stages with ASAP7 SDFH
+flops and stitches chains by placement: 16 on ``core_clk``, one on
+``adc_clk`` and one on ``hclk``. No chain crosses a clock domain or ends on a
+synchronizer's first stage. In both test modes ``test_mode`` holds the reset
+synchronizers transparent and ``scan_en`` opens every clock gate.
+``scan_out`` is tied low in the RTL until insertion.
