@@ -218,7 +218,7 @@ Registers
      - PHASE
      - RO
      - 0
-     - [15:0] ``tau`` of the last pair of the first pass, sign-extended to 32 bits
+     - [15:0] ``tau[L/2-1]``, the offset of the last pair of a complete sector, sign-extended to 32 bits. After an abort it holds the offset of the last pair read, which depends on timing
    * - 0x040 to 0x05C
      - TAPDATA0 to TAPDATA7
      - RW

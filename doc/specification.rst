@@ -227,7 +227,8 @@ integrator ``v`` (24 bits) and ``tau`` start each sector at zero.
    u[j]   = sat10((q[j] >>> kp) + (v >>> 8))
    tau[j+12] = sat16(tau[j+11] + u[j])
 
-``tau[j] = 0`` for ``j <= 11``. The correction computed from pair ``j`` first
+The proportional path adds the integrator as already updated by pair ``j``.
+``kp``, ``ki`` and ``lms`` are unsigned. ``tau[j] = 0`` for ``j <= 11``. The correction computed from pair ``j`` first
 steers pair ``j + 12``. This delay is counted in pairs and does not depend on
 stalls: every stage of the loop advances only when a pair enters it, and the
 loop filter and accumulator change only for a real pair. ``u`` is limited to

@@ -1,0 +1,191 @@
+Limequat-SRT design review
+==========================
+
+The plan was reviewed before design work against the requirements, by
+reviewers who had no part in it, and a second set of cases was raised later
+from the plan and the requirements alone. Each row gives the failing case,
+its severity, the fix now in the specification or the reason for none, and the
+test or run that covers it. A row marked open names the work that will cover
+it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With both spare stages used, the first-pass update steers the read 14
+       cycles after it, over the fixed 13.
+     - serious
+     - One spare stage. The loop is 12 cycles, at most 13, from the read
+       pointer register back to itself, and the correction from pair ``j``
+       steers pair ``j + 12``.
+     - Loop-latency assertion in ``first_pass``; the bench's exact
+       comparison with the model, whose output depends on the 12-pair delay.
+   * - R2
+     - The sector_cycles bound follows the ADC's rate, so a core that
+       sustains 1.8 samples a cycle still passes.
+     - serious
+     - Second figure burst_rate, beats per 1,000 cycles while the second pass
+       works off a backlog, at least 990.
+     - Bench run ``backpressure``; the EQ_TAPS 3 and 6 comparison script.
+   * - R3
+     - A length that is not a multiple of 64 leaves the last phase word (and
+       the last window word) incomplete, and the sector never ends.
+     - serious
+     - The last phase word is padded with the last point and written, and
+       the writer writes its last partial word. Lengths are even, 64 to
+       65,536.
+     - Bench run ``lengths`` (cases ``short64``, ``odd_aligned_1002``,
+       ``odd_aligned_1000``).
+   * - R4
+     - An 8-entry capture FIFO is one entry deeper than the pointer round
+       trip, so one more synchronizer stage would overflow a healthy stream.
+     - minor
+     - 16 entries and two-stage synchronizers. The worst occupancy at full
+       drain (7 entries) is stated in the specification.
+     - Bench run ``workload`` (no overflow at full rate); run ``overflow``
+       for the slow-drain case.
+   * - R5
+     - One reset alone leaves the FIFO's Gray pointers inconsistent, so the
+       core reads stale entries.
+     - serious
+     - Both FIFO sides, the overflow flag and the capture arm reset on
+       either reset, through one synchronizer on each clock. The core aborts
+       an active sector.
+     - Bench runs ``reset_core`` and ``reset_adc``.
+   * - R6
+     - A decision load broken by a core reset completes a transfer into
+       reset and loads shifted words.
+     - serious
+     - ``dec_ready`` is gated by the synchronized reset. A core reset clears
+       the loaded marks, and a start with an unloaded array is refused.
+     - Bench run ``reset_core`` (load interrupted, start refused, reload and
+       exact sector).
+   * - R7
+     - An odd sector length does not fit two-sample beats.
+     - minor
+     - Lengths are even only, any other start gets ERROR.
+     - Bench runs ``registers`` and ``lengths``.
+   * - R8
+     - A core reset ends the detector output without ``det_last``.
+     - minor
+     - Stated as the one exception to the valid/ready rule. The integration
+       notes make the detector treat ``core_rst_n`` as the end of a sector.
+     - Bench run ``reset_core``.
+   * - R9
+     - A late offset does not fit under the 350 ps cap after a 300 ps tree
+       and a root gate.
+     - serious
+     - Tree to unscheduled flops budgeted at 300 ps with the root gate. Early
+       offsets preferred, late ones only within 350 ps.
+     - Open: the insertion and offset script after the clock tree and on the
+       routed design, in the first full layout pass.
+   * - R10
+     - Port registers were bounded only by the 80 ps skew, but sign-off holds
+       them within 30 ps of the mean.
+     - serious
+     - Every port register within 30 ps of its clock's mean arrival at every
+       corner, and no offset on port registers.
+     - Open: the skew script and sign-off's clock check, in the first full
+       layout pass.
+   * - R11
+     - Point feeds at a 40 um pitch exceed 3% IR drop over the macros.
+     - serious
+     - Each bump feeds about 16 um of its rail's M9 strap on a 40 um pitch.
+     - Open: sign-off's IR check with those sources, in the first full
+       layout pass.
+   * - R12
+     - The tap store cannot face north, and cannot share columns with a
+       decision macro.
+     - minor
+     - Pins west or east toward the register file, in columns clear of the
+       decision arrays.
+     - Floorplan check in CI.
+   * - R13
+     - An 84 um macro is 311.1 rows, so on the row grid it is neither flush
+       with the north edge nor 14 um from it.
+     - minor
+     - Flush means less than one row from the edge, with the sliver
+       blocked.
+     - Floorplan check in CI; sign-off's tap rule.
+   * - R14
+     - The hold hazard is at the macro inputs: each of up to 1,534 inputs
+       needs about 22 ps at FF, and a late macro clock adds to it.
+     - minor
+     - Macro clock pins take only early or zero offsets.
+     - Open: hold at FF in both modes and the hold-buffer area script, in the
+       first full layout pass.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With a positive drift the last output needs samples beyond the
+       sector, which are never captured, so the sector hangs. Even zero drift
+       needs sample ``L + 1``.
+     - serious
+     - The capture takes ``C = L + 40`` samples per reader, covering the
+       offset range of 32 samples and the filter reach. The largest index
+       read is ``L + 32``.
+     - Bench run ``workload`` (+500 ppm, offset about +18.5 samples at the
+       end) and case ``drift_negative``.
+   * - S2
+     - The combined capture reset asserts asynchronously into core logic
+       that keeps running through an ADC reset, so the writer and the
+       sequencer can see it in different cycles.
+     - serious
+     - On the core side the combined reset passes through two more
+       ``core_clk`` stages and asserts synchronously. Only that output
+       resets the FIFO read side and raises the abort.
+     - Bench run ``reset_adc``; the crossings check. RTL simulation cannot
+       show the metastable case, so the structure is held by the
+       synchronizer scheme in the crossing list.
+   * - S3
+     - A start during a decision reload is accepted and runs on a mix of old
+       and new decisions.
+     - serious
+     - The first word of a load clears the array's loaded mark, and the
+       start checks the marks and word counts in ``core_clk`` before it is
+       answered.
+     - Bench run ``decisions``.
+   * - S4
+     - The end-of-sector write-back restores fields that software wrote to
+       the same entry during the sector.
+     - serious
+     - The write-back reads the entry again, replaces only the interference
+       field and writes it, with AHB access held off in between.
+     - Bench run ``registers`` (write-back merge).
+   * - S5
+     - Nothing ties the first captured sample to bit 0 of the sector.
+     - serious
+     - ``adc_valid`` rises with sample 0 and stays high through the capture.
+       If it is already high when the arm takes effect, the sector aborts with
+       a late-start cause, and a gap aborts it with a capture-gap cause.
+     - Bench run ``capture_faults``.
+   * - S6
+     - When a pass stalls, the feedback delay in samples depends on where
+       the gaps fall, so results depend on the phase of two asynchronous
+       clocks.
+     - serious
+     - Each feedback loop (timing loop and LMS) advances with one common
+       enable only when a pair advances. The delays are 12 pairs and 4 pairs,
+       and the pipelines flush at sector end.
+     - Every bench run compares exactly with the model under random input
+       gaps and ``det_ready`` stalls.

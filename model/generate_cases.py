@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import limequat_model as model  # noqa: E402
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+DEFAULT_EQ_TAPS = 4
+FULL_SCALE = 16.0
+
+
+@dataclass
+class Channel:
+    drift_ppm: float
+    phase: float
+    coupling_a: float
+    coupling_b: float
+    noise: float
+    seed: int
+    gain_a: float = 1.0
+    gain_b: float = 1.0
+    main_pattern: int = 0
+    neighbor_pattern: int = 0
+
+
+@dataclass
+class Case:
+    name: str
+    length: int
+    entry_index: int
+    taps: model.TapSet
+    channel: Channel
+    writeback: bool = False
+    extra_words: int = 0
+    eq_variants: bool = False
+    track_check: bool = False
+
+
+def pulse(t):
+    # raised-cosine pulse that samples to 1, 2, 1 at t = -1, 0, 1
+    return np.where(np.abs(t) < 2.0, 1.0 + np.cos(np.pi * t / 2.0), 0.0)
+
+
+def track_response(bits, first_bit, t, delay):
+    base = np.floor(t).astype(np.int64)
+    total = np.zeros_like(t)
+    for step in range(-2, 4):
+        index = base - step - delay
+        total += (2.0 * bits[index - first_bit] - 1.0) * pulse(t - index - delay)
+    return total
+
+
+def read_back(length, words, channel):
+    # bit k sits at sample position k * (1 + drift) + phase, and the tracks run past both ends of the sector
+    rng = np.random.default_rng(channel.seed)
+    count = length + model.CAPTURE_MARGIN
+    first_bit = -16
+    last_bit = max(count, 128 * words) + 64
+    main = rng.integers(0, 2, last_bit - first_bit)
+    neighbor = rng.integers(0, 2, last_bit - first_bit)
+    for bits, pattern in ((main, channel.main_pattern), (neighbor, channel.neighbor_pattern)):
+        if pattern:
+            index = np.arange(first_bit, last_bit) & 7
+            bits[:] = (pattern >> index) & 1
+
+    drift = channel.drift_ppm * 1e-6
+    t = (np.arange(count) - channel.phase) / (1.0 + drift)
+    signal = FULL_SCALE * track_response(main, first_bit, t, 1)
+    leakage = FULL_SCALE * track_response(neighbor, first_bit, t, 0)
+
+    readers = []
+    for gain, coupling in ((channel.gain_a, channel.coupling_a), (channel.gain_b, channel.coupling_b)):
+        analog = gain * (signal + coupling * leakage) + rng.normal(0.0, channel.noise, count)
+        readers.append(np.clip(np.rint(analog), -128, 127).astype(np.int64).tolist())
+
+    previous = main[-first_bit:-first_bit + 128 * words].tolist()
+    neighbor_bits = neighbor[-first_bit:-first_bit + 128 * words].tolist()
+    return readers[0], readers[1], neighbor_bits, previous
+
+
+def true_offset(channel, pairs):
+    j = np.arange(pairs)
+    return 1024.0 * (channel.phase + 2.0 * j * channel.drift_ppm * 1e-6)
+
+
+def wiener_taps(result, neighbor_bits, previous_bits, taps):
+    length = result.length
+    dn = model.symbols(neighbor_bits, length)
+    a = model.symbols(previous_bits, length)
+    target = np.array(model.targets(a, taps, length), dtype=np.float64)
+    base = model.DECISION_PAD
+    dn = np.array(dn, dtype=np.float64)
+    k = np.arange(length // 4, length)
+    basis = np.stack([dn[base + k + 1], dn[base + k], dn[base + k - 1]], axis=1)
+    solution, *_ = np.linalg.lstsq(basis, result.s[k] - target[k], rcond=None)
+    return solution
+
+
+def write_lines(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def word_lines(bits, width):
+    words = []
+    for start in range(0, len(bits), width):
+        word = 0
+        for i, bit in enumerate(bits[start:start + width]):
+            word |= bit << i
+        words.append(word)
+    return words
+
+
+def decision_words(case):
+    return -(-case.length // 128) + case.extra_words
+
+
+def case_lines(case, result):
+    length = case.length
+    words = decision_words(case)
+    return [
+        length,
+        case.entry_index,
+        int(case.writeback),
+        (length + model.CAPTURE_MARGIN) // 2,
+        words,
+        words,
+        length // 2,
+        result.phase & 0xFFFFFFFF,
+        result.adapted if case.writeback else 0,
+        model.CAUSE_COMPLETE,
+    ]
+
+
+def check_tracking(case, result):
+    pairs = case.length // 2
+    truth = true_offset(case.channel, pairs)
+    error = np.array(result.tau) - truth
+    settled = error[pairs // 2:]
+    final = result.tau[-1] - truth[-1]
+    rms = float(np.sqrt(np.mean(settled ** 2)))
+    print(
+        f"  track {case.name} eq{result.eq_taps}: final tau {result.tau[-1]} true {truth[-1]:.0f} "
+        f"error {final:+.0f}, settled rms {rms:.1f} max {np.abs(settled).max():.0f} (1/1024 sample)"
+    )
+    assert abs(final) <= 64, "timing loop does not reach the true offset"
+    assert rms <= 48 and np.abs(settled).max() <= 160, "timing loop does not settle"
+    assert abs(result.tau[-1]) > abs(truth[-1]) / 2, "timing loop does not follow the drift"
+
+
+def check_adaptation(case, result, wiener):
+    start = [value / 256 for value in result.taps_start]
+    final = [value / 256 for value in result.taps_final]
+    start_distance = max(abs(s - w) for s, w in zip(start, wiener))
+    final_distance = max(abs(f - w) for f, w in zip(final, wiener))
+    print(
+        f"  lms {case.name} eq{result.eq_taps}: start {listing(start)} adapted {listing(final)} "
+        f"wiener {listing(wiener)} distance {start_distance:.2f} -> {final_distance:.2f}"
+    )
+    assert final_distance < start_distance / 3, "LMS taps do not move toward the coupling"
+    assert final_distance <= 1.5, "LMS taps do not settle near the coupling"
+
+
+def listing(values):
+    return "[" + " ".join(f"{value:.2f}" for value in values) + "]"
+
+
+def write_case(case, xa, xb, neighbor_bits, previous_bits, results):
+    directory = CASES / case.name
+    directory.mkdir(parents=True, exist_ok=True)
+    for stale in directory.glob("*.hex"):
+        stale.unlink()
+
+    cycles = [
+        ((xb[2 * i + 1] & 255) << 24) | ((xb[2 * i] & 255) << 16) | ((xa[2 * i + 1] & 255) << 8) | (xa[2 * i] & 255)
+        for i in range(len(xa) // 2)
+    ]
+    write_lines(directory / "samples.hex", cycles, 8)
+    write_lines(directory / "neighbor.hex", word_lines(neighbor_bits, 128), 32)
+    write_lines(directory / "previous.hex", word_lines(previous_bits, 128), 32)
+    write_lines(directory / "taps.hex", [case.taps.pack()], 64)
+
+    for eq_taps, result in results.items():
+        suffix = "" if eq_taps == DEFAULT_EQ_TAPS else f"_eq{eq_taps}"
+        write_lines(directory / f"case{suffix}.hex", case_lines(case, result), 8)
+        write_lines(directory / f"expected{suffix}.hex", result.beats, 4)
+
+
+def run_case(case, coverage):
+    xa, xb, neighbor_bits, previous_bits = read_back(case.length, decision_words(case), case.channel)
+    entry = case.taps.pack()
+    variants = (3, 4, 6) if case.eq_variants else (DEFAULT_EQ_TAPS,)
+    results = {}
+    for eq_taps in variants:
+        began = time.perf_counter()
+        result = model.run_sector(xa, xb, neighbor_bits, previous_bits, entry, eq_taps, case.length)
+        elapsed = time.perf_counter() - began
+        results[eq_taps] = result
+        for name, count in result.saturations.items():
+            coverage[name] = coverage.get(name, 0) + count
+
+        peak = max(max(map(abs, xa)), max(map(abs, xb)))
+        taps = [value >> 8 for value in result.taps_final]
+        print(
+            f"{case.name} eq{eq_taps}: L {case.length}, drift {case.channel.drift_ppm:+.0f} ppm, "
+            f"phase {result.phase}, taps {taps}, peak sample {peak}, model {elapsed:.2f} s"
+        )
+        if case.track_check:
+            check_tracking(case, result)
+            check_adaptation(case, result, wiener_taps(result, neighbor_bits, previous_bits, case.taps))
+
+    write_case(case, xa, xb, neighbor_bits, previous_bits, results)
+
+
+def tap_set(**changes):
+    fields = dict(
+        wf=[256, 8, -5, 4, -3, 2],
+        wa=[384, 6, -4, 3, 5, -2],
+        wb=[-128, -5, 3, -2, -4, 3],
+        g=[6, 13, 6],
+        kp=4,
+        ki=4,
+        p=[1, 2, 1],
+        lms=2,
+        reserved=0,
+    )
+    fields.update(changes)
+    return model.TapSet(**fields)
+
+
+def cases():
+    tracking = Channel(drift_ppm=500, phase=0.30, coupling_a=0.20, coupling_b=0.50, noise=1.5, seed=101)
+    return [
+        Case("workload", 37000, 0, tap_set(), tracking, eq_variants=True, track_check=True),
+        Case(
+            "drift_negative", 4000, 1, tap_set(reserved=0x2A5A5A),
+            Channel(-500, -0.20, 0.20, 0.50, 1.5, 102), track_check=True,
+        ),
+        Case("backpressure", 8192, 2, tap_set(), Channel(500, 0.10, 0.20, 0.50, 1.5, 103), eq_variants=True),
+        Case("short64", 64, 3, tap_set(), Channel(500, 0.05, 0.20, 0.50, 1.5, 104)),
+        Case("odd_aligned_1002", 1002, 4, tap_set(), Channel(300, 0.40, 0.20, 0.50, 1.5, 105)),
+        Case("odd_aligned_1000", 1000, 5, tap_set(), Channel(-300, -0.40, 0.20, 0.50, 1.5, 106), extra_words=2),
+        Case("b2b_0", 512, 10, tap_set(g=[0, 0, 0], lms=1), Channel(200, 0.15, 0.20, 0.50, 1.5, 107)),
+        Case(
+            "b2b_1", 770, 11,
+            tap_set(wa=[511, 100, -60, 40, 30, -20], wb=[200, -90, 50, -30, 20, 10], g=[-20, 45, -15], lms=0),
+            Channel(-100, 0.25, 0.20, 0.50, 2.5, 108),
+        ),
+        Case(
+            "b2b_2", 640, 12,
+            tap_set(wf=[240, 20, -12, 6, -40, 30], kp=2, ki=3, p=[2, 3, 1], g=[3, 9, 4], lms=3),
+            Channel(800, -0.35, 0.25, 0.45, 2.0, 109),
+        ),
+        Case(
+            "writeback", 3000, 20, tap_set(g=[0, 4, 0], lms=1, reserved=0x15A5A5),
+            Channel(500, 0.20, 0.20, 0.50, 1.5, 110), writeback=True, track_check=True,
+        ),
+        # periodic bits on an overdriven channel pin every saturation in both passes
+        Case(
+            "saturation", 768, 30,
+            tap_set(
+                wf=[511, 0, 0, 0, 9, -9], wa=[511, 511, 511, 511, 5, 5], wb=[511, 511, 511, 511, -7, 7],
+                g=[511, 511, 511], p=[-8, -8, -8], kp=0, ki=0, lms=1,
+            ),
+            Channel(0, 0.0, 0.20, 0.50, 1.0, 111, gain_b=4.0, main_pattern=0x0F, neighbor_pattern=0x78),
+        ),
+    ]
+
+
+def write_readme(case_list):
+    rows = "".join(
+        f"   * - ``{case.name}``\n"
+        f"     - {case.length}\n"
+        f"     - {case.entry_index}\n"
+        f"     - {case.channel.drift_ppm:+.0f}\n"
+        f"     - {'yes' if case.writeback else 'no'}\n"
+        f"     - {'3, 4, 6' if case.eq_variants else '4'}\n"
+        for case in case_list
+    )
+    (CASES / "README.rst").write_text(
+        "Test cases\n"
+        "==========\n"
+        "\n"
+        "Every file in this directory is generated by ``python3 model/generate_cases.py``\n"
+        "from fixed seeds and must not be edited by hand. Change the generator or the\n"
+        "reference model and run it again instead.\n"
+        "\n"
+        "Each case directory holds one sector. The samples are a synthetic two-reader\n"
+        "read-back made by the generator: a partial-response channel on random track\n"
+        "bits, neighbor-track leakage that is stronger on reader B, a sampling-clock\n"
+        "frequency offset and start phase, and small noise, quantized to 8 bits.\n"
+        "\n"
+        "Files\n"
+        "-----\n"
+        "\n"
+        "Every file is read with ``$readmemh`` and holds one hexadecimal value per line.\n"
+        "\n"
+        ".. list-table::\n"
+        "   :header-rows: 1\n"
+        "   :widths: 22 78\n"
+        "\n"
+        "   * - File\n"
+        "     - Contents\n"
+        "   * - ``case.hex``\n"
+        "     - ten 32-bit values: ``L``, tap-set entry, write-back enable, capture cycles\n"
+        "       ``C / 2``, neighbor words, previous-attempt words, expected beats,\n"
+        "       expected PHASE, expected adapted taps ``{h2, h1, h0}`` (0 without\n"
+        "       write-back) and expected STATUS.CAUSE\n"
+        "   * - ``samples.hex``\n"
+        "     - one ``adc_clk`` cycle per line, ``{adc_data_b, adc_data_a}``\n"
+        "   * - ``neighbor.hex``, ``previous.hex``\n"
+        "     - 128-bit decision words, bit ``i`` of word ``w`` is sector bit ``128w + i``\n"
+        "   * - ``taps.hex``\n"
+        "     - the 256-bit tap-set entry on one line\n"
+        "   * - ``expected.hex``\n"
+        "     - one ``det_data`` beat per line\n"
+        "   * - ``case_eqN.hex``, ``expected_eqN.hex``\n"
+        "     - the same for ``EQ_TAPS = N``, where the plain files are for ``EQ_TAPS = 4``\n"
+        "\n"
+        "Every entry has nonzero taps beyond ``EQ_TAPS``, and where ``L`` is not a\n"
+        "multiple of 128 the last decision word carries track bits beyond ``L``, so a\n"
+        "design that uses either fails. ``odd_aligned_1000`` loads two more decision\n"
+        "words than it needs. An aborted sector is checked against the leading beats\n"
+        "of ``expected.hex``.\n"
+        "\n"
+        "Cases\n"
+        "-----\n"
+        "\n"
+        ".. list-table::\n"
+        "   :header-rows: 1\n"
+        "\n"
+        "   * - Case\n"
+        "     - ``L``\n"
+        "     - Entry\n"
+        "     - Drift (ppm)\n"
+        "     - Write-back\n"
+        "     - ``EQ_TAPS``\n"
+        + rows
+        + "\n"
+        "The ``saturation`` case drives periodic bits through an overdriven channel and\n"
+        "extreme coefficients, so that every saturation of both passes is reached.\n"
+    )
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    coverage = {}
+    began = time.perf_counter()
+    case_list = cases()
+    for case in case_list:
+        run_case(case, coverage)
+    write_readme(case_list)
+
+    print("saturations hit: " + ", ".join(f"{name} {count}" for name, count in sorted(coverage.items())))
+    missed = [name for name, count in coverage.items() if count == 0]
+    assert not missed, f"no case reaches the saturation of {missed}"
+    print(f"total {time.perf_counter() - began:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
