@@ -159,8 +159,11 @@ two-cycle ERROR response (``hreadyout`` low with ``hresp`` high, then both
 high). Writes to read-only bits are ignored. Reads of write-only registers
 return 0.
 
-Writes to CMD and TAPCMD are held in wait states (``hreadyout`` low) until the
-core has acted on them. Every other transfer completes with no wait state.
+Writes to CMD and TAPCMD are held in at least one wait state (``hreadyout``
+low) until the core has acted on them. Every other transfer completes with no
+wait state. Bits not named in the register table read as 0. ``irq`` is the
+AND of the two DONE register bits, so it follows them at the same ``hclk``
+edge.
 
 Registers
 ---------
@@ -241,7 +244,8 @@ its end. IRQ_STATUS.DONE is set at the same time.
 
 CMD.ABORT ends an active sector with cause 1. It completes with OKAY, also
 when no sector is active, in which case it has no effect. Writing both bits at
-once starts no sector and aborts an active one.
+once starts no sector and aborts an active one, and writing neither has no
+effect.
 
 TAPCMD with WRITE = 1 writes TAPDATA0 to TAPDATA7 to the entry, and with
 WRITE = 0 reads the entry into them. The write is held until the access has

@@ -487,6 +487,10 @@ response when any of these holds, and accepted with OKAY otherwise:
 - either decision array is not loaded, or holds fewer than ``ceil(L/128)``
   words.
 
+The capture is armed after the tap-set entry has been read. The arm takes
+effect in the ``adc_clk`` domain within 64 ``adc_clk`` cycles after the START
+write completes, and the front end holds ``adc_valid`` low until then.
+
 Abort and status
 ~~~~~~~~~~~~~~~~
 
@@ -524,9 +528,14 @@ A sector ends with one of these causes, reported in STATUS.CAUSE:
      - ``hresetn`` asserted
      - closing beat
 
-On an abort other than a core reset, beats not yet taken are dropped and one
-closing beat with ``det_data = 0`` and ``det_last = 1`` is offered; the sector
-ends when the detector takes it. BEATS then counts the beats taken before the
+When several causes arrive in the same cycle, the first of 7, 3, 2, 4, 5, 1
+is reported. A sector started while ``adc_rst_n`` is asserted ends at once
+with cause 3. On an abort other than a core reset, a beat already on offer stays on offer
+until the detector takes it, as the valid/ready rule requires. The beats
+behind it are dropped, and one closing beat with ``det_data = 0`` and
+``det_last = 1`` follows. The sector ends when the detector takes the closing
+beat. If the beat on offer is the sector's last beat, no closing beat follows
+and the sector ends with cause 0. BEATS then counts the beats taken before the
 closing beat.
 
 Resets
@@ -562,9 +571,11 @@ What a reset of one domain alone does:
        decision arrays' loaded marks, clears the tap-store access in flight
        with an ERROR response. ``dec_ready`` and ``det_valid`` fall in the
        cycle the reset asserts, and no transfer completes into the core while
-       it is in reset. The register file keeps its contents, reports
-       STATUS.CORE_RESET, sets STATUS.CAUSE to 6 for an active sector and
-       answers START, ABORT and TAPCMD with ERROR.
+       it is in reset. The register file keeps its contents and reports
+       STATUS.CORE_RESET. For an active sector it clears STATUS.BUSY, sets
+       STATUS.CAUSE to 6 and sets IRQ_STATUS.DONE, and it answers START,
+       ABORT and TAPCMD with ERROR. The decision arrays and the tap store keep
+       their contents, but the loaded marks are cleared.
      - ``dec_ready`` rises at the second ``core_clk`` rising edge after
        ``core_rst_n`` rises. A decision word offered in that cycle is taken.
    * - ``adc_rst_n``

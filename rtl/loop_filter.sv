@@ -1,0 +1,142 @@
+module loop_filter (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               sector_start,
+  input  logic               advance,
+  input  logic               valid,
+  input  logic [3:0]         proportional_shift,
+  input  logic [3:0]         integral_shift,
+  input  logic signed [15:0] q,
+  output logic signed [9:0]  u
+);
+
+  logic signed [15:0] proportional;
+  logic signed [15:0] integral;
+
+  assign proportional = q >>> proportional_shift;
+  assign integral = q >>> integral_shift;
+
+  // integrator sum split at bit 8, because u only sees the upper part and the lower carry can arrive late
+  logic [23:0] integrator;
+  logic [8:0]  lower_sum;
+  logic        lower_carry;
+
+  prefix_adder #(
+    .WIDTH (9)
+  ) lower_adder (
+    .a        ({1'b0, integrator[7:0]}),
+    .b        ({1'b0, integral[7:0]}),
+    .carry_in (1'b0),
+    .sum      (lower_sum)
+  );
+
+  assign lower_carry = lower_sum[8];
+
+  logic [16:0] upper_sum;
+
+  prefix_adder #(
+    .WIDTH (17)
+  ) upper_adder (
+    .a        (17'($signed(integrator[23:8]))),
+    .b        (17'($signed(integral[15:8]))),
+    .carry_in (lower_carry),
+    .sum      (upper_sum)
+  );
+
+  logic integrator_high;
+  logic integrator_low;
+  logic [23:0] integrator_next;
+
+  assign integrator_high = !upper_sum[16] && upper_sum[15];
+  assign integrator_low = upper_sum[16] && !upper_sum[15];
+
+  always_comb begin
+    if (integrator_high) begin
+      integrator_next = 24'h7fffff;
+    end else if (integrator_low) begin
+      integrator_next = 24'h800000;
+    end else begin
+      integrator_next = {upper_sum[15:0], lower_sum[7:0]};
+    end
+  end
+
+  // u for each integrator outcome, formed beside the integrator sum
+  logic [2:0][17:0] correction_rows;
+  logic [17:0]      correction_sum_row;
+  logic [17:0]      correction_carry_row;
+  logic [17:0]      correction_sum;
+  logic [17:0]      correction_high;
+  logic [17:0]      correction_low;
+
+  assign correction_rows = {18'(proportional), 18'($signed(integrator[23:8])), 18'($signed(integral[15:8]))};
+
+  carry_save_tree #(
+    .WIDTH (18),
+    .ROWS  (3)
+  ) correction_tree (
+    .rows      (correction_rows),
+    .sum_row   (correction_sum_row),
+    .carry_row (correction_carry_row)
+  );
+
+  prefix_adder #(
+    .WIDTH (18)
+  ) correction_adder (
+    .a        (correction_sum_row),
+    .b        (correction_carry_row),
+    .carry_in (lower_carry),
+    .sum      (correction_sum)
+  );
+
+  prefix_adder #(
+    .WIDTH (18)
+  ) correction_high_adder (
+    .a        (18'(proportional)),
+    .b        (18'd32767),
+    .carry_in (1'b0),
+    .sum      (correction_high)
+  );
+
+  prefix_adder #(
+    .WIDTH (18)
+  ) correction_low_adder (
+    .a        (18'(proportional)),
+    .b        (18'h38000),
+    .carry_in (1'b0),
+    .sum      (correction_low)
+  );
+
+  function automatic logic [9:0] limit(input logic [17:0] value);
+    if (!value[17] && (value[16:9] != 8'h00)) begin
+      return 10'h1ff;
+    end else if (value[17] && (value[16:9] != 8'hff)) begin
+      return 10'h200;
+    end else begin
+      return value[9:0];
+    end
+  endfunction
+
+  logic [9:0] correction_next;
+
+  always_comb begin
+    if (integrator_high) begin
+      correction_next = limit(correction_high);
+    end else if (integrator_low) begin
+      correction_next = limit(correction_low);
+    end else begin
+      correction_next = limit(correction_sum);
+    end
+  end
+
+  // only a real pair moves the filter, so the pipeline fill leaves u at zero
+  always_ff @(posedge clk) begin
+    if (rst || sector_start) begin
+      integrator <= '0;
+      u <= '0;
+    end else if (advance && valid) begin
+      integrator <= integrator_next;
+      u <= correction_next;
+    end
+  end
+
+endmodule
