@@ -89,7 +89,8 @@
       "+test=decisions +seed=19",
       "+test=lengths +seed=23",
       "+test=back_to_back +seed=29",
-      "+test=capture_faults +seed=31"
+      "+test=capture_faults +seed=31",
+      "+test=arithmetic +seed=37"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import linecache
+import re
 import sys
 import time
 from dataclasses import dataclass
@@ -10,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import limequat_model as model  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-DEFAULT_EQ_TAPS = 4
+DEFAULT_EQ_TAPS = 3
 FULL_SCALE = 16.0
 
 
@@ -39,6 +41,51 @@ class Case:
     extra_words: int = 0
     eq_variants: bool = False
     track_check: bool = False
+
+
+def booth_digits(value):
+    # radix-4 digits of a 10-bit tap, lowest first, with bit -1 at zero
+    bits = [0] + [(value >> i) & 1 for i in range(10)]
+    return [-2 * bits[2 * d + 2] + bits[2 * d + 1] + bits[2 * d] for d in range(5)]
+
+
+class RailTally:
+    # counts clipped values per name and rail by wrapping the model's saturate, and names each one after the
+    # variable that the model assigns on the calling line
+    def __init__(self):
+        self.counts = {}
+        self.names = {}
+        self.plain_saturate = model.saturate
+        self.plain_equalize = model.equalize_2d
+
+    def saturate(self, value, bits):
+        result = self.plain_saturate(value, bits)
+        if result != value:
+            caller = sys._getframe(1)
+            where = (caller.f_code.co_filename, caller.f_lineno)
+            if where not in self.names:
+                self.names[where] = re.match(r"\s*(\w+)", linecache.getline(*where)).group(1)
+            self.add(self.names[where], "low" if result > value else "high")
+        return result
+
+    def equalize(self, ya, yb, taps, eq_taps, length, saturations):
+        # the model clips s with numpy, so its raw sum is formed again to tell the rails apart
+        s = self.plain_equalize(ya, yb, taps, eq_taps, length, saturations)
+        raw = np.zeros(length, dtype=np.int64)
+        for t in range(eq_taps):
+            raw[t:] += taps.wa[t] * ya[:length - t] + taps.wb[t] * yb[:length - t]
+        raw >>= 8
+        self.add("s", "low", int(np.count_nonzero(raw < -2048)))
+        self.add("s", "high", int(np.count_nonzero(raw > 2047)))
+        return s
+
+    def add(self, name, rail, count=1):
+        name = {"e0": "e", "e1": "e", "adapted": "Ht"}.get(name, name)
+        self.counts[name, rail] = self.counts.get((name, rail), 0) + count
+
+    def install(self):
+        model.saturate = self.saturate
+        model.equalize_2d = self.equalize
 
 
 def pulse(t):
@@ -259,7 +306,12 @@ def cases():
             "writeback", 3000, 20, tap_set(g=[0, 4, 0], lms=1, reserved=0x15A5A5),
             Channel(500, 0.20, 0.20, 0.50, 1.5, 110), writeback=True, track_check=True,
         ),
-        # periodic bits on an overdriven channel pin every saturation in both passes
+        Case(
+            "writeback_short", 128, 21, tap_set(g=[2, 5, -1], lms=1, reserved=0x0C3C3C),
+            Channel(-200, 0.35, 0.20, 0.50, 1.5, 112), writeback=True,
+        ),
+        # periodic bits on an overdriven channel pin every saturation in both passes, and the target's sign
+        # chooses the rail of the timing loop and of the canceller taps
         Case(
             "saturation", 768, 30,
             tap_set(
@@ -268,7 +320,45 @@ def cases():
             ),
             Channel(0, 0.0, 0.20, 0.50, 1.0, 111, gain_b=4.0, main_pattern=0x0F, neighbor_pattern=0x78),
         ),
-    ]
+        Case(
+            "saturation_negative", 768, 31,
+            tap_set(
+                wf=[511, 0, 0, 0, 9, -9], wa=[511, 511, 511, 511, 5, 5], wb=[511, 511, 511, 511, -7, 7],
+                g=[511, 511, 511], p=[7, 7, 7], kp=0, ki=0, lms=0,
+            ),
+            Channel(0, 0.0, 0.20, 0.50, 1.0, 111, gain_b=4.0, main_pattern=0x0F, neighbor_pattern=0x78),
+        ),
+    ] + booth_cases()
+
+
+def booth_cases():
+    # every equalizer tap takes each of these values in one of the five entries, which covers each Booth digit
+    # value at every digit. The weak channel keeps the output off its rails, so a wrong digit shows.
+    values = [426, -413, -233, -128, 345]
+    cases = []
+    for index in range(len(values)):
+        def taps(start):
+            return [values[(index + start + t) % len(values)] for t in range(model.MAX_TAPS)]
+
+        cases.append(Case(
+            f"booth_{index}", 512, 40 + index,
+            tap_set(wf=taps(0), wa=taps(1), wb=taps(3), g=[7, -11, 5], kp=2, ki=6, lms=3),
+            Channel(300 * (index - 2), 0.1 * index, 0.20, 0.50, 1.0, 120 + index, gain_a=0.25, gain_b=0.25),
+        ))
+    return cases
+
+
+def check_booth_digits(case_list):
+    entries = [case.taps for case in case_list if case.name.startswith("booth_")]
+    for field in ("wf", "wa", "wb"):
+        for t in range(model.MAX_TAPS):
+            seen = [set() for _ in range(5)]
+            for taps in entries:
+                for d, digit in enumerate(booth_digits(getattr(taps, field)[t])):
+                    seen[d].add(digit)
+            # the lowest digit has bit -1 at zero, so it is never +2
+            assert seen[0] == {-2, -1, 0, 1} and all(digits == {-2, -1, 0, 1, 2} for digits in seen[1:]), (
+                f"{field}[{t}] misses a Booth digit value: {seen}")
 
 
 def write_readme(case_list):
@@ -319,7 +409,7 @@ def write_readme(case_list):
         "   * - ``expected.hex``\n"
         "     - one ``det_data`` beat per line\n"
         "   * - ``case_eqN.hex``, ``expected_eqN.hex``\n"
-        "     - the same for ``EQ_TAPS = N``, where the plain files are for ``EQ_TAPS = 4``\n"
+        f"     - the same for ``EQ_TAPS = N``, where the plain files are for ``EQ_TAPS = {DEFAULT_EQ_TAPS}``, the design's default\n"
         "\n"
         "Every entry has nonzero taps beyond ``EQ_TAPS``, and where ``L`` is not a\n"
         "multiple of 128 the last decision word carries track bits beyond ``L``, so a\n"
@@ -341,16 +431,29 @@ def write_readme(case_list):
         "     - ``EQ_TAPS``\n"
         + rows
         + "\n"
-        "The ``saturation`` case drives periodic bits through an overdriven channel and\n"
-        "extreme coefficients, so that every saturation of both passes is reached.\n"
+        "The ``saturation`` and ``saturation_negative`` cases drive periodic bits through\n"
+        "an overdriven channel with extreme coefficients. Between them every saturation\n"
+        "of both passes (``e``, ``q``, ``v``, ``u``, ``tau``, ``s``, ``out`` and ``Ht``) is\n"
+        "reached at both of its limits. The sign of the target selects the limit of the\n"
+        "timing loop and of the canceller taps.\n"
+        "\n"
+        "The five ``booth_`` entries give each equalizer tap of both passes one of five\n"
+        "large values, most of them odd and some negative, so that every radix-4 Booth\n"
+        "digit of every tap takes each value that it can hold (the lowest digit is never\n"
+        "+2). Their channel is weak, which keeps the output away from its limits so that\n"
+        "a wrong partial product changes it. ``writeback_short`` is a short sector with\n"
+        "write-back for the tests that end a sector many times.\n"
     )
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     coverage = {}
+    rails = RailTally()
+    rails.install()
     began = time.perf_counter()
     case_list = cases()
+    check_booth_digits(case_list)
     for case in case_list:
         run_case(case, coverage)
     write_readme(case_list)
@@ -358,6 +461,12 @@ def main():
     print("saturations hit: " + ", ".join(f"{name} {count}" for name, count in sorted(coverage.items())))
     missed = [name for name, count in coverage.items() if count == 0]
     assert not missed, f"no case reaches the saturation of {missed}"
+    print("rails hit: " + ", ".join(f"{name} {rail} {count}" for (name, rail), count in sorted(rails.counts.items())))
+    missed = [
+        f"{name} {rail}" for name in ("e", "q", "v", "u", "tau", "s", "out", "Ht") for rail in ("low", "high")
+        if not rails.counts.get((name, rail))
+    ]
+    assert not missed, f"no case reaches the rail of {missed}"
     print(f"total {time.perf_counter() - began:.1f} s")
 
 

@@ -37,19 +37,19 @@ module first_pass #(
 
   // static sector settings, held again here because their source registers sit far from this unit
   logic [29:0] interference_taps;
-  logic [3:0]  proportional_shift;
-  logic [3:0]  integral_shift;
+  logic [15:0] proportional_select;
+  logic [15:0] integral_select;
   logic [11:0] target_taps;
-  logic [14:0] last_pair_index;
+  logic [9:0]  last_phase_word;
   logic [14:0] second_last_pair_index;
   logic [8:0]  last_decision_word;
 
   always_ff @(posedge clk) begin
     interference_taps <= coefficients[209:180];
-    proportional_shift <= coefficients[213:210];
-    integral_shift <= coefficients[217:214];
+    proportional_select <= 16'd1 << coefficients[213:210];
+    integral_select <= 16'd1 << coefficients[217:214];
     target_taps <= coefficients[229:218];
-    last_pair_index <= sector_length[15:1] - 15'd1;
+    last_phase_word <= 10'((sector_length[15:1] - 15'd1) >> 5);
     second_last_pair_index <= sector_length[15:1] - 15'd2;
     last_decision_word <= 9'((sector_length - 17'd1) >> 7);
   end
@@ -312,15 +312,15 @@ module first_pass #(
   logic signed [9:0] u;
 
   loop_filter filter (
-    .clk                (clk),
-    .rst                (rst),
-    .sector_start       (sector_start),
-    .advance            (advance),
-    .valid              (stage_valid[9]),
-    .proportional_shift (proportional_shift),
-    .integral_shift     (integral_shift),
-    .q                  (q),
-    .u                  (u)
+    .clk                 (clk),
+    .rst                 (rst),
+    .sector_start        (sector_start),
+    .advance             (advance),
+    .valid               (stage_valid[9]),
+    .proportional_select (proportional_select),
+    .integral_select     (integral_select),
+    .q                   (q),
+    .u                   (u)
   );
 
   // stage 11: phase accumulator and read pointer
@@ -342,7 +342,7 @@ module first_pass #(
     .advance       (advance),
     .pair_index    (pair_index[14:0]),
     .last_pair     (last_pair),
-    .last_word     (last_pair_index[14:5]),
+    .last_word     (last_phase_word),
     .tau           (tau),
     .phase_release (phase_release),
     .blocked       (phase_blocked),

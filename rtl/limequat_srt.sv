@@ -1,5 +1,5 @@
 module limequat_srt #(
-  parameter int EQ_TAPS = 4
+  parameter int EQ_TAPS = 3
 ) (
   input  logic         adc_clk,
   input  logic         adc_rst_n,

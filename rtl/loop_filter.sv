@@ -4,17 +4,28 @@ module loop_filter (
   input  logic               sector_start,
   input  logic               advance,
   input  logic               valid,
-  input  logic [3:0]         proportional_shift,
-  input  logic [3:0]         integral_shift,
+  input  logic [15:0]        proportional_select,
+  input  logic [15:0]        integral_select,
   input  logic signed [15:0] q,
   output logic signed [9:0]  u
 );
 
+  // the gains arrive as one-hot shift selects, so each shift is one and-or level
   logic signed [15:0] proportional;
   logic signed [15:0] integral;
 
-  assign proportional = q >>> proportional_shift;
-  assign integral = q >>> integral_shift;
+  always_comb begin
+    proportional = '0;
+    integral = '0;
+    for (int shift = 0; shift < 16; shift++) begin
+      if (proportional_select[shift]) begin
+        proportional = proportional | (q >>> shift);
+      end
+      if (integral_select[shift]) begin
+        integral = integral | (q >>> shift);
+      end
+    end
+  end
 
   // integrator sum split at bit 8, because u only sees the upper part and the lower carry can arrive late
   logic [23:0] integrator;
@@ -60,13 +71,11 @@ module loop_filter (
     end
   end
 
-  // u for each integrator outcome, formed beside the integrator sum
+  // u from the unlimited integrator sum: the integrator only limits when q has the same sign, and u then limits as well
   logic [2:0][17:0] correction_rows;
   logic [17:0]      correction_sum_row;
   logic [17:0]      correction_carry_row;
   logic [17:0]      correction_sum;
-  logic [17:0]      correction_high;
-  logic [17:0]      correction_low;
 
   assign correction_rows = {18'(proportional), 18'($signed(integrator[23:8])), 18'($signed(integral[15:8]))};
 
@@ -88,43 +97,15 @@ module loop_filter (
     .sum      (correction_sum)
   );
 
-  prefix_adder #(
-    .WIDTH (18)
-  ) correction_high_adder (
-    .a        (18'(proportional)),
-    .b        (18'd32767),
-    .carry_in (1'b0),
-    .sum      (correction_high)
-  );
-
-  prefix_adder #(
-    .WIDTH (18)
-  ) correction_low_adder (
-    .a        (18'(proportional)),
-    .b        (18'h38000),
-    .carry_in (1'b0),
-    .sum      (correction_low)
-  );
-
-  function automatic logic [9:0] limit(input logic [17:0] value);
-    if (!value[17] && (value[16:9] != 8'h00)) begin
-      return 10'h1ff;
-    end else if (value[17] && (value[16:9] != 8'hff)) begin
-      return 10'h200;
-    end else begin
-      return value[9:0];
-    end
-  endfunction
-
   logic [9:0] correction_next;
 
   always_comb begin
-    if (integrator_high) begin
-      correction_next = limit(correction_high);
-    end else if (integrator_low) begin
-      correction_next = limit(correction_low);
+    if (!correction_sum[17] && (correction_sum[16:9] != 8'h00)) begin
+      correction_next = 10'h1ff;
+    end else if (correction_sum[17] && (correction_sum[16:9] != 8'hff)) begin
+      correction_next = 10'h200;
     end else begin
-      correction_next = limit(correction_sum);
+      correction_next = correction_sum[9:0];
     end
   end
 

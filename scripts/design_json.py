@@ -25,6 +25,7 @@ BENCH_RUNS = [
     "+test=lengths +seed=23",
     "+test=back_to_back +seed=29",
     "+test=capture_faults +seed=31",
+    "+test=arithmetic +seed=37",
 ]
 macros = [{"name": m, "model": f"rtl/models/{m}.sv"} for m in ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x256"]]
 design = {

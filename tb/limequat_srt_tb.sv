@@ -39,8 +39,12 @@ module limequat_srt_tb;
   // always blocks at an edge see values that a process resumed by the same edge has just assigned
   localparam realtime SKEW = 0.1;
 
-  // adc_clk cycles that adc_valid stays low after START completes, for the arm to reach adc_clk first
+  // the arm takes effect within this many adc_clk cycles after START completes, and adc_valid rises right after them
   localparam int ARM_WAIT = 64;
+  localparam longint ADC_PERIOD_PS = 1000;
+
+  // core_clk cycles over which an ABORT is swept across the end of the output
+  localparam int RACE_CYCLES = 16;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -134,7 +138,7 @@ module limequat_srt_tb;
   // run options
   string test_name = "";
   int seed = 1;
-  int eq_taps = 4;
+  int eq_taps = 3;
   real core_period = 0.889;
   int core_period_ps = 889;
 
@@ -200,10 +204,6 @@ module limequat_srt_tb;
       $display("stopping after %0d errors", ERROR_LIMIT);
       finish_run();
     end
-  endfunction
-
-  function automatic void note(string message);
-    $display("note at %0.3f ns: %s", $realtime, message);
   endfunction
 
   initial begin
@@ -281,7 +281,7 @@ module limequat_srt_tb;
     string path;
 
     directory = {"tests/cases/", name, "/"};
-    suffix = (eq_taps == 4) ? "" : $sformatf("_eq%0d", eq_taps);
+    suffix = (eq_taps == 3) ? "" : $sformatf("_eq%0d", eq_taps);
     case_name = name;
 
     path = {directory, "case", suffix, ".hex"};
@@ -387,6 +387,7 @@ module limequat_srt_tb;
 
   bit output_open = 1'b0;
   bit abort_allowed = 1'b0;
+  int closing_at = -1;
   int expected_count = 0;
   int beat_index = 0;
   bit last_taken = 1'b0;
@@ -411,6 +412,8 @@ module limequat_srt_tb;
   int hold_left = 0;
   bit hold_done = 1'b0;
   bit burst_measure = 1'b0;
+  bit ready_stop = 1'b0;
+  int ready_stop_at = 0;
   bit burst_window = 1'b0;
   longint burst_release_cycle = 0;
   int burst_beats = 0;
@@ -437,12 +440,16 @@ module limequat_srt_tb;
       report_error($sformatf("detector beat 0x%04h (det_last %0d) taken with no sector output expected", det_data, det_last));
       return;
     end
-    if (abort_allowed && det_last
-        && !(beat_index == expected_count - 1 && det_data == expected_beat[beat_index][15:0]))
+    // once the abort is known to have reached the output, the closing beat is due at a known beat
+    if (closing_at >= 0)
+      closing = beat_index >= closing_at;
+    else if (abort_allowed && det_last
+             && !(beat_index == expected_count - 1 && det_data == expected_beat[beat_index][15:0]))
       closing = 1'b1;
     if (closing) begin
-      if (det_data != 16'h0000)
-        report_error($sformatf("closing beat after %0d beats: det_data 0x%04h, expected 0x0000", beat_index, det_data));
+      if (det_data != 16'h0000 || !det_last)
+        report_error($sformatf("closing beat after %0d beats: det_data 0x%04h det_last %0d, expected 0x0000 and 1",
+                               beat_index, det_data, det_last));
       closing_taken = 1'b1;
       irq_quiet = 1'b0;
       output_open = 1'b0;
@@ -524,13 +531,9 @@ module limequat_srt_tb;
     if (!in_reset && pending_beat) begin
       if (!det_valid)
         report_error($sformatf("det_valid withdrawn before the beat was taken (beat %0d)", beat_index));
-      else if (det_data != pending_data || det_last != pending_last) begin
-        if (abort_allowed && det_last && det_data == 16'h0000)
-          note($sformatf("beat %0d offered and not taken was replaced by the closing beat", beat_index));
-        else
-          report_error($sformatf("det_data or det_last changed while det_valid waited for det_ready (0x%04h/%0d to 0x%04h/%0d)",
-                                 pending_data, pending_last, det_data, det_last));
-      end
+      else if (det_data != pending_data || det_last != pending_last)
+        report_error($sformatf("det_data or det_last changed while det_valid waited for det_ready (0x%04h/%0d to 0x%04h/%0d)",
+                               pending_data, pending_last, det_data, det_last));
     end
 
     if (!in_reset && det_valid && det_ready) begin
@@ -580,6 +583,8 @@ module limequat_srt_tb;
     end
     if (burst_measure && hold_done && burst_rate < 0)
       ready_next = 1'b1;
+    if (ready_stop && beat_index >= ready_stop_at)
+      ready_next = 1'b0;
     det_ready <= ready_next;
   end
 
@@ -588,11 +593,15 @@ module limequat_srt_tb;
   localparam int PHASE_DATA = 1;
   localparam int PHASE_ERROR = 2;
   int bus_phase = PHASE_IDLE;
+  bit irq_enable_known = 1'b0;
 
   always @(posedge hclk) begin
     if (irq_quiet && irq)
       report_error("irq high before the sector ended");
+    if (hresetn && !irq_enable_known && irq)
+      report_error("irq high with IRQ_ENABLE.DONE clear");
     if (!hresetn) begin
+      irq_enable_known = 1'b0;
       if (!hreadyout)
         report_error("hreadyout low while hresetn is asserted");
       bus_phase = PHASE_IDLE;
@@ -639,6 +648,7 @@ module limequat_srt_tb;
   string bus_request_what = "";
   logic [31:0] bus_result_data = '0;
   bit bus_result_error = 1'b0;
+  logic bus_result_irq = 1'b0;
   int bus_result_waits = 0;
   int bus_wait_limit = 4000;
   event address_taken;
@@ -678,6 +688,7 @@ module limequat_srt_tb;
         if (hreadyout) begin
           bus_result_error = hresp;
           bus_result_data = hrdata;
+          bus_result_irq = irq;
           break;
         end
         if (hresp) begin
@@ -710,12 +721,29 @@ module limequat_srt_tb;
             report_error({access, " got OKAY, expected ERROR"});
           else if (bus_request_mode == BUS_ERROR && bus_result_waits != 0)
             report_error($sformatf("%s got ERROR after %0d wait states, expected none", access, bus_result_waits));
+          else if (bus_request_mode == BUS_COMMAND_ERROR && bus_result_waits == 0)
+            report_error({access, " got ERROR with no wait state before it, expected at least one"});
         end
         default: ;
       endcase
       if (bus_request_compare && bus_result_data !== bus_request_expected)
         report_error($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", bus_request_what, bus_request_address,
                                bus_result_data, bus_request_expected));
+
+      // irq is IRQ_STATUS.DONE and IRQ_ENABLE.DONE, from the same edge as the registers
+      if (!bus_result_error && !bus_request_write && bus_request_address == ADDR_IRQ_STATUS
+          && bus_result_irq !== (bus_result_data[0] & irq_enable_known))
+        report_error($sformatf("irq %0d while IRQ_STATUS reads 0x%08h and IRQ_ENABLE.DONE is %0d", bus_result_irq,
+                               bus_result_data, irq_enable_known));
+      if (!bus_result_error && bus_request_write && bus_request_size == 3'd2
+          && (bus_request_address == ADDR_IRQ_ENABLE || bus_request_address == ADDR_IRQ_STATUS)) begin
+        #SKEW;
+        if (bus_request_address == ADDR_IRQ_ENABLE)
+          irq_enable_known = bus_request_data[0];
+        if (irq && (!irq_enable_known || bus_request_address == ADDR_IRQ_STATUS && bus_request_data[0]))
+          report_error($sformatf("irq still high after the write of 0x%08h to 0x%03h completed", bus_request_data,
+                                 bus_request_address));
+      end
       bus_request = 1'b0;
     end
   end
@@ -929,12 +957,22 @@ module limequat_srt_tb;
   bit sample_request = 1'b0;
   int sample_gap_at = -1;
   int sample_tail = 0;
+  longint start_done_ps = 0;
+
+  // adc_clk edges from the completion of the last START up to now, this one included
+  function automatic longint edges_after_start();
+    return (now_ps() - start_done_ps) / ADC_PERIOD_PS + 1;
+  endfunction
 
   initial begin
     longint edge_ps;
     forever begin
       wait (sample_request);
-      @(posedge adc_clk);
+
+      // adc_valid low up to the last adc_clk edge at which the arm may still take effect
+      do
+        @(posedge adc_clk);
+      while (edges_after_start() < ARM_WAIT);
       edge_ps = now_ps();
       #SKEW;
       for (int i = 0; i < case_capture; i++) begin
@@ -978,7 +1016,6 @@ module limequat_srt_tb;
   end
 
   task automatic start_samples(input int gap_at, input int tail);
-    repeat (ARM_WAIT) @(posedge adc_clk);
     sample_stop = 1'b0;
     sample_gap_at = gap_at;
     sample_tail = tail;
@@ -994,6 +1031,7 @@ module limequat_srt_tb;
     beat_index = 0;
     expected_count = case_beats;
     abort_allowed = aborting;
+    closing_at = -1;
     last_taken = 1'b0;
     closing_taken = 1'b0;
     quiet_cycles = 0;
@@ -1009,6 +1047,7 @@ module limequat_srt_tb;
     expect_command(ADDR_CMD, CMD_START, 1'b0, $sformatf("START of %s", case_name));
     if (bus_result_error)
       finish_run();
+    start_done_ps = now_ps();
 
     // a sector that fails at once can end before the OKAY arrives
     sector_running = output_open;
@@ -1055,6 +1094,22 @@ module limequat_srt_tb;
     end
   endtask
 
+  task automatic wait_status_value(input logic [31:0] mask, input logic [31:0] value, input string what);
+    int polls;
+    polls = 0;
+    forever begin
+      bus_call(BUS_OKAY, 1'b0, ADDR_STATUS, 32'h0, 3'd2, 1'b0, 32'h0, what);
+      if ((bus_result_data & mask) == value)
+        break;
+      polls++;
+      if (polls > 50) begin
+        report_error($sformatf("%s: STATUS reads 0x%08h, waiting for 0x%08h under mask 0x%08h", what, bus_result_data,
+                               value, mask));
+        finish_run();
+      end
+    end
+  endtask
+
   // end of a sector: status, counters and interrupt, served by one process
   bit end_request = 1'b0;
   int end_request_cause = 0;
@@ -1083,14 +1138,10 @@ module limequat_srt_tb;
       check_register(ADDR_BEATS, 32'(end_request_beats), $sformatf("%s BEATS", case_name));
       if (end_request_phase)
         check_register(ADDR_PHASE, case_phase, $sformatf("%s PHASE", case_name));
-      @(posedge hclk);
       if (irq !== end_request_irq)
         report_error($sformatf("irq %0d with IRQ_STATUS.DONE set and IRQ_ENABLE.DONE %0d", irq, end_request_irq));
       bus_write(ADDR_IRQ_STATUS, 32'h1);
       check_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing DONE");
-      @(posedge hclk);
-      if (irq !== 1'b0)
-        report_error("irq high after IRQ_STATUS.DONE was cleared");
       irq_quiet = 1'b1;
       end_request = 1'b0;
     end
@@ -1256,10 +1307,15 @@ module limequat_srt_tb;
     output_open = 1'b0;
     sector_running = 1'b0;
     core_rst_n = 1'b0;
-    wait_status(1, 1'b1, "STATUS.CORE_RESET after core_rst_n asserted");
-    wait_status(0, 1'b0, "STATUS.BUSY after a core reset in a sector");
-    check_register(ADDR_STATUS, 32'h2 | 32'(CAUSE_CORE_RESET << 4), "STATUS in core reset after a sector");
+
+    // BUSY may still read high in the hclk cycle that first shows CORE_RESET, and falls with CAUSE 6 and DONE
+    wait_status_value(32'h3, 32'h2, "STATUS.BUSY after a core reset in a sector");
+    if (bus_result_data !== (32'h2 | 32'(CAUSE_CORE_RESET << 4)))
+      report_error($sformatf("STATUS 0x%08h as BUSY fell in core reset, expected 0x%08h", bus_result_data,
+                             32'h2 | 32'(CAUSE_CORE_RESET << 4)));
     check_register(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after a core reset ended a sector");
+    if (irq !== 1'b1)
+      report_error("irq low after a core reset ended a sector with IRQ_ENABLE.DONE set");
     expect_command(ADDR_CMD, CMD_START, 1'b1, "START in core reset");
     expect_command(ADDR_CMD, CMD_ABORT, 1'b1, "ABORT in core reset");
     expect_command(ADDR_TAPCMD, 32'(case_entry), 1'b1, "TAPCMD read in core reset");
@@ -1341,11 +1397,20 @@ module limequat_srt_tb;
     adc_rst_n = 1'b0;
     expect_closing(CAUSE_ADC_RESET);
 
-    // next sector set up while the sample side is still in reset, started right after release
+    // a start while the sample side is in reset ends at once with cause 3 and the closing beat alone
     load_case("b2b_0");
     write_tap_entry(case_entry, case_taps);
     load_case_arrays(20);
     write_sector_registers();
+    open_output(1'b1);
+    start_sector(1'b0);
+    wait_output_closed();
+    if (!closing_taken || beat_index != 0)
+      report_error($sformatf("start in adc_rst_n: %0d beats and closing beat %0d, expected only the closing beat", beat_index,
+                             closing_taken));
+    check_end(CAUSE_ADC_RESET, 0, 1'b0, 1'b0);
+
+    // next sector set up while the sample side is still in reset, started right after release
     @(posedge hclk);
     #1.3 adc_rst_n = 1'b1;
     open_output(1'b0);
@@ -1558,6 +1623,9 @@ module limequat_srt_tb;
     expect_command(ADDR_CMD, CMD_START, 1'b1, "START with both arrays unloaded");
     expect_command(ADDR_CMD, CMD_ABORT, 1'b0, "ABORT with no sector");
     expect_command(ADDR_CMD, CMD_START | CMD_ABORT, 1'b0, "START and ABORT together with no sector");
+    expect_command(ADDR_CMD, 32'h0, 1'b0, "CMD write with neither bit");
+    expect_command(ADDR_CMD, 32'hFFFF_FFFC, 1'b0, "CMD write with only unnamed bits");
+    check_register(ADDR_CMD, 32'h0, "CMD after writes");
     check_register(ADDR_STATUS, 32'h0, "STATUS after idle commands");
     check_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after idle commands");
 
@@ -1592,6 +1660,7 @@ module limequat_srt_tb;
       bus_write(ADDR_TAPDATA + 12'(4 * w), 32'h0);
     for (int i = 3; i >= 0; i--)
       check_tap_entry(entries[i], pattern[i], "tap store read-back");
+    check_register(ADDR_TAPCMD, 32'h0, "TAPCMD after writes");
 
     // write-back merges only the interference field into an entry rewritten during the sector
     bus_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -1654,13 +1723,13 @@ module limequat_srt_tb;
     bus_write(ADDR_IRQ_STATUS, 32'h0);
     check_register(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after writing 0 to DONE");
     bus_write(ADDR_IRQ_ENABLE, 32'h1);
-    @(posedge hclk);
     if (irq !== 1'b1)
-      report_error("irq low with IRQ_STATUS.DONE and IRQ_ENABLE.DONE set");
+      report_error("irq low right after IRQ_ENABLE.DONE was set with IRQ_STATUS.DONE set");
+    bus_write(ADDR_IRQ_ENABLE, 32'h0);
+    bus_write(ADDR_IRQ_ENABLE, 32'h1);
+    if (irq !== 1'b1)
+      report_error("irq low right after IRQ_ENABLE.DONE was set again");
     bus_write(ADDR_IRQ_STATUS, 32'h1);
-    @(posedge hclk);
-    if (irq !== 1'b0)
-      report_error("irq high after DONE was cleared");
     check_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing DONE");
 
     // words past the 512th were discarded, so the first words still hold the case
@@ -1769,6 +1838,43 @@ module limequat_srt_tb;
       if (case_writeback)
         check_tap_entry(case_entry, merged_taps(case_taps, case_adapted), $sformatf("%s after write-back", case_name));
     end
+
+    // ABORT with the last beat held on offer, released a growing number of core_clk cycles after the ABORT
+    // address phase, so that the abort arrives before, in and after the cycle that ends the output
+    load_case("writeback_short");
+    load_case_arrays(0);
+    ready_mode = READY_HIGH;
+    for (int delay = 0; delay < 2 * RACE_CYCLES; delay++) begin
+      write_tap_entry(case_entry, case_taps);
+      bus_write(ADDR_TAPSEL, {23'd0, delay < RACE_CYCLES, 2'd0, 6'(case_entry)});
+      bus_write(ADDR_LENGTH, 32'(case_length));
+      ready_stop_at = case_beats - 1;
+      ready_stop = 1'b1;
+      open_output(1'b1);
+      start_sector(1'b0);
+      start_samples(-1, 0);
+      wait_beats(case_beats - 1);
+      while (!det_valid)
+        @(posedge core_clk);
+      fork
+        begin
+          @(address_taken);
+          repeat (delay % RACE_CYCLES) @(posedge core_clk);
+          #SKEW;
+          ready_stop = 1'b0;
+        end
+      join_none
+      expect_command(ADDR_CMD, CMD_ABORT, 1'b0, $sformatf("ABORT with the last beat on offer, released after %0d cycles",
+                                                          delay % RACE_CYCLES));
+      wait_output_closed();
+      if (!last_taken)
+        report_error($sformatf("ABORT with the last beat on offer (%0d cycles): the last beat was not taken as such",
+                               delay % RACE_CYCLES));
+      wait_samples_done();
+      check_end(CAUSE_COMPLETE, case_beats, 1'b1, 1'b1);
+      check_tap_entry(case_entry, delay < RACE_CYCLES ? merged_taps(case_taps, case_adapted) : case_taps,
+                      $sformatf("entry after an ABORT that met the last beat (%0d cycles)", delay % RACE_CYCLES));
+    end
   endtask
 
   task automatic test_capture_faults();
@@ -1822,9 +1928,41 @@ module limequat_srt_tb;
     expect_closing(CAUSE_SOFTWARE);
     check_tap_entry(case_entry, case_taps, "entry after an aborted sector with write-back enabled");
 
+    // software abort with a beat on offer: that beat stays until taken, the beats behind it are dropped and
+    // the closing beat follows
+    load_case("drift_negative");
+    ready_mode = READY_RANDOM;
+    start_aborted_sector(1'b1, 1'b1, -1);
+    ready_stop_at = 400;
+    ready_stop = 1'b1;
+    wait_beats(400);
+    while (!det_valid)
+      @(posedge core_clk);
+    expect_command(ADDR_CMD, CMD_ABORT, 1'b0, "ABORT with a beat on offer");
+    closing_at = beat_index + 1;
+    ready_stop = 1'b0;
+    expect_closing(CAUSE_SOFTWARE);
+    if (beat_index != 401)
+      report_error($sformatf("ABORT with beat 400 on offer: %0d beats before the closing beat, expected 401", beat_index));
+
     // exact sector after the faults
     load_case("b2b_2");
     run_sector(1'b1, 1'b1, 10, 0, 1'b0);
+  endtask
+
+  task automatic test_arithmetic();
+    string names [0:6];
+    names[0] = "saturation";
+    names[1] = "saturation_negative";
+    for (int i = 0; i < 5; i++)
+      names[2 + i] = $sformatf("booth_%0d", i);
+    junk_past_sector = 1'b1;
+    ready_mode = READY_RANDOM;
+    stall_percent = 10;
+    foreach (names[i]) begin
+      load_case(names[i]);
+      run_sector(1'b1, 1'b1, 10, i % 3, 1'b0);
+    end
   endtask
 
   // main
@@ -1843,6 +1981,7 @@ module limequat_srt_tb;
       "lengths": test_lengths();
       "back_to_back": test_back_to_back();
       "capture_faults": test_capture_faults();
+      "arithmetic": test_arithmetic();
       default: report_error($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (20) @(posedge core_clk);
