@@ -230,14 +230,33 @@ module register_file (
     end
   end
 
+  // The reset is folded into the enable, so that synthesis can put the
+  // 256 tap data flops behind one clock gate.
+  logic tap_data_response;
+
+  assign tap_data_response = state == WAIT && !core_in_reset && command_answered && !command_error && command_kind == TAP && !command_tap_write;
+
   for (genvar i = 0; i < 8; i++) begin : g_tap_data
-    always_ff @(posedge hclk) begin
+    logic tap_data_write;
+    logic tap_data_enable;
+    logic [31:0] tap_data_next;
+
+    assign tap_data_write = state == ACCESS && data_write && address == TAPDATA_ADDRESS + i;
+    assign tap_data_enable = !reset_n || tap_data_write || tap_data_response;
+
+    always_comb begin
       if (!reset_n) begin
-        tap_data[i] <= 32'd0;
-      end else if (state == ACCESS && data_write && address == TAPDATA_ADDRESS + i) begin
-        tap_data[i] <= hwdata;
-      end else if (state == WAIT && !core_in_reset && command_answered && !command_error && command_kind == TAP && !command_tap_write) begin
-        tap_data[i] <= response_data[32*i +: 32];
+        tap_data_next = 32'd0;
+      end else if (tap_data_write) begin
+        tap_data_next = hwdata;
+      end else begin
+        tap_data_next = response_data[32*i +: 32];
+      end
+    end
+
+    always_ff @(posedge hclk) begin
+      if (tap_data_enable) begin
+        tap_data[i] <= tap_data_next;
       end
     end
 
