@@ -25,6 +25,8 @@ module output_stage (
   logic        final_take;
   logic        aborting;
   logic        port_free;
+  logic        counted_take;
+  logic        counted_final;
 
   assign take = det_valid && det_ready;
   assign final_take = take && det_last;
@@ -39,16 +41,24 @@ module output_stage (
       skid_valid <= 1'b0;
       output_done <= 1'b0;
       beats_taken <= 17'd0;
+      counted_take <= 1'b0;
+      counted_final <= 1'b0;
     end else if (sector_start) begin
       sector_open <= 1'b1;
       det_valid <= 1'b0;
       skid_valid <= 1'b0;
       output_done <= 1'b0;
       beats_taken <= 17'd0;
+      counted_take <= 1'b0;
+      counted_final <= 1'b0;
     end else begin
-      output_done <= final_take;
+      // det_ready arrives late in the cycle, so the count and the done
+      // pulse follow a registered copy of each take
+      counted_take <= take && !closing;
+      counted_final <= final_take;
+      output_done <= counted_final;
 
-      if (take && !closing) begin
+      if (counted_take) begin
         beats_taken <= beats_taken + 17'd1;
       end
 
