@@ -1,0 +1,77 @@
+source flow/load.tcl
+read_db $::env(FLOORPLAN_DB)
+
+# The flow stops on a constraint that names nothing or on any finding of
+# check_setup, such as an unconstrained endpoint.
+utl::teeStringBegin
+read_sdc $::env(SDC_FUNC)
+set messages [utl::teeStringEnd]
+if {[regexp {not found} $messages]} {
+  utl::error FLW 140 "The constraints name objects that do not exist."
+}
+sta::redirect_string_begin
+check_setup -verbose
+set findings [sta::redirect_string_end]
+puts $findings
+if {[string trim $findings] ne ""} {
+  utl::error FLW 141 "check_setup does not pass."
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ports behind buffers
+buffer_ports
+
+# pins follow a first placement of the cells
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source flow/pins.tcl
+
+# global placement
+set options {}
+if {$::env(PLACE_ROUTABILITY)} {
+  lappend options -routability_driven
+}
+if {$::env(PLACE_TIMING)} {
+  lappend options -timing_driven
+}
+global_placement -density $::env(PLACE_DENSITY) {*}$options
+
+# scan chains by placement
+source flow/scan_stitch.tcl
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# every new cell on the supplies
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# check_power_grid passes a cell whose supply pin is on no net at all
+set loose 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose} {
+  utl::error FLW 150 "$loose supply pins are on no net."
+}
+
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+write_db $::env(PLACED_DB)

@@ -1,0 +1,73 @@
+# platform
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SITE = asap7sc7p5t
+VT_TAGS = L R SL
+export CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256
+export MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+# liberty by corner, flops and clock buffers from the first flavor
+corner_libs = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+export SLOW_LIBS = $(call corner_libs,SS)
+export TYPICAL_LIBS = $(call corner_libs,TT)
+export FAST_LIBS = $(call corner_libs,FF)
+export FLOP_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# DFFHQx4 has no scan twin, so flops stay on the DFFHQN cells that swap for SDFH
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# synthesis
+export SYNTH_CLOCK_PS = 889
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export TIE_LO_CELL = TIELOx1_ASAP7_75t_L
+export TIE_HI_CELL = TIEHIx1_ASAP7_75t_L
+export ABC_SCRIPT = flow/abc.script
+export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF = 3.898
+export ADDER_MAP = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# floorplan
+export UTILIZATION_PCT = 54
+export ASPECT_RATIO = 1.6
+export ROW_HEIGHT = 0.27
+export SITE_WIDTH = 0.054
+export CORE_MARGIN_Y = 2.16
+export CORE_MARGIN_X = 3.456
+export MACRO_HALO = 2.0
+export MACRO_EDGE_GAP = 14.0
+export MACRO_PIN_ROWS = 20.0
+export MACRO_PIN_CHANNEL = 24.0
+export MACRO_ORIENTATIONS = R0 MY
+export NARROW_CHANNEL = 10.0
+export FIRST_PASS_MIN_WIDTH = 30.0
+export DECISION_CHANNEL_MIN_WIDTH = 40.0
+export TAP_DISTANCE = 25
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+export TOP_SIGNAL_LAYER = M7
+
+# power grid
+export PDN_M7_PITCH = 10.8
+export PDN_MESH_PITCH = 40.0
+export PDN_MESH_WIDTH = 1.6
+
+# scan, chains by clock and their port indices
+export SCAN_CHAINS = core_clk:0-15 adc_clk:16 hclk:17
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_ROUTABILITY = 1
+export PLACE_TIMING = 1
+export PLACED_UTILIZATION_MAX_PCT = 70

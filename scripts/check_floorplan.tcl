@@ -1,0 +1,429 @@
+read_db $::env(PLACED_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc result {ok name detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc box {object} {
+  set box [$object getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {min($ax2, $bx2) - max($ax1, $bx1) > 1e-3 && min($ay2, $by2) - max($ay1, $by1) > 1e-3}]
+}
+
+proc blocked {area} {
+  lassign $area x1 y1 x2 y2
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    lassign [box $blockage] bx1 by1 bx2 by2
+    if {$bx1 <= $x1 + 1e-3 && $by1 <= $y1 + 1e-3 && $bx2 >= $x2 - 1e-3 && $by2 >= $y2 - 1e-3} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc on_grid {value grid} {
+  set steps [expr {$value / $grid}]
+  return [expr {abs($steps - round($steps)) < 1e-4}]
+}
+
+set die [box $block]
+lassign $die die_x1 die_y1 die_x2 die_y2
+set core_box [$block getCoreArea]
+set core [list [microns [$core_box xMin]] [microns [$core_box yMin]] [microns [$core_box xMax]] [microns [$core_box yMax]]]
+lassign $core core_x1 core_y1 core_x2 core_y2
+set core_w [expr {$core_x2 - $core_x1}]
+set core_h [expr {$core_y2 - $core_y1}]
+set row $::env(ROW_HEIGHT)
+set site $::env(SITE_WIDTH)
+
+# settings held to the specification's floorplan targets
+result [expr {$::env(UTILIZATION_PCT) == 54}] settings/utilization "starting utilization $::env(UTILIZATION_PCT)%"
+result [expr {$::env(ASPECT_RATIO) == 1.6}] settings/aspect "aspect ratio $::env(ASPECT_RATIO)"
+result [expr {$::env(TOP_SIGNAL_LAYER) eq "M7" && [regexp {^M[1-7]-M[1-7]$} $::env(SIGNAL_LAYERS)] \
+  && [regexp {^M[1-7]-M[1-7]$} $::env(CLOCK_LAYERS)]}] settings/layers \
+  "signals $::env(SIGNAL_LAYERS), clocks $::env(CLOCK_LAYERS), top $::env(TOP_SIGNAL_LAYER)"
+result [expr {[lsort $::env(MACRO_ORIENTATIONS)] eq {MY R0}}] settings/orientations $::env(MACRO_ORIENTATIONS)
+result [expr {$::env(MACRO_EDGE_GAP) >= 14 && $::env(MACRO_PIN_ROWS) >= 20 && $::env(MACRO_PIN_CHANNEL) >= $::env(MACRO_PIN_ROWS)}] \
+  settings/spacing "edge gap $::env(MACRO_EDGE_GAP) um, pin rows $::env(MACRO_PIN_ROWS) um, channel $::env(MACRO_PIN_CHANNEL) um"
+
+# die size from the synthesized area
+set frozen [expr {100.0 * ($::env(DIE_CELL_AREA_UM2) + $::env(DIE_MACRO_AREA_UM2)) / ($::env(CORE_WIDTH) * $::env(CORE_HEIGHT))}]
+result [expr {abs($frozen - $::env(UTILIZATION_PCT)) < 0.5}] die/utilization [format "%.2f%% at the die's derivation" $frozen]
+result [expr {abs($core_w - $::env(CORE_WIDTH)) < 1e-3 && abs($core_h - $::env(CORE_HEIGHT)) < 1e-3}] die/core \
+  [format "core %.3f x %.3f um" $core_w $core_h]
+set aspect [expr {$core_w / $core_h}]
+set die_aspect [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
+result [expr {abs($aspect / 1.6 - 1) < 0.02 && abs($die_aspect / 1.6 - 1) < 0.02}] die/aspect \
+  [format "core %.3f, die %.3f" $aspect $die_aspect]
+
+# placed utilization
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set placed [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
+result [expr {$placed <= $::env(PLACED_UTILIZATION_MAX_PCT)}] placed/utilization \
+  [format "%.1f%% of the core, at most %s%%" $placed $::env(PLACED_UTILIZATION_MAX_PCT)]
+
+# macros: upright, on the placement grid, flush with an edge or clear of it,
+# and rows in front of the pin edge
+result [expr {[llength $macros] == 10}] macros/count "[llength $macros] macros"
+foreach inst $macros {
+  set name [$inst getName]
+  set bounds [box $inst]
+  lassign $bounds x1 y1 x2 y2
+  set orientation [$inst getOrient]
+  result [expr {$orientation in $::env(MACRO_ORIENTATIONS)}] macros/orientation "$name $orientation"
+  result [expr {[on_grid [expr {$x1 - $core_x1}] $site] && [on_grid [expr {$y1 - $core_y1}] $row] \
+    && $x1 >= $core_x1 && $y1 >= $core_y1 && $x2 <= $core_x2 && $y2 <= $core_y2}] macros/grid \
+    [format "%s at %.3f %.3f" $name [expr {$x1 - $core_x1}] [expr {$y1 - $core_y1}]]
+  set gaps [list [expr {$x1 - $core_x1}] [expr {$y1 - $core_y1}] [expr {$core_x2 - $x2}] [expr {$core_y2 - $y2}]]
+  set edges_ok 1
+  foreach gap $gaps {
+    if {$gap >= $row && $gap < $::env(MACRO_EDGE_GAP)} {
+      set edges_ok 0
+    }
+  }
+  result $edges_ok macros/edges [format "%s gaps west %.2f south %.2f east %.2f north %.2f um" $name {*}$gaps]
+
+  # a sliver under one row is blocked
+  set slivers {}
+  lassign $gaps west south east north
+  if {$west > 0 && $west < $row} { lappend slivers [list $core_x1 $y1 $x1 $y2] }
+  if {$south > 0 && $south < $row} { lappend slivers [list $x1 $core_y1 $x2 $y1] }
+  if {$east > 0 && $east < $row} { lappend slivers [list $x2 $y1 $core_x2 $y2] }
+  if {$north > 0 && $north < $row} { lappend slivers [list $x1 $y2 $x2 $core_y2] }
+  foreach sliver $slivers {
+    result [blocked $sliver] macros/sliver "$name [format {%.3f %.3f %.3f %.3f} {*}$sliver]"
+  }
+
+  # pins on M4 at the west edge in R0 and the east edge in MY
+  if {$orientation eq "MY"} {
+    set front [list $x2 $y1 [expr {$x2 + $::env(MACRO_PIN_ROWS)}] $y2]
+  } else {
+    set front [list [expr {$x1 - $::env(MACRO_PIN_ROWS)}] $y1 $x1 $y2]
+  }
+  lassign $front fx1 fy1 fx2 fy2
+  set clear [expr {$fx1 >= $core_x1 - 1e-3 && $fx2 <= $core_x2 + 1e-3}]
+  foreach other $macros {
+    if {$other ne $inst && [overlap $front [box $other]]} {
+      set clear 0
+    }
+  }
+  result $clear macros/pin_rows "$name, $::env(MACRO_PIN_ROWS) um in front of its [expr {$orientation eq {MY} ? {east} : {west}}] edge"
+}
+
+# narrow channels between macros are blocked
+set channels 0
+set open {}
+foreach first $macros {
+  lassign [box $first] ax1 ay1 ax2 ay2
+  foreach second $macros {
+    lassign [box $second] bx1 by1 bx2 by2
+    set channel {}
+    if {$bx1 > $ax2 && $bx1 - $ax2 < $::env(NARROW_CHANNEL) && min($ay2, $by2) > max($ay1, $by1)} {
+      set channel [list $ax2 [expr {max($ay1, $by1)}] $bx1 [expr {min($ay2, $by2)}]]
+    }
+    if {$by1 > $ay2 && $by1 - $ay2 < $::env(NARROW_CHANNEL) && min($ax2, $bx2) > max($ax1, $bx1)} {
+      set channel [list [expr {max($ax1, $bx1)}] $ay2 [expr {min($ax2, $bx2)}] $by1]
+    }
+    if {[llength $channel]} {
+      incr channels
+      if {![blocked $channel]} {
+        lappend open "[$first getName] and [$second getName]"
+      }
+    }
+  }
+}
+result [expr {![llength $open]}] keepout/channels \
+  "$channels channels under $::env(NARROW_CHANNEL) um between macros[expr {[llength $open] ? ", open: [join $open {; }]" : ", all blocked"}]"
+
+# keep-outs: no row and no cell within the halo of a macro
+set halo $::env(MACRO_HALO)
+set keepouts {}
+foreach inst $macros {
+  lassign [box $inst] x1 y1 x2 y2
+  lappend keepouts [list [expr {$x1 - $halo + 1e-3}] [expr {$y1 - $halo + 1e-3}] [expr {$x2 + $halo - 1e-3}] [expr {$y2 + $halo - 1e-3}]]
+}
+set intruders 0
+foreach row_object [$block getRows] {
+  set bounds [box $row_object]
+  foreach keepout $keepouts {
+    if {[overlap $bounds $keepout]} {
+      incr intruders
+    }
+  }
+}
+result [expr {$intruders == 0}] keepout/rows "$intruders rows within $halo um of a macro"
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set bounds [box $inst]
+  foreach keepout $keepouts {
+    if {[overlap $bounds $keepout]} {
+      incr intruders
+    }
+  }
+}
+result [expr {$intruders == 0}] keepout/cells "$intruders cells within $halo um of a macro"
+
+# pins grouped per interface on their edges, core clock at the south center
+set sides {
+  west {adc_clk adc_rst_n adc_valid adc_data_a adc_data_b}
+  north {dec_valid dec_ready dec_kind dec_last dec_data}
+  east {det_valid det_ready det_last det_data}
+  south {hclk hresetn hsel haddr htrans hwrite hsize hready hwdata hreadyout hresp hrdata irq
+    core_clk core_rst_n test_mode scan_en scan_in scan_out}
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  regsub {\[[0-9]+\]$} $name {} base
+  set expected ""
+  dict for {side bases} $sides {
+    if {$base in $bases} {
+      set expected $side
+    }
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  lassign [box [lindex $pins 0]] px1 py1 px2 py2
+  set side ""
+  if {abs($px1 - $die_x1) < 1e-3} { set side west }
+  if {abs($px2 - $die_x2) < 1e-3} { set side east }
+  if {abs($py1 - $die_y1) < 1e-3} { set side south }
+  if {abs($py2 - $die_y2) < 1e-3} { set side north }
+  if {$side ne $expected} {
+    lappend misplaced "$name on $side, expected [expr {$expected eq {} ? {a listed side} : $expected}]"
+  }
+  foreach pin $pins {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {![regexp {^M[1-7]$} $layer]} {
+        lappend misplaced "$name on $layer"
+      }
+    }
+  }
+  if {$name in {core_clk core_rst_n} && abs(($px1 + $px2) / 2 - ($die_x1 + $die_x2) / 2) > 0.05 * ($die_x2 - $die_x1)} {
+    lappend misplaced "$name away from the south center"
+  }
+}
+result [expr {![llength $misplaced]}] pins/sides [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] {; }] : "[llength [$block getBTerms]] ports on their interface's edge"}]
+
+# supply layers carry supplies only
+set foreign 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[regexp {^M[89]$} [[$shape getTechLayer] getName]]} {
+        incr foreign
+      }
+    }
+  }
+}
+result [expr {$foreign == 0}] layers/supply "$foreign signal shapes on M8 or M9"
+
+# scan: every flop is a scan flop but the reset synchronizer stages, which
+# are the only flops with an asynchronous reset
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc flop_behind {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return $inst
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set plain {}
+set scan {}
+set reset_stages 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[string match SDF* [$master getName]]} {
+    dict set scan $inst [clock_port [[$inst findITerm CLK] getNet]]
+  } elseif {[string match DFFASR* [$master getName]]} {
+    incr reset_stages
+  } else {
+    lappend plain [$inst getName]
+  }
+}
+result [expr {![llength $plain]}] scan/flops \
+  "[dict size $scan] scan flops, $reset_stages reset synchronizer stages, [llength $plain] other flops [lrange $plain 0 4]"
+
+# first stages of synchronizers, each followed by its next stage
+set first_stage {}
+dict for {inst clock} $scan {
+  if {[string match *u_*sync* [$inst getName]]} {
+    set previous [flop_behind [[$inst findITerm D] getNet]]
+    if {$previous ne "" && [string match *u_*sync* [$previous getName]]} {
+      dict set first_stage $previous $inst
+    }
+  }
+}
+
+# The scan input or output port that a net reaches through buffers and
+# inverters, as {flop inst} or {port name}.
+proc next_in_chain {net} {
+  global scan
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    set net [lindex $nets $index]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [dict exists $scan $inst]} {
+        return [list flop $inst]
+      }
+      if {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return {}
+}
+
+# chains traced from each scan input to its scan output
+set chained {}
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] clock range
+  lassign [split $range -] first last
+  if {$last eq ""} {
+    set last $first
+  }
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set order {}
+    set problems {}
+    set ends 0
+    while {$net ne "" && [llength $order] <= [dict size $scan]} {
+      lassign [next_in_chain $net] kind found
+      set net ""
+      if {$kind eq "flop"} {
+        lappend order $found
+        set net [[$found findITerm QN] getNet]
+      } elseif {$kind eq "port"} {
+        set ends [expr {$found eq "scan_out\[$chain\]"}]
+      }
+    }
+    if {!$ends} {
+      lappend problems "does not reach scan_out\[$chain\]"
+    }
+    if {![llength $order]} {
+      lappend problems "holds no flop"
+    }
+    foreach inst $order {
+      if {[dict get $scan $inst] ne $clock} {
+        lappend problems "[$inst getName] on [dict get $scan $inst]"
+      }
+      if {[dict exists $chained $inst]} {
+        lappend problems "[$inst getName] in two chains"
+      }
+      dict set chained $inst $chain
+    }
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set inst [lindex $order $index]
+      if {[dict exists $first_stage $inst] && [lindex $order [expr {$index + 1}]] ne [dict get $first_stage $inst]} {
+        lappend problems "[$inst getName] is a first stage not followed by its next stage"
+      }
+    }
+    result [expr {![llength $problems]}] scan/chain_$chain \
+      "[llength $order] flops on $clock[expr {[llength $problems] ? ", [join [lrange $problems 0 4] {; }]" : ""}]"
+  }
+}
+result [expr {[dict size $chained] == [dict size $scan]}] scan/coverage \
+  "[dict size $chained] of [dict size $scan] scan flops in chains, [dict size $first_stage] synchronizer first stages each followed by its next stage"
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
