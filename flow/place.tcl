@@ -49,6 +49,12 @@ repair_design
 
 # legal placement
 detailed_placement
+
+# setup repair on the legal placement, by sizing, Vt swaps and buffering,
+# then legal again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION_PCT)
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
