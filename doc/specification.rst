@@ -682,8 +682,25 @@ area.
      - 8,532
 
 The core area is ``(cell area + 8,532 um2) / 0.54``, its height
-``sqrt(area / 1.6)`` and its width 1.6 times that. The outline that the
-synthesized area gives is recorded with the flow settings.
+``sqrt(area / 1.6)`` and its width 1.6 times that. The height is then rounded
+up to a multiple of eight rows (2.16 um), which keeps the macros' M4 pins on
+track when they are flush with the north edge. With 7,619 um2 of synthesized
+cells at EQ_TAPS 3 this gives a core of 219.78 x 136.08 um (1.615:1) at
+54.0%, which ``flow/die.mk`` records.
+
+The macro placement fixes the channels. Every macro pin edge faces 24 um of
+rows, 4 um more than the 20 um minimum, and every macro is flush with a core
+edge or at least 14 um from it. The two
+window columns with the channel between them take 40.7 um of the west edge.
+Along the north edge, the window columns, the four decision macros (66.9 um)
+and one pin channel take 131.6 um of the core width. Of the 88.2 um left,
+the first pass gets at least 30 um between the window and the neighbor pair
+and the channel between the two decision pairs at least 40 um, and the
+remaining 18.2 um is shared 45%, 35% and 20% between them and the output
+stage at the east edge. The tap store (33.25 um wide) stands flush with the
+south edge in the channel between the decision pairs, clear of both, and the
+phase history stands west of it, each with its pin channel toward the logic
+that reads it.
 
 The decision macros are 84 um tall (311.1 rows), so flush with the north edge
 means less than one row from it, with the sliver blocked. Because the tap

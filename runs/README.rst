@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, in the order in which
+they were made. Timing is at SS (0.63 V, 100 C) in mode ``func`` with 5% OCV,
+3% setup uncertainty, ideal clocks and parasitics estimated from placement,
+so it is an estimate. Figures that involve the SRAM macros rest on their
+typical-only views with a 10% derate and are estimates too. Overflow and DRC
+counts need a routed design, and no run has reached routing yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - EQ_TAPS
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - before 665a7f1
+     - 4
+     - placement
+     - -134
+     - -24,313
+     - n/a
+     - n/a
+     - n/a
+     - 9,512 (placed, 57%)
+     - `P1 and P2`_
+   * - P2
+     - 665a7f1
+     - 4
+     - placement
+     - -162
+     - -30,238
+     - +6.8
+     - n/a
+     - n/a
+     -
+     - `P1 and P2`_
+   * - P3
+     - 0d6c0c2
+     - 3
+     - placement
+     - -170
+     - -21,000
+     - +8.7
+     - n/a
+     - n/a
+     -
+     - `P3`_
+   * - P4
+     - 40a5a2a
+     - 3
+     - placement
+     - -94
+     - -8,613
+     - +6.7
+     - n/a
+     - n/a
+     - 56.6% of the core
+     - `P4`_
+
+.. _P1 and P2: p1_p2_first_placement.rst
+.. _P3: p3_eq_taps_3.rst
+.. _P4: p4_setup_repair.rst
