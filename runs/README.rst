@@ -65,8 +65,19 @@ counts need a routed design, and no run has reached routing yet.
      - n/a
      - n/a
      - 56.6% of the core
-     - `P4`_
+     - `P4 and P5`_
+   * - P5
+     - 91ee8ff
+     - 3
+     - placement with setup repair
+     - -2.4
+     - -4.7
+     - +6.7
+     - n/a
+     - n/a
+     - 8,301 (57%)
+     - `P4 and P5`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
-.. _P4: p4_setup_repair.rst
+.. _P4 and P5: p4_setup_repair.rst
