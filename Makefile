@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth die floorplan place timing check-floorplan early ci-place clean FORCE
+.PHONY: all synth die floorplan place cts timing check-floorplan early ci-place clean FORCE
 all: place timing
 
 # synthesis
@@ -80,6 +80,18 @@ place: $(PLACED_DB)
 $(PLACED_DB): $(STAMPS)/place
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log
+
+# clock tree with setup and hold repair at the slow corner
+export CTS_DB = $(BUILD_DIR)/cts/$(TOP).odb
+CTS_SETTINGS = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION_PCT \
+  SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
+$(STAMPS)/cts: $(PLACED_DB) FORCE
+	$(call stamp,$(PLACED_DB) $(SDC_FUNC) flow/load.tcl flow/cts.tcl,$(CTS_SETTINGS))
+
+cts: $(CTS_DB)
+$(CTS_DB): $(STAMPS)/cts
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log
 
 # timing after placement, at the slow corner in both modes
 $(STAMPS)/timing: $(PLACED_DB) FORCE

@@ -81,3 +81,27 @@ counts need a routed design, and no run has reached routing yet.
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
+
+Project checks seen to fail
+---------------------------
+
+Each of the project's own checks has been seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/check_floorplan.tcl``
+     - a copy of the placed database with ``u_window_a0`` turned to R180
+     - ``FAIL macros/orientation: u_window_a0.u_macro R180``, then
+       ``77 passed, 1 failed``, exit status 1
+   * - ``scripts/check_targets.tcl``
+     - the P2 database, whose tap data registers were not gated
+     - ``FAIL clock_gating: 7230 of 7656 flops behind a clock gate (94.4%,
+       at least 95%)``, exit status 1
+   * - ``tb/compare_figures.awk`` (``make bench-eq-taps``)
+     - ``tests/cases/eq_taps_moved/figures.txt``, where sector_cycles moves
+       by 2.16% at EQ_TAPS 6
+     - ``sector_cycles  EQ_TAPS 6    21850  +2.16%``, exit status 1
