@@ -77,10 +77,22 @@ counts need a routed design, and no run has reached routing yet.
      - n/a
      - 8,301 (57%)
      - `P4 and P5`_
+   * - C1
+     - 8c9d4cd
+     - 3
+     - clock tree (trial, not judged)
+     - -226 after the tree
+     - -25,435
+     - not judged
+     - n/a
+     - n/a
+     -
+     - `C1`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
+.. _C1: c1_first_clock_tree.rst
 
 Project checks seen to fail
 ---------------------------
