@@ -37,3 +37,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; scan_out is tied low in the RTL"
+
+# NONSEQ and SEQ both have htrans[1] set, IDLE and BUSY both have it clear
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite subordinate takes a transfer on htrans[1] alone"
