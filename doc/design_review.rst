@@ -87,7 +87,8 @@ First review
      - Tree to unscheduled flops budgeted at 300 ps with the root gate. Early
        offsets preferred, late ones only within 350 ps.
      - Open: the insertion and offset script after the clock tree and on the
-       routed design, in the first full layout pass.
+       routed design, in the first full layout pass. The first tree trial
+       (run C1) put 587 ps on the ungated branch, so the case stands.
    * - R10
      - Port registers were bounded only by the 80 ps skew, but sign-off holds
        them within 30 ps of the mean.
