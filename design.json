@@ -2,6 +2,7 @@
   "top": "limequat_srt",
   "files": [
     "rtl/reset_sync.sv",
+    "rtl/reset_stages.sv",
     "rtl/sync_bit.sv",
     "rtl/clock_gate.sv",
     "rtl/window_ram.sv",

@@ -557,6 +557,17 @@ ordinary ``core_clk`` stages, so that it also asserts synchronously, because
 the window writer and the sequencer keep running through an ADC reset and must
 see the FIFO reset and the abort request in the same cycle.
 
+The sequencer and the register file also act on a reset as data, so their
+resets pass through ordinary stages in the same way. The host link reset
+(``hresetn``, or the core reset seen on ``hclk``) reaches the sequencer through
+two ``core_clk`` stages, and an abort with cause 7 changes the state, the arm
+and the recorded cause at one edge. The core side of the command handshake
+stays in reset until these stages release. The core reset reaches the register
+file through one ``hclk`` stage, and STATUS.CORE_RESET, the end of STATUS.BUSY
+with cause 6 and the ERROR answers all follow from one edge. A second stage
+there would let the acknowledge toggle, which the core reset also clears,
+arrive before the register file has seen the reset.
+
 What a reset of one domain alone does:
 
 .. list-table::

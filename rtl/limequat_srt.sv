@@ -44,6 +44,8 @@ module limequat_srt #(
   logic host_link_n;
   logic host_link_in_core_n;
   logic host_reset;
+  logic host_reset_staged;
+  logic core_reset_in_host_staged;
   logic adc_capture_reset;
   logic core_capture_reset;
 
@@ -238,6 +240,27 @@ module limequat_srt #(
 
   assign core_reset = ~core_rst_sync_n;
   assign host_reset = ~host_link_in_core_n;
+
+  // The sequencer and the register file take these resets as data. Plain
+  // stages make each change at a clock edge, so every register of the
+  // machine sees it in the same cycle.
+  reset_stages #(
+    .STAGES (2)
+  ) u_host_reset_stages (
+    .clk       (core_clk),
+    .reset_in  (host_reset),
+    .reset_out (host_reset_staged)
+  );
+
+  // One stage only, because the register file must see the core reset no
+  // later than the acknowledge toggle that the same reset clears in the bridge.
+  reset_stages #(
+    .STAGES (1)
+  ) u_core_reset_in_host_stages (
+    .clk       (hclk),
+    .reset_in  (~core_reset_in_host_n),
+    .reset_out (core_reset_in_host_staged)
+  );
 
   capture_reset u_capture_reset (
     .adc_clk    (adc_clk),
@@ -605,7 +628,7 @@ module limequat_srt #(
     .tap_done             (tap_sequencer_done),
     .tap_data             (tap_read_data),
     .capture_reset        (core_capture_reset),
-    .host_reset           (host_reset),
+    .host_reset           (host_reset_staged),
     .overflow             (overflow_synced),
     .late_start           (late_start_synced),
     .capture_gap          (capture_gap_synced),
@@ -624,9 +647,12 @@ module limequat_srt #(
     .report_done          (report_done)
   );
 
+  // The bridge stays in reset until the staged copy releases. After a short
+  // core reset the register file clears its request toggle as late as the
+  // hclk edge that releases the link, and the bridge must not take the old one.
   host_bridge u_host_bridge (
     .clk               (core_clk),
-    .rst               (core_reset | host_reset),
+    .rst               (core_reset | host_reset | host_reset_staged),
     .command_toggle    (command_toggle),
     .command_kind      (command_kind),
     .command_length    (command_length),
@@ -665,7 +691,7 @@ module limequat_srt #(
   register_file u_register_file (
     .hclk              (hclk),
     .reset_n           (host_rst_sync_n),
-    .core_in_reset     (~core_reset_in_host_n),
+    .core_in_reset     (core_reset_in_host_staged),
     .hsel              (hsel),
     .haddr             (haddr),
     .htrans            (htrans),

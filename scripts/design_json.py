@@ -1,7 +1,7 @@
 # writes design.json from the files in rtl/, in elaboration order
 import json, glob, os
 os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-order_first = ["reset_sync", "sync_bit", "clock_gate", "window_ram", "phase_ram", "decision_ram", "tap_ram",
+order_first = ["reset_sync", "reset_stages", "sync_bit", "clock_gate", "window_ram", "phase_ram", "decision_ram", "tap_ram",
                "capture_reset", "capture_control", "capture_fifo", "window_writer", "window_port_arbiter",
                "decision_store", "tap_store"]
 order_last = ["first_pass", "smoother", "second_pass", "sequencer", "host_bridge", "register_file", "limequat_srt"]
