@@ -19,7 +19,7 @@ export SYNTH_INCLUDES := $(call design_key,inc)
 export SDC_FUNC = constraints/func.sdc
 export SDC_SHIFT = constraints/shift.sdc
 
-OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = stdbuf -o L openroad -no_init -no_splash -exit -threads $(THREADS)
 LOGS = $(BUILD_DIR)/logs
 STAMPS = $(BUILD_DIR)/stamps
 export REPORTS = $(BUILD_DIR)/reports
@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth die floorplan place cts timing check-floorplan early ci-place clean FORCE
+.PHONY: signoff power-sources own-floorplan own-targets tcl all synth die floorplan place cts postcts groute droute final gds timing check-floorplan early ci-place clean FORCE
 all: place timing
 
 # synthesis
@@ -81,17 +81,123 @@ $(PLACED_DB): $(STAMPS)/place
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log
 
-# clock tree with setup and hold repair at the slow corner
+# clock tree: the unit gates at the core_clk entry, the tree builder below
+# them, then the skew schedule's macro offsets
+export CTS_TREE_DB = $(BUILD_DIR)/cts/$(TOP)_tree.odb
 export CTS_DB = $(BUILD_DIR)/cts/$(TOP).odb
-CTS_SETTINGS = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS MAX_UTILIZATION_PCT \
+CTS_SETTINGS = CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_UNIT_GATE CTS_BANK_GATE CTS_GATE_Y CTS_GATE_PITCH \
+  CTS_EXTRA_ARGS CTS_SCHEDULE_BUFFER CTS_SCHEDULE_BUFFER_PS CTS_SCHEDULE_ROUNDS CTS_DELAY_BELOW_GATES \
   SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
+CTS_SCRIPTS = flow/load.tcl flow/cts.tcl flow/cts_schedule.tcl flow/clock_procs.tcl flow/skew_schedule.tcl
 $(STAMPS)/cts: $(PLACED_DB) FORCE
-	$(call stamp,$(PLACED_DB) $(SDC_FUNC) flow/load.tcl flow/cts.tcl,$(CTS_SETTINGS))
+	$(call stamp,$(PLACED_DB) $(SDC_FUNC) constraints/skew_schedule.tcl $(CTS_SCRIPTS),$(CTS_SETTINGS))
 
 cts: $(CTS_DB)
 $(CTS_DB): $(STAMPS)/cts
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log
+	$(OPENROAD) flow/cts_schedule.tcl > $(LOGS)/cts_schedule.log
+
+# setup at SS and hold at SS and FF on the propagated tree, then hold along
+# the scan chains in shift mode
+export POSTCTS_SETUP_DB = $(BUILD_DIR)/postcts/$(TOP)_setup.odb
+export POSTCTS_DB = $(BUILD_DIR)/postcts/$(TOP).odb
+export SCANHOLD_DB = $(BUILD_DIR)/postcts/$(TOP)_shift.odb
+REPAIR_SETTINGS = SLOW_LIBS FAST_LIBS MACRO_LIBS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MAX_BUFFER_PCT MAX_UTILIZATION_PCT \
+  CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
+$(STAMPS)/postcts: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load_corners.tcl flow/postcts.tcl flow/postcts_hold.tcl flow/scan_hold.tcl,$(REPAIR_SETTINGS))
+
+postcts: $(SCANHOLD_DB)
+$(SCANHOLD_DB): $(STAMPS)/postcts
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/postcts.tcl > $(LOGS)/postcts.log
+	$(OPENROAD) flow/postcts_hold.tcl > $(LOGS)/postcts_hold.log
+	$(OPENROAD) flow/scan_hold.tcl > $(LOGS)/scan_hold.log
+
+# global route, with repair on its estimates and antenna diodes
+export GROUTE_DB = $(BUILD_DIR)/groute/$(TOP).odb
+GROUTE_SETTINGS = $(REPAIR_SETTINGS) ROUTE_LAYER_ADJUSTMENT GROUTE_REPAIR
+$(STAMPS)/groute: $(SCANHOLD_DB) FORCE
+	$(call stamp,$(SCANHOLD_DB) $(SDC_FUNC) flow/load_corners.tcl flow/groute.tcl,$(GROUTE_SETTINGS))
+
+groute: $(GROUTE_DB)
+$(GROUTE_DB): $(STAMPS)/groute
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/groute.tcl > $(LOGS)/groute.log
+
+# detailed route, antennas and fill
+export DROUTE_DB = $(BUILD_DIR)/droute/$(TOP).odb
+DROUTE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS DROUTE_END_ITERATION FILL_CELLS
+$(STAMPS)/droute: $(GROUTE_DB) FORCE
+	$(call stamp,$(GROUTE_DB) flow/droute.tcl,$(DROUTE_SETTINGS))
+
+droute: $(DROUTE_DB)
+$(DROUTE_DB): $(STAMPS)/droute
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/droute.tcl > $(LOGS)/droute.log
+
+# hand-off views: database, DEF, netlist, abstract, parasitics, then
+# Liberty and constraints one corner or mode a session
+export FINAL_DIR = $(BUILD_DIR)/final
+export FINAL_DB = $(FINAL_DIR)/$(TOP).odb
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_CORNERS = slow typical fast
+$(STAMPS)/final: $(DROUTE_DB) FORCE
+	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/views.tcl flow/sdc_view.tcl,SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS)
+
+final: $(FINAL_DB)
+$(FINAL_DB): $(STAMPS)/final
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(OPENROAD) flow/sdc_view.tcl > $(LOGS)/sdc_view_$$mode.log || exit 1; \
+	done
+
+# stream out, with the cells' layouts and the macros' abstracts, which have
+# no layout in the platform
+export GDS_ALLOW_EMPTY = fake.*
+KLAYOUT_TECH = $(FINAL_DIR)/klayout.lyt
+GDS = $(FINAL_DIR)/$(TOP).gds
+gds: $(GDS)
+$(GDS): $(FINAL_DB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(KLAYOUT_TECH) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FINAL_DIR)
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/$(TOP).def \
+	  -rd in_files="$(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; rm -f $@; exit 1; }
+
+# the feed points of the power grid, written from the final database
+power-sources: $(FINAL_DB)
+	SOURCES_DB=$(FINAL_DB) SOURCES_TOML=signoff/power_sources.toml BUMP_PITCH=40 BUMP_SPAN=16 \
+	  $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log
+	git diff --stat signoff/power_sources.toml
+
+# the project's own checks on the final design, one make target each
+OWN_CHECKS = own-floorplan own-targets scan-shift reset-check clock-skew-slow clock-skew-typical clock-skew-fast idle-power
+own-floorplan: $(FINAL_DB)
+	PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/own_floorplan.log
+own-targets: $(FINAL_DB)
+	TARGETS_DB=$(FINAL_DB) $(OPENROAD) scripts/check_targets.tcl | tee $(LOGS)/own_targets.log
+clock-skew-%: $(FINAL_DB)
+	$(MAKE) --no-print-directory clock-skew CORNER=$* DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$(TOP).spef
+
+# Everything from a clean checkout: the flow to GDS, the hand-off views, the
+# project's own checks and the sign-off command, whose figures go to
+# runs/signoff.csv. A failed own check does not stop the others.
+SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
+signoff: $(GDS)
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check RESET_NETLIST=$(FINAL_DIR)/$(TOP).v || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
+	echo "own checks failed:$${failed:- none}"; \
+	test $$verdict -eq 0 -a -z "$$failed"
 
 # timing after placement, at the slow corner in both modes
 $(STAMPS)/timing: $(PLACED_DB) FORCE
@@ -119,8 +225,14 @@ clean:
 	rm -f $(REPORTS)/synth_* $(REPORTS)/timing_* $(REPORTS)/scan_chains.txt
 	rm -f $(addprefix $(LOGS)/,synth.log die.log floorplan.log place.log timing_func.log timing_shift.log check_floorplan.log)
 
+# any OpenROAD script with the flow's settings: make tcl SCRIPT=file.tcl
+tcl:
+	$(OPENROAD) $(SCRIPT)
+
 FORCE:
 
 # bench and model
 include tb/bench.mk
 include ci.mk
+include sim_checks.mk
+include measure.mk

@@ -1,39 +1,68 @@
 source flow/load.tcl
+source flow/clock_procs.tcl
 read_db $::env(PLACED_DB)
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The platform estimates clock wires at M1-like resistance, while the tree
 # is routed on M5 and above.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set block [ord::get_db_block]
 
-# clock tree, from the port to every gate and sink
+# clock gates: the unit gates strong and near the core_clk entry, the bank
+# gates from the fast flavor
+set unit_gates {u_gate_window u_gate_first u_gate_second u_gate_decision u_gate_tap}
+set unit_master [[ord::get_db] findMaster $::env(CTS_UNIT_GATE)]
+set bank_master [[ord::get_db] findMaster $::env(CTS_BANK_GATE)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $bank_master
+  }
+}
+set entry [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2}]
+set x [expr {$entry_x - 2 * $::env(CTS_GATE_PITCH) * [ord::microns_to_dbu 1]}]
+foreach name $unit_gates {
+  set inst [$block findInst $name.u_cell]
+  $inst swapMaster $unit_master
+  $inst setLocation [expr {int($x)}] [ord::microns_to_dbu $::env(CTS_GATE_Y)]
+  set x [expr {$x + $::env(CTS_GATE_PITCH) * [ord::microns_to_dbu 1]}]
+}
+detailed_placement
+foreach name $unit_gates {
+  [$block findInst $name.u_cell] setPlacementStatus FIRM
+}
+
+# Macro clock pins leave the tree builder's hands and are hung on the tree
+# afterwards at the height that the skew schedule asks for.
+set macro_pins [macro_clock_pins $block]
+foreach {iterm net_name} $macro_pins {
+  $iterm disconnect
+}
+
+# tree below the root buffer and every gate, balanced against the gates'
+# own subtrees
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none {*}$::env(CTS_EXTRA_ARGS)
 repair_clock_nets
 detailed_placement
 
-# constraints again with the tree, so that port budgets follow its mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
+source flow/skew_schedule.tcl
 
-report_clock_skew -setup -digits 1 > $::env(REPORTS)/cts_skew.txt
-report_clock_min_period >> $::env(REPORTS)/cts_skew.txt
-
-# setup first, then hold at the slow corner on the propagated tree
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION_PCT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION_PCT)
-detailed_placement
-check_placement -verbose
-global_connect
+# The macro clock pins stay off the tree until the schedule stage hangs
+# them; their nets' names go with the database.
+set names {}
+foreach {iterm net_name} $macro_pins {
+  lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $net_name
+}
+odb::dbStringProperty_create $block macro_clock_nets $names
 
 estimate_parasitics -placement
-report_wns
-report_tns
-report_worst_slack -min
-write_db $::env(CTS_DB)
+report_clock_latency -clock core_clk -digits 1 > $::env(REPORTS)/cts_latency.txt
+report_clock_skew -setup -digits 1 >> $::env(REPORTS)/cts_latency.txt
+report_clock_arrivals core_clk [scheduled_sinks]
+write_db $::env(CTS_TREE_DB)

@@ -74,8 +74,26 @@ export SETUP_MARGIN_PS = 10
 export MAX_UTILIZATION_PCT = 70
 export PLACED_UTILIZATION_MAX_PCT = 70
 
-# clock tree
+# clock tree: fast buffers and gates, wires on M5 and above
 export CLOCK_WIRE_LAYER = M5
-export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
-export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_UNIT_GATE = ICGx4_ASAP7_75t_SL
+export CTS_BANK_GATE = ICGx2_ASAP7_75t_SL
+export CTS_GATE_Y = 4.0
+export CTS_GATE_PITCH = 3.0
+export CTS_EXTRA_ARGS =
+export CTS_SCHEDULE_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_SCHEDULE_BUFFER_PS = 30
+export CTS_SCHEDULE_ROUNDS = 3
+export CTS_DELAY_BELOW_GATES = u_gate_tap
 export HOLD_MARGIN_PS = 5
+export HOLD_MAX_BUFFER_PCT = 20
+
+# routing on M2 to M7, M1 for pin access
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+export GROUTE_REPAIR = 1
+export DROUTE_END_ITERATION = 64
+# fill and decap in every flavor, since the filler needs each implant's own
+FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))

@@ -1,4 +1,4 @@
-include = "signoff/limequat_srt.limits.toml"
+include = ["signoff/limequat_srt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

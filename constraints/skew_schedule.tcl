@@ -1,0 +1,30 @@
+# Skew schedule for core_clk. Offsets are in ps from the mean arrival of the
+# flops that have none; the clock-tree stage realizes them and the skew
+# check measures them. A reader defines schedule_entry before sourcing.
+
+# macros, early
+schedule_entry window_macros \
+  -sinks {u_window_a0.u_macro/wclk u_window_a0.u_macro/rclk u_window_a1.u_macro/wclk u_window_a1.u_macro/rclk
+          u_window_b0.u_macro/wclk u_window_b0.u_macro/rclk u_window_b1.u_macro/wclk u_window_b1.u_macro/rclk} \
+  -path {window writer and arbiter registers to the window memories' address and data inputs} \
+  -offset -40 \
+  -reason {An early macro clock takes hold delay off every macro input at FF.}
+
+schedule_entry decision_macros \
+  -sinks {u_decision_store.u_neighbor0.u_macro/clk u_decision_store.u_neighbor1.u_macro/clk
+          u_decision_store.u_previous0.u_macro/clk u_decision_store.u_previous1.u_macro/clk} \
+  -path {decision loader and readers to the decision memories' inputs} \
+  -offset -40 \
+  -reason {An early macro clock takes hold delay off every macro input at FF.}
+
+schedule_entry phase_macro \
+  -sinks {u_phase.u_macro/wclk u_phase.u_macro/rclk} \
+  -path {first-pass phase writer and second-pass position registers to the phase history's inputs} \
+  -offset -40 \
+  -reason {An early macro clock takes hold delay off every macro input at FF.}
+
+schedule_entry tap_macro \
+  -sinks {u_tap_store.u_tap_ram.u_macro/clk} \
+  -path {tap store and host bridge registers to the tap memory's inputs} \
+  -offset -40 \
+  -reason {An early macro clock takes hold delay off every macro input at FF.}

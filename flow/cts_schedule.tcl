@@ -1,0 +1,32 @@
+source flow/load.tcl
+source flow/clock_procs.tcl
+read_db $::env(CTS_TREE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set block [ord::get_db_block]
+source flow/skew_schedule.tcl
+
+# early and zero offsets by height in the tree
+set macro_pins {}
+foreach {pin_name net_name} [[odb::dbStringProperty_find $block macro_clock_nets] getValue] {
+  lassign [split $pin_name /] inst_name mterm_name
+  lappend macro_pins [[$block findInst $inst_name] findITerm $mterm_name] $net_name
+}
+foreach gate $::env(CTS_DELAY_BELOW_GATES) {
+  move_delay_below_gate $block $gate.u_cell
+}
+estimate_parasitics -placement
+hang_macro_pins $block $macro_pins
+check_placement -verbose
+
+estimate_parasitics -placement
+report_schedule $block
+report_clock_arrivals core_clk [scheduled_sinks]
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(REPORTS)/cts_setup.txt
+write_db $::env(CTS_DB)

@@ -1,0 +1,5 @@
+schedule_entry tap_macro \
+  -sinks {u_tap_store.u_tap_ram.u_macro/clk} \
+  -path {tap store registers to the tap memory's inputs} \
+  -ofset -40 \
+  -reason {An early macro clock takes hold delay off every macro input at FF.}
