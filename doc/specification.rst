@@ -694,10 +694,17 @@ area.
 
 The core area is ``(cell area + 8,532 um2) / 0.54``, its height
 ``sqrt(area / 1.6)`` and its width 1.6 times that. The height is then rounded
-up to a multiple of eight rows (2.16 um), which keeps the macros' M4 pins on
-track when they are flush with the north edge. With 7,619 um2 of synthesized
+to the nearest multiple of eight rows (2.16 um), which keeps the macros' M4
+pins on track when they are flush with the north edge, and the width is set
+to hold the area. With 7,619 um2 of synthesized
 cells at EQ_TAPS 3 this gives a core of 219.78 x 136.08 um (1.615:1) at
-54.0%, which ``flow/die.mk`` records.
+54.0%, which ``flow/die.mk`` records. The die adds 3.456 um on each side in x
+and 2.16 um in y, for an outline of 226.692 x 140.400 um and a die area of
+31,827.6 um2.
+
+The RTL is frozen at commit 0bb05f6, whose synthesis gives 7,563 um2 of
+cells. The same derivation would narrow the core by 0.76 um (0.3%). The
+outline above is kept, at a starting utilization of 53.8%.
 
 The macro placement fixes the channels. Every macro pin edge faces 24 um of
 rows, 4 um more than the 20 um minimum, and every macro is flush with a core

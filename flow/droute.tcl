@@ -12,7 +12,9 @@ check_placement -verbose
 
 detailed_route -output_drc $::env(REPORTS)/droute_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $::env(REPORTS)/droute_antennas.txt
+
+# The kit has no antenna rules, and check_antennas still ran for over half
+# an hour on one thread here; sign-off's antenna check covers it.
 
 report_design_area
 write_db $::env(DROUTE_DB)
