@@ -6,7 +6,8 @@ they were made. Timing is at SS (0.63 V, 100 C) in mode ``func`` with 5% OCV,
 3% setup uncertainty, ideal clocks and parasitics estimated from placement,
 so it is an estimate. Figures that involve the SRAM macros rest on their
 typical-only views with a 10% derate and are estimates too. Overflow and DRC
-counts need a routed design, and no run has reached routing yet.
+counts need a routed design. Rows from F1 on come from the routed design
+with extracted parasitics where the record says so.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +90,57 @@ counts need a routed design, and no run has reached routing yet.
      -
      - `C1`_
 
+   * - C2
+     - 3d409bc (trial)
+     - 3
+     - clock tree and schedule on P5
+     - -201 after the tree
+     - -5,797
+     - -87
+     - n/a
+     - n/a
+     -
+     - `C2 and C3`_
+   * - C3
+     - 3d409bc (trial)
+     - 3
+     - clock tree on P5, other buffers
+     - not judged
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `C2 and C3`_
+   * - P6
+     - 0bb05f6
+     - 3
+     - placement with setup repair
+     - 0.0
+     - 0.0
+     -
+     - n/a
+     - n/a
+     - 16,897 with macros (56%)
+     - `F1`_
+   * - F1
+     - 6403ed1
+     - 3
+     - GDS, full sign-off
+     - -11.1 (extracted)
+     - -16.8
+     - -10.3 at FF
+     - 0 at global route
+     - 0 router markers; deck passes
+     - 9,087 (17,764 with macros, 59.4%)
+     - `F1`_
+
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
 .. _C1: c1_first_clock_tree.rst
+.. _C2 and C3: c2_c3_tree_trials.rst
+.. _F1: f1_first_full_pass.rst
 
 Project checks seen to fail
 ---------------------------
@@ -117,3 +165,24 @@ Each of the project's own checks has been seen to fail on a bad input.
      - ``tests/cases/eq_taps_moved/figures.txt``, where sector_cycles moves
        by 2.16% at EQ_TAPS 6
      - ``sector_cycles  EQ_TAPS 6    21850  +2.16%``, exit status 1
+   * - ``scripts/scan_shift.py`` (``make scan-shift-bad``)
+     - ``tests/cases/scan_shift_wrong_length``, a chain list that gives chain
+       5 one flop too few, and ``scan_shift_enable_low``, a netlist with
+       ``scan_en`` tied low at one hclk flop
+     - ``5 core_clk 403 inverted 403 FAIL 402 flops listed`` and
+       ``17 hclk 352 direct - FAIL 655 of 655 bits wrong``, exit status 1
+   * - ``scripts/reset_check.py`` (``make reset-check-bad``)
+     - ``tests/cases/reset_check_det_last_no_reset``, a netlist whose
+       ``det_last`` register feeds itself and never resets
+     - ``unknown det_last`` after every release, exit status 1
+   * - ``scripts/clock_skew.tcl`` (``make clock-skew-bad``)
+     - ``tests/cases/skew_offset_unreachable``, ``skew_missing_sink`` and
+       ``skew_unparsed``, three schedules with a 450 ps late offset, a pin
+       that does not exist and a misspelt option
+     - ``FAIL offset tap_macro_late -55.9 ps against 450 planned``,
+       ``no pin u_tap_store.u_tap_ram.u_macro/clock`` and
+       ``unknown option -ofset``, each with a nonzero exit status
+   * - ``scripts/idle_power.tcl`` (``make idle-power-bad``)
+     - ``tests/cases/idle_gate_open``, which leaves ``u_gate_second`` open
+       between sectors
+     - ``FAIL`` at 64.2% of full load, nonzero exit status

@@ -77,12 +77,15 @@ set die_aspect [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
 result [expr {abs($aspect / 1.6 - 1) < 0.02 && abs($die_aspect / 1.6 - 1) < 0.02}] die/aspect \
   [format "core %.3f, die %.3f" $aspect $die_aspect]
 
-# placed utilization
+# placed utilization, fill and decap left out
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
