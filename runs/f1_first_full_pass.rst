@@ -156,8 +156,10 @@ Sign-off
 
 ``signoff run signoff/limequat_srt.toml --record -j 6`` on the final
 database, GDS and synthesized netlist ran beside the project's own checks.
-Its ``rtl``, ``routing``, ``parasitics``, ``levels``, ``goals``, ``faults``
-and ``record`` checks had not finished when this record was written.
+It ended SIGNOFF FAIL: ten checks passed, fifteen failed only because their
+pending rows had nothing left under them (the rows are removed), and
+``rtl``, ``ir``, ``slack``, ``clocks`` and ``electrical`` stayed open. Its
+figures are in ``runs/signoff.csv``.
 Excerpts::
 
     OPEN  slack        37 of 42 items passed
@@ -173,8 +175,11 @@ Excerpts::
       fail drop/VDD: 5.7796 % (at most 3), 40.5 mV at u_window_b0.u_macro (7.636, 86.064)
       fail drop/VSS: 3.2453 % (at most 3), 22.7 mV at u_phase.u_macro (94.144, 16.08)
 
+    OPEN  rtl          192 of 7159 registers' next states differ from the RTL,
+          with 399 RTL registers that have no partner in the netlist
+
 Equivalence, crossings, structure, gate-level simulation, placement,
-macros, grid, antenna, power, DRC (69 of 345 windows, with the markers of
+macros, grid, antenna, routing, power, DRC (69 of 345 windows, with the markers of
 the 18 rules that stock blocks also break left unjudged) and LVS (metal
 traced to the cells' pins, since the kit has no LVS deck) passed.
 
