@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: signoff power-sources own-floorplan own-targets tcl all synth die floorplan place cts postcts groute droute final gds timing check-floorplan early ci-place clean FORCE
+.PHONY: eco signoff power-sources own-floorplan own-targets tcl all synth die floorplan place cts postcts groute droute final gds timing check-floorplan early ci-place clean FORCE
 all: place timing
 
 # synthesis
@@ -137,14 +137,27 @@ $(DROUTE_DB): $(STAMPS)/droute
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/droute.tcl > $(LOGS)/droute.log
 
+# ECO on the routed design with its extracted parasitics: scan_en buffered,
+# hold at SS and FF, setup at SS, and only the changed nets routed again
+export ECO_DB = $(BUILD_DIR)/eco/$(TOP).odb
+export ECO_SPEF = $(BUILD_DIR)/eco/$(TOP)_routed.spef
+$(STAMPS)/eco: $(DROUTE_DB) FORCE
+	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) flow/load_corners.tcl flow/extract.tcl flow/eco.tcl,$(REPAIR_SETTINGS) $(DROUTE_SETTINGS))
+
+eco: $(ECO_DB)
+$(ECO_DB): $(STAMPS)/eco
+	@mkdir -p $(@D)
+	EXTRACT_DB=$(DROUTE_DB) EXTRACT_SPEF=$(ECO_SPEF) $(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract.log
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log
+
 # hand-off views: database, DEF, netlist, abstract, parasitics, then
 # Liberty and constraints one corner or mode a session
 export FINAL_DIR = $(BUILD_DIR)/final
 export FINAL_DB = $(FINAL_DIR)/$(TOP).odb
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_CORNERS = slow typical fast
-$(STAMPS)/final: $(DROUTE_DB) FORCE
-	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/views.tcl flow/sdc_view.tcl,SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS)
+$(STAMPS)/final: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/views.tcl flow/sdc_view.tcl,SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS)
 
 final: $(FINAL_DB)
 $(FINAL_DB): $(STAMPS)/final

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $::env(DROUTE_DB)
+read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set final $::env(FINAL_DIR)/$::env(TOP)

@@ -134,6 +134,17 @@ with extracted parasitics where the record says so.
      - 0 router markers; deck passes
      - 9,087 (17,764 with macros, 59.4%)
      - `F1`_
+   * - F2
+     - this commit's flow
+     - 3
+     - ECO on F1's routing, partial sign-off
+     - -12.5 (extracted)
+     - -180.6
+     - met
+     - n/a
+     - 0 router markers
+     - 9,221 (17,897 with macros, 60%)
+     - `F2`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
@@ -141,6 +152,7 @@ with extracted parasitics where the record says so.
 .. _C1: c1_first_clock_tree.rst
 .. _C2 and C3: c2_c3_tree_trials.rst
 .. _F1: f1_first_full_pass.rst
+.. _F2: f2_eco.rst
 
 Project checks seen to fail
 ---------------------------
