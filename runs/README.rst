@@ -135,7 +135,7 @@ with extracted parasitics where the record says so.
      - 9,087 (17,764 with macros, 59.4%)
      - `F1`_
    * - F2
-     - this commit's flow
+     - 1da5808
      - 3
      - ECO on F1's routing, partial sign-off
      - -12.5 (extracted)
