@@ -51,9 +51,9 @@ skew, a core_clk port register 32.1 ps from the mean).
 
 Not run on the ECO database: DRC, LVS, IR drop, power, crossings,
 gate-level simulation, the RTL proof and the clock check's result, which
-was still running when this was written. The GDS of F1 has been replaced by
-the ECO's only if ``make gds`` has run since; the F1 verdict stands for the
-checks that were not rerun.
+was still running when this was written. ``make final`` and ``make gds`` then wrote
+the ECO's hand-off views and GDS; for the checks that were not rerun, the
+F1 verdict stands.
 
 What follows: the enable of ``u_second_pass.clock_gate_0`` needs a shorter
 path or a register ahead of the gate, and the ``scan_en`` tree needs a
