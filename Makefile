@@ -70,7 +70,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log
 
 # placement: global placement, scan chains, repair and detailed placement
-PLACE_SETTINGS = PLACE_DENSITY PLACE_ROUTABILITY PLACE_TIMING SETUP_MARGIN_PS MAX_UTILIZATION_PCT SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS \
+PLACE_SETTINGS = PLACE_DENSITY PLACE_ROUTABILITY PLACE_TIMING SETUP_MARGIN_PS SLEW_MARGIN_PCT MAX_UTILIZATION_PCT SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS \
   SCAN_BUFFER_CELL DONT_USE_CELLS
 PLACE_SCRIPTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl
 $(STAMPS)/place: $(FLOORPLAN_DB) FORCE
@@ -142,7 +142,7 @@ $(DROUTE_DB): $(STAMPS)/droute
 export ECO_DB = $(BUILD_DIR)/eco/$(TOP).odb
 export ECO_SPEF = $(BUILD_DIR)/eco/$(TOP)_routed.spef
 $(STAMPS)/eco: $(DROUTE_DB) FORCE
-	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) flow/load_corners.tcl flow/extract.tcl flow/eco.tcl,$(REPAIR_SETTINGS) $(DROUTE_SETTINGS))
+	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) flow/load_corners.tcl flow/extract.tcl flow/eco.tcl,$(REPAIR_SETTINGS) $(DROUTE_SETTINGS) SLEW_MARGIN_PCT)
 
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco

@@ -26,10 +26,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# The functional constraints hold scan_en at 0, so repair took it for a
-# constant net and left it unbuffered; it is buffered here like any net.
+# The functional constraints hold scan_en at 0, so its tree is freed for the
+# electrical repair.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_utilization $::env(MAX_UTILIZATION_PCT)
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -max_utilization $::env(MAX_UTILIZATION_PCT)
 set_case_analysis 0 [get_ports scan_en]
 
 # hold at both corners, then setup, at the scan inputs and the few paths left

@@ -44,8 +44,12 @@ global_placement -density $::env(PLACE_DENSITY) {*}$options
 source flow/scan_stitch.tcl
 
 # electrical repair
+# The functional constraints hold scan_en at 0, so repair would take it for a
+# constant and leave its 7,500 pins on one net. It is freed for this step.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+set_case_analysis 0 [get_ports scan_en]
 
 # legal placement
 detailed_placement
