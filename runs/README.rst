@@ -146,6 +146,40 @@ with extracted parasitics where the record says so.
      - 9,221 (17,897 with macros, 60%)
      - `F2`_
 
+   * - C4
+     - ae8cdbd (trial)
+     - 3
+     - clock tree on F1's placement, smaller leaf clusters
+     - not judged
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `C4 and C5`_
+   * - C5
+     - 4c8caf4 with a patch (trial)
+     - 3
+     - clock tree on F1's placement, bank gates split by location
+     - -559.6 after the tree (F1's tree: -262.8)
+     - -61,036
+     -
+     - n/a
+     - n/a
+     -
+     - `C4 and C5`_
+   * - I1
+     - 4c8caf4 (trial)
+     - 3
+     - F2's final database with M8 at 20 um, ``ir`` only
+     -
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `I1`_
+
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
@@ -153,6 +187,8 @@ with extracted parasitics where the record says so.
 .. _C2 and C3: c2_c3_tree_trials.rst
 .. _F1: f1_first_full_pass.rst
 .. _F2: f2_eco.rst
+.. _C4 and C5: c4_c5_tree_trials.rst
+.. _I1: i1_power_grid.rst
 
 Project checks seen to fail
 ---------------------------
