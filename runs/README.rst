@@ -180,6 +180,29 @@ with extracted parasitics where the record says so.
      -
      - `I1`_
 
+   * - C6
+     - 4c8caf4 with a patch (trial)
+     - 3
+     - clock tree on F1's placement, leaf buffers moved to their flops
+     - -266.7 after the tree
+     - -8,308
+     -
+     - n/a
+     - n/a
+     -
+     - `C6`_
+   * - R1
+     - 4c8caf4 with a patch (trial)
+     - 3
+     - synthesis with RTL names for array flops, ``rtl`` only (passes)
+     -
+     -
+     -
+     - n/a
+     - n/a
+     - 57,323 cells
+     - `R1`_
+
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
@@ -189,6 +212,8 @@ with extracted parasitics where the record says so.
 .. _F2: f2_eco.rst
 .. _C4 and C5: c4_c5_tree_trials.rst
 .. _I1: i1_power_grid.rst
+.. _C6: c6_leaf_buffers.rst
+.. _R1: r1_array_names.rst
 
 Project checks seen to fail
 ---------------------------
