@@ -178,7 +178,18 @@ with extracted parasitics where the record says so.
      - n/a
      - n/a
      -
-     - `I1`_
+     - `I1 and I2`_
+   * - I2
+     - 4c8caf4 with M7 at 5.4 um (trial)
+     - 3
+     - as I1, with M7 at 5.4 um as well, ``ir`` only
+     -
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `I1 and I2`_
 
    * - C6
      - 4c8caf4 with a patch (trial)
@@ -211,7 +222,7 @@ with extracted parasitics where the record says so.
 .. _F1: f1_first_full_pass.rst
 .. _F2: f2_eco.rst
 .. _C4 and C5: c4_c5_tree_trials.rst
-.. _I1: i1_power_grid.rst
+.. _I1 and I2: i1_power_grid.rst
 .. _C6: c6_leaf_buffers.rst
 .. _R1: r1_array_names.rst
 

@@ -1,5 +1,5 @@
-I1: power grid with M8 at 20 um
-===============================
+I1 and I2: power grid trials
+============================
 
 In F1 the static drop was 5.78% on VDD at the west window memories and
 3.25% on VSS at the phase memory (limit 3% per rail). The trial took F2's
@@ -20,9 +20,21 @@ final database, removed the supply wires, built the grid again with
    * - I1, M8 at 20 um
      - 4.93% (34.5 mV) at ``u_window_b1.u_macro``
      - 2.67% (18.7 mV) at ``u_phase.u_macro``
+   * - I2, M8 at 20 um and M7 at 5.4 um
+     - 4.36% (30.5 mV) at ``u_window_b1.u_macro``
+     - 2.27% (15.9 mV) at ``u_phase.u_macro``
 
 VSS now passes and VDD is 6 mV better, so the change went into the flow
 (commit ``4c8caf4``) ahead of run F3. It does not close VDD.
+
+I2 then halved the M7 pitch as well, on the same database, since F3's
+global route used only 0.28% of M7 for signals. That gained another 4 mV,
+so M7 is not where most of the drop lies. Standard cells right under the
+bump sites on the VDD strap at x = 27.5 um still read 12 to 16 mV in I2,
+and 9 to 10 mV in the middle of the die. At 3.2 W/mm2 the drop is spread
+over the M9 and M8 mesh, whose straps of 1.6 um (the deck allows at most
+2.0 um) have 0.25 ohm/um in sign-off, and the via stacks down to the
+rails. This was not taken further.
 
 The memories carry most of the current. The check puts 103 mW on the block,
 76 mW of it in the ten macros: the window memories get 8.06 mW each, their
@@ -39,4 +51,6 @@ The requirements give 3 mW for a two-port and 5 mW for a single-port memory.
 Because sign-off adds ``macro_mw`` to the Liberty power instead of using it
 in its place, the check loads the memories with 2.7 times (two-port) and 1.5
 times (single-port) the power that the requirements state. This is listed in
-``signoff/pending`` with the ``ir`` row.
+``signoff/pending`` with the ``ir`` row. At the requirements' figures the
+macros would draw 40 mW in place of 76 mW, and the block 67 mW in place of
+103 mW, which would bring the drop in the mesh down to about two thirds.
