@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: eco signoff power-sources own-floorplan own-targets tcl all synth die floorplan place cts postcts groute droute final gds timing check-floorplan early ci-place clean FORCE
+.PHONY: eco signoff power-sources own-floorplan own-targets idle-power-final tcl all synth die floorplan place cts postcts groute droute final gds timing check-floorplan early ci-place clean FORCE
 all: place timing
 
 # synthesis
@@ -191,13 +191,15 @@ power-sources: $(FINAL_DB)
 	git diff --stat signoff/power_sources.toml
 
 # the project's own checks on the final design, one make target each
-OWN_CHECKS = own-floorplan own-targets scan-shift reset-check clock-skew-slow clock-skew-typical clock-skew-fast idle-power
+OWN_CHECKS = own-floorplan own-targets scan-shift reset-check clock-skew-slow clock-skew-typical clock-skew-fast idle-power-final
 own-floorplan: $(FINAL_DB)
 	PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/own_floorplan.log
 own-targets: $(FINAL_DB)
 	TARGETS_DB=$(FINAL_DB) $(OPENROAD) scripts/check_targets.tcl | tee $(LOGS)/own_targets.log
 clock-skew-%: $(FINAL_DB)
 	$(MAKE) --no-print-directory clock-skew CORNER=$* DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$(TOP).spef
+idle-power-final: $(FINAL_DB)
+	$(MAKE) --no-print-directory idle-power DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$(TOP).spef
 
 # Everything from a clean checkout: the flow to GDS, the hand-off views, the
 # project's own checks and the sign-off command, whose figures go to

@@ -145,22 +145,12 @@ set full [cell_power]
 set probe_full [probe_power]
 set probe_full_density [density $probe_clock]
 
-# between sectors, gates closed by case analysis
-foreach gate $closed_gates {
-  sta::unset_power_pin_activity [get_pins $gate/ENA]
-  set_case_analysis 0 [get_pins [list $gate/ENA $gate/SE]]
-}
-set probe_case [probe_power]
-set probe_case_density [density $probe_clock]
-
-# When the closed gate still passes the clock in OpenSTA's activity, the
-# gated clock network and the outputs of the registers behind it are set
-# still, which is what a closed gate does.
-set explicit [expr {$probe_case_density > 0.0}]
-if {$explicit} {
-  set_power_activity -pins [get_pins [lmap gate $closed_gates {string cat $gate/ENA}]] -density 0 -duty 0
-  set_power_activity -pins $gated_drivers -density 0 -duty 0
-}
+# Between sectors the closed gates' enables are at 0. Case analysis on such
+# an enable crashed OpenSTA's activity propagation on a routed database, so
+# the gated clock network and the registers behind it are set still
+# directly, which is what a closed gate does.
+set_power_activity -pins [get_pins [lmap gate $closed_gates {string cat $gate/ENA}]] -density 0 -duty 0
+set_power_activity -pins $gated_drivers -density 0 -duty 0
 set_power_activity -pins $gated_outputs -density 0 -duty 0.5
 set probe_idle [probe_power]
 set probe_idle_density [density $probe_clock]
@@ -221,18 +211,13 @@ lappend lines "idle power estimate, typical corner, $database, $parasitics"
 lappend lines [format "activity: data input ports %g transitions per %g ps, scan_en, test_mode and scan_in still at 0, resets still at 1" \
   $input_activity [sta::time_sta_ui [sta::clock_min_period [sta::cmd_mode]]]]
 lappend lines "activity: register outputs as OpenSTA propagates them, every clock gate enable held open at full load"
-lappend lines [format "between sectors: %s closed (ENA and SE at 0), %d flops and %d macros behind them held still" \
+lappend lines [format "between sectors: %s closed (ENA at 0), %d flops and %d macros behind them held still" \
   [join $closed_gates {, }] [llength $gated_flops] [llength $gated_macros]]
 if {[llength $open_gates]} {
   lappend lines "between sectors: [join $open_gates {, }] left open"
 }
 lappend lines "between sectors: the ungated branch with its bank gates open, adc_clk and hclk run as at full load, an upper bound"
-if {$explicit} {
-  lappend lines [format "note: with ENA at 0 by case analysis OpenSTA still clocks %s at %.3g transitions/s, so the gated clock nets are set to zero activity" \
-    $probe $probe_case_density]
-}
-lappend lines [format "probe %s: %.3f uW at full load, %.3f uW with case analysis alone, %.3f uW between sectors" \
-  $probe $probe_full $probe_case $probe_idle]
+lappend lines [format "probe %s: %.3f uW at full load, %.3f uW between sectors" $probe $probe_full $probe_idle]
 lappend lines "between sectors, flops by clock: [join $by_clock {, }]"
 lappend lines [format "%-16s %10s %14s %8s %14s" "" sequential combinational clock "cells (mW)"]
 lappend lines [format "%-16s %10.3f %14.3f %8.3f %14.3f" "full load" {*}$full]
