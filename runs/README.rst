@@ -146,6 +146,17 @@ with extracted parasitics where the record says so.
      - 9,221 (17,897 with macros, 60%)
      - `F2`_
 
+   * - F3
+     - 4c8caf4
+     - 3
+     - ``make signoff`` from a clean checkout, SIGNOFF OPEN
+     - -2.5 (extracted)
+     - -2.5
+     - met
+     - 0 at global route
+     - 0 router markers; deck passes
+     - 9,253 (17,914 with macros, 59.9%)
+     - `F3`_
    * - C4
      - ae8cdbd (trial)
      - 3
@@ -221,6 +232,7 @@ with extracted parasitics where the record says so.
 .. _C2 and C3: c2_c3_tree_trials.rst
 .. _F1: f1_first_full_pass.rst
 .. _F2: f2_eco.rst
+.. _F3: f3_clean_run.rst
 .. _C4 and C5: c4_c5_tree_trials.rst
 .. _I1 and I2: i1_power_grid.rst
 .. _C6: c6_leaf_buffers.rst
@@ -269,4 +281,5 @@ Each of the project's own checks has been seen to fail on a bad input.
    * - ``scripts/idle_power.tcl`` (``make idle-power-bad``)
      - ``tests/cases/idle_gate_open``, which leaves ``u_gate_second`` open
        between sectors
-     - ``FAIL`` at 64.2% of full load, nonzero exit status
+     - ``FAIL`` at 64.2% of full load, nonzero exit status; after the change
+       of commit ``80f768a``, on F3's final database, ``FAIL`` at 64.3%
