@@ -59,3 +59,9 @@ What follows: the enable of ``u_second_pass.clock_gate_0`` needs a shorter
 path or a register ahead of the gate, and the ``scan_en`` tree needs a
 slew target below 0.32 ns, both best set in the placement stage rather
 than by ECO.
+
+Correction from run F3: the slew misses above are not in the ``scan_en``
+tree. ``_096563_/A`` and the other pins are loads of net15588, which the
+repair buffer ``wire15588`` drives on the fanout of
+``u_second_pass.u_position.head_start_word[0]``. F3 buffered ``scan_en`` at
+placement and its tree passes, while this net still misses.
