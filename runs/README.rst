@@ -157,6 +157,17 @@ with extracted parasitics where the record says so.
      - 0 router markers; deck passes
      - 9,253 (17,914 with macros, 59.9%)
      - `F3`_
+   * - F4
+     - 4c8caf4 (ECO script run again)
+     - 3
+     - ECO on F3's routing, partial sign-off
+     - met (extracted)
+     - 0
+     - met
+     - n/a
+     - 0 router markers
+     - 17,915 with macros (60%)
+     - `F4`_
    * - C4
      - ae8cdbd (trial)
      - 3
@@ -233,6 +244,7 @@ with extracted parasitics where the record says so.
 .. _F1: f1_first_full_pass.rst
 .. _F2: f2_eco.rst
 .. _F3: f3_clean_run.rst
+.. _F4: f4_eco.rst
 .. _C4 and C5: c4_c5_tree_trials.rst
 .. _I1 and I2: i1_power_grid.rst
 .. _C6: c6_leaf_buffers.rst
