@@ -167,7 +167,8 @@ F1, and its bad case still fails (64.3%).
 What is open
 ------------
 
-Timing misses by 2.5 ps at one endpoint. The clock slew misses come from
+Timing misses by 2.5 ps at one endpoint. Run F4 ran the ECO script once
+more on this routing, after which slack and electrical pass. The clock slew misses come from
 leaf buffers left at H-tree points up to 90 um from their flops (trial C6).
 The electrical misses are on one net, the 119 loads behind the repair
 buffer ``wire15588`` on the fanout of
