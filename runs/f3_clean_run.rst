@@ -168,13 +168,13 @@ What is open
 ------------
 
 Timing misses by 2.5 ps at one endpoint. Run F4 ran the ECO script once
-more on this routing, after which slack and electrical pass. The clock slew misses come from
-leaf buffers left at H-tree points up to 90 um from their flops (trial C6).
-The electrical misses are on one net, the 119 loads behind the repair
-buffer ``wire15588`` on the fanout of
+more on this routing, after which slack and electrical pass. The clock slew
+misses come from leaf buffers left at H-tree points up to 90 um from their
+flops (trial C6). The electrical misses are on one net, the 119 loads
+behind the repair buffer ``wire15588`` on the fanout of
 ``u_second_pass.u_position.head_start_word[0]``, which F2's record had put
 in the ``scan_en`` tree by mistake. The clock tree's depth, skew and the
-window memories' offset are as in F1. Static IR drop on VDD is what
-trial I1 predicted for this grid, and most of it comes from the macro power
-that sign-off applies (see I1 and I2). The RTL proof fails on the names of
-the unpacked arrays' flops, which trial R1 mends in synthesis.
+window memories' offset are as in F1. Static IR drop on VDD is what trial
+I1 predicted for this grid, and much of it comes from the macro power that
+sign-off applies (see I1 and I2). The RTL proof fails on the names of the
+unpacked arrays' flops, which trial R1 mends in synthesis.
