@@ -50,6 +50,26 @@ set flops [split [tee -q -s result.string select -list {t:$_*DFF*}] "\n"]
 puts "flops renamed after flattening: [llength [lsearch -all $flops {*/$*}]]"
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
+# Flops of an unpacked array take the RTL's element index, so that the
+# proof against the RTL pairs them by name. The flat vector counts from the
+# last element.
+set flop_list $reports/synth_flops.txt
+set name_list $reports/synth_array_names.txt
+tee -q -o $flop_list select -list {t:$_*DFF*}
+set ast_read [lmap lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {string cat "read_liberty -lib $lib;"}]
+exec yosys -q -p [concat {*}$ast_read read_slang $slang_args --dump-ast $::env(SYNTH_FILES)] > $reports/synth_ast.json
+puts [exec python3 flow/array_names.py $reports/synth_ast.json $flop_list $name_list]
+set pairs [lmap line [split [string trim [read [open $name_list]]] "\n"] {split $line}]
+yosys cd $top
+foreach pair $pairs {
+  yosys rename [lindex $pair 0] [lindex $pair 0]__array
+}
+foreach pair $pairs {
+  yosys rename [lindex $pair 0]__array [lindex $pair 1]
+}
+yosys cd ..
+file delete $reports/synth_ast.json
+
 setattr -unset keep {t:$_*DFF*}
 opt_dff -nodffe -nosdff
 opt_clean -purge
