@@ -25,8 +25,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros take the M5 straps on their M4 supply pins
+# Each memory has M5 straps of its own at a fifth of the core pitch, since
+# its M4 supply rows took the core straps through one V4 cut per crossing.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

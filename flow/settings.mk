@@ -58,10 +58,11 @@ export CLOCK_LAYERS = M4-M7
 export TOP_SIGNAL_LAYER = M7
 
 # power grid
-export PDN_M7_PITCH = 10.8
+export PDN_M7_PITCH = 5.4
 export PDN_MESH_PITCH = 40.0
 export PDN_MESH_WIDTH = 1.6
 export PDN_M8_PITCH = 20.0
+export PDN_MACRO_M5_PITCH = 1.08
 
 # scan, chains by clock and their port indices
 export SCAN_CHAINS = core_clk:0-15 adc_clk:16 hclk:17
