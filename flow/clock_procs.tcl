@@ -8,6 +8,15 @@ proc pin_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
 proc is_macro_inst {inst} {
   return [[$inst getMaster] isBlock]
 }

@@ -42,16 +42,41 @@ foreach {iterm net_name} $macro_pins {
   $iterm disconnect
 }
 
-# tree below the root buffer and every gate, balanced against the gates'
-# own subtrees
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -apply_ndr none {*}$::env(CTS_EXTRA_ARGS)
-repair_clock_nets
+# root, trunks and the tree builder below them
+source flow/clock_structure.tcl
+
+# The tree builder leaves a leaf buffer at its H-tree point, up to 90 um from
+# the flops that it drives, and that wire broke the clock slew limit after
+# routing. Each leaf buffer moves to the middle of its flops.
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isSequential] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![llength $sinks]
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  [$driver getInst] setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+}
 detailed_placement
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source flow/skew_schedule.tcl
+estimate_parasitics -placement
+hang_direct_leaves $block
+detailed_placement
 
 # The macro clock pins stay off the tree until the schedule stage hangs
 # them; their nets' names go with the database.

@@ -17,6 +17,11 @@ if {[string trim $findings] ne ""} {
   utl::error FLW 141 "check_setup does not pass."
 }
 
+# Every net is held to 32 loads here, because timing-driven placement takes
+# out the synthesis buffers and rebuilds their trees with up to 127 loads a
+# buffer, and such a net broke the slew limit after routing.
+set_max_fanout 32 [current_design]
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0

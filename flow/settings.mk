@@ -85,11 +85,22 @@ export CTS_UNIT_GATE = ICGx4_ASAP7_75t_SL
 export CTS_BANK_GATE = ICGx2_ASAP7_75t_SL
 export CTS_GATE_Y = 4.0
 export CTS_GATE_PITCH = 3.0
+export CTS_BANK_MAX_SINKS = 24
+export CTS_BANK_MAX_SPAN = 40.0
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_REPEAT_UM = 120
+export CTS_LEAF_SINKS = 20
+export CTS_LEAF_DIAMETER_UM = 40
+export CTS_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
+export CTS_LEAF_BUFFER_PS = 20
+export CTS_LEAF_ROUNDS = 3
+export CTS_HANG_MAX_CORRECTION_PS = 60
 export CTS_EXTRA_ARGS =
 export CTS_SCHEDULE_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_SCHEDULE_BUFFER_PS = 30
 export CTS_SCHEDULE_ROUNDS = 3
-export CTS_DELAY_BELOW_GATES = u_gate_tap
+export CTS_SHARED_MACRO_DRIVERS = window_macros
+export CTS_DELAY_BELOW_GATES =
 export HOLD_MARGIN_PS = 5
 export HOLD_MAX_BUFFER_PCT = 20
 
@@ -100,3 +111,7 @@ export DROUTE_END_ITERATION = 64
 # fill and decap in every flavor, since the filler needs each implant's own
 FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+
+# eco: repair rounds on the routed design, each checked on its own extraction
+# F3's routing closed in two rounds (runs F3 and F4), and the third is spare
+export ECO_ROUNDS = 3

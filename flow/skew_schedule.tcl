@@ -28,7 +28,7 @@ proc tree_nets {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-        || [string match clkschedule_* [$inst getName]]} {
+        || [string match clkschedule_* [$inst getName]] || [string match clkleaf_* [$inst getName]]} {
       continue
     }
     foreach output [$inst getITerms] {
@@ -38,15 +38,6 @@ proc tree_nets {net} {
     }
   }
   return $nets
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "net [$net getName] has no driver"
 }
 
 proc iterm_arrival {iterm} {
@@ -60,37 +51,25 @@ proc distance_um {a b} {
     / double([ord::microns_to_dbu 1])}]
 }
 
-# Each macro clock pin gets a buffer of its own beside the pin, since the
-# pin's 25 fF over a long wire would be slow and break the slew limit. The
-# buffer's input goes on the tree net, below the pin's own gate, whose
-# arrival plus the wire and the buffer comes closest to the planned offset.
-# Later rounds correct the choice by the error that the last one measured.
-proc hang_macro_pins {block macro_pins} {
-  set flop_mean [report_clock_arrivals core_clk [scheduled_sinks]]
-  set master [[ord::get_db] findMaster $::env(CTS_SCHEDULE_BUFFER)]
-  set buffer_ps $::env(CTS_SCHEDULE_BUFFER_PS)
-  set index 0
-  set hung {}
-  set correction [dict create]
-  foreach {iterm net_name} $macro_pins {
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set target [expr {$flop_mean + [planned_offset $pin_name]}]
-    set buffer [odb::dbInst_create $block $master clkschedule_$index]
-    set net [odb::dbNet_create $block clkschedule_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    lappend hung $iterm $buffer $target [$block findNet $net_name]
-    dict set correction $buffer 0.0
-    incr index
+proc schedule_entry_of {pin_name} {
+  foreach {name options} $::schedule {
+    if {$pin_name in [dict get $options -sinks]} {
+      return $name
+    }
   }
-  detailed_placement
-  for {set round 0} {$round < $::env(CTS_SCHEDULE_ROUNDS)} {incr round} {
+  error "clock pin $pin_name has no skew schedule entry"
+}
+
+# Each hung group's buffer takes its input from the tree net, below the
+# group's root, whose arrival plus the wire and the buffer comes closest to
+# the group's target. Later rounds correct the choice by the error that the
+# last one measured.
+proc choose_tree_nets {hung correction buffer_ps rounds} {
+  set base $correction
+  set limit $::env(CTS_HANG_MAX_CORRECTION_PS)
+  for {set round 0} {$round < $rounds} {incr round} {
     update_arrivals
-    foreach {iterm buffer target root} $hung {
+    foreach {iterms buffer target root} $hung {
       set wanted [expr {$target - [dict get $correction $buffer]}]
       set best ""
       set best_error 1e9
@@ -103,7 +82,7 @@ proc hang_macro_pins {block macro_pins} {
           set best_error $error
         }
       }
-      set input [$buffer findITerm A]
+      set input [$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
@@ -111,11 +90,194 @@ proc hang_macro_pins {block macro_pins} {
     }
     estimate_parasitics -placement
     update_arrivals
-    foreach {iterm buffer target root} $hung {
-      set error [expr {[iterm_arrival $iterm] - $target}]
-      dict set correction $buffer [expr {[dict get $correction $buffer] + $error}]
-      puts [format "round %d: %s on %s, %.1f ps from its target" $round \
-        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[[$buffer findITerm A] getNet] getName] $error]
+    set errors {}
+    foreach {iterms buffer target root} $hung {
+      set error [expr {[mean [lmap iterm $iterms {iterm_arrival $iterm}]] - $target}]
+      set adjust [expr {[dict get $correction $buffer] - [dict get $base $buffer] + $error}]
+      set adjust [expr {max(-$limit, min($limit, $adjust))}]
+      dict set correction $buffer [expr {[dict get $base $buffer] + $adjust}]
+      lappend errors [expr {abs($error)}]
+      if {[llength $hung] <= 40} {
+        puts [format "round %d: %s on %s, %.1f ps from its target" $round [$buffer getName] \
+          [[[$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]] getNet] getName] $error]
+      }
+    }
+    puts [format "round %d: %d groups, mean error %.1f ps, worst %.1f ps" $round [expr {[llength $hung] / 4}] \
+      [mean $errors] [tcl::mathfunc::max {*}$errors]]
+  }
+}
+
+# Each macro clock pin gets a buffer of its own beside the pin, since the
+# pin's 25 fF over a long wire would be slow and break the slew limit. The
+# entries named in CTS_SHARED_MACRO_DRIVERS get one driver for all their
+# pins instead, at the middle of the pins, so that a single wire runs from
+# the tree to them.
+proc hang_macro_pins {block macro_pins} {
+  set flop_mean [report_clock_arrivals core_clk [scheduled_sinks]]
+  set master [[ord::get_db] findMaster $::env(CTS_SCHEDULE_BUFFER)]
+  set buffer_ps $::env(CTS_SCHEDULE_BUFFER_PS)
+  set groups [dict create]
+  set index 0
+  foreach {iterm net_name} $macro_pins {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set entry [schedule_entry_of $pin_name]
+    set key [expr {$entry in $::env(CTS_SHARED_MACRO_DRIVERS) ? $entry : "pin$index"}]
+    dict lappend groups $key [list $iterm $net_name [planned_offset $pin_name]]
+    incr index
+  }
+
+  set hung {}
+  set correction [dict create]
+  set index 0
+  dict for {key members} $groups {
+    lassign [lindex $members 0] first net_name offset
+    set target [expr {$flop_mean + $offset}]
+    set buffer [odb::dbInst_create $block $master clkschedule_$index]
+    set net [odb::dbNet_create $block clkschedule_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set iterms [lmap member $members {lindex $member 0}]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    set xs [lmap iterm $iterms {[$iterm getBBox] xMin}]
+    set ys [lmap iterm $iterms {[$iterm getBBox] yMin}]
+    $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $buffer setPlacementStatus PLACED
+    lappend hung $iterms $buffer $target [$block findNet $net_name]
+    dict set correction $buffer 0.0
+    incr index
+  }
+  detailed_placement
+  choose_tree_nets $hung $correction $buffer_ps $::env(CTS_SCHEDULE_ROUNDS)
+}
+
+# the trunk net above a leaf net, or nothing where a gate or a port comes
+# first on the way up
+proc trunk_above {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    if {[regexp {^clktrunk_[a-z_]+$} [$inst getName]] && ![string match *_half [$inst getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc gate_above {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Flops that sit on a unit's trunk without a bank gate come one gate stage
+# earlier than the gated flops around them. Each such leaf gets a buffer at
+# its flops, hung on the branch's tree net whose arrival plus the buffer
+# comes closest to the gated flops' mean. Buffers left without loads are
+# removed.
+proc hang_direct_leaves {block} {
+  update_arrivals
+  set gated {}
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set flops {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend flops $iterm
+      } else {
+        set flops {}
+        break
+      }
+    }
+    if {$driver eq "" || ![llength $flops]} {
+      continue
+    }
+    set trunk [trunk_above $net]
+    if {$trunk ne ""} {
+      lappend leaves $net $trunk $flops
+    } elseif {[gate_above $net]} {
+      lappend gated {*}[lmap iterm $flops {iterm_arrival $iterm}]
+    }
+  }
+  set target [mean $gated]
+
+  set hung {}
+  set correction [dict create]
+  puts [format "gated flops: mean %.1f ps, %d direct leaves" $target [expr {[llength $leaves] / 3}]]
+
+  set master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+  set index 0
+  foreach {net trunk flops} $leaves {
+    set buffer [odb::dbInst_create $block $master clkleaf_$index]
+    set output [odb::dbNet_create $block clkleaf_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
+    $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    lappend hung $flops $buffer $target $trunk
+    dict set correction $buffer 0.0
+    incr index
+  }
+  choose_tree_nets $hung $correction $::env(CTS_LEAF_BUFFER_PS) $::env(CTS_LEAF_ROUNDS)
+
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+      }
     }
   }
 }
