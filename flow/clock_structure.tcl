@@ -140,9 +140,9 @@ foreach iterm $free_loads {
 place_at $free_buffer [list [expr {int($x)}] [expr {int($::env(CTS_GATE_Y) * $um)}]]
 
 # A trunk buffer at the middle of each branch's loads takes the long wire
-# from the entry, and one more halfway where the wire is long. The ungated
-# branch always takes the halfway buffer, in place of the gate delay that
-# the unit branches have.
+# from the entry, with repeaters spaced evenly along it. The small branches
+# take more repeaters than their length needs, so that their flops arrive
+# with those of the first and second pass, whose trees are deeper.
 set branches [list clkfree $free_net]
 foreach name $unit_gates {
   lappend branches $name [[[$block findInst $name.u_cell] findITerm GCLK] getNet]
@@ -152,12 +152,18 @@ foreach {name net} $branches {
   set start [lrange [[net_driver $net] getAvgXY] 1 2]
   set middle [center_of [load_iterms $net]]
   set length [distance_dbu $start $middle]
-  if {$length > $::env(CTS_TRUNK_REPEAT_UM) * $um || $name eq "clkfree"} {
-    set halfway [list [expr {([lindex $start 0] + [lindex $middle 0]) / 2}] [expr {([lindex $start 1] + [lindex $middle 1]) / 2}]]
-    set net [insert_driver $block $net $trunk_master clktrunk_${name}_half $halfway]
+  set stages [expr {$length > $::env(CTS_TRUNK_REPEAT_UM) * $um ? 2 : 1}]
+  foreach {branch count} $::env(CTS_TRUNK_STAGES) {
+    if {$branch eq $name} {
+      set stages $count
+    }
+  }
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set xy [lmap a $start b $middle {expr {$a + ($b - $a) * $stage / $stages}}]
+    set net [insert_driver $block $net $trunk_master clktrunk_${name}_$stage $xy]
   }
   lappend tree_nets [insert_driver $block $net $trunk_master clktrunk_$name $middle]
-  puts [format "trunk %s: %.1f um from its gate" $name [expr {$length / double($um)}]]
+  puts [format "trunk %s: %.1f um from its gate in %d stages" $name [expr {$length / double($um)}] $stages]
 }
 detailed_placement
 foreach inst [concat [$block findInst clkroot] [$block findInst clkfree] [lmap name $unit_gates {$block findInst $name.u_cell}]] {

@@ -89,6 +89,7 @@ export CTS_BANK_MAX_SINKS = 24
 export CTS_BANK_MAX_SPAN = 40.0
 export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_TRUNK_REPEAT_UM = 120
+export CTS_TRUNK_STAGES = clkfree 4 u_gate_window 3 u_gate_decision 4 u_gate_tap 8
 export CTS_LEAF_SINKS = 20
 export CTS_LEAF_DIAMETER_UM = 40
 export CTS_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL

@@ -64,9 +64,8 @@ proc schedule_entry_of {pin_name} {
 # group's root, whose arrival plus the wire and the buffer comes closest to
 # the group's target. Later rounds correct the choice by the error that the
 # last one measured.
-proc choose_tree_nets {hung correction buffer_ps rounds} {
+proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
   set base $correction
-  set limit $::env(CTS_HANG_MAX_CORRECTION_PS)
   for {set round 0} {$round < $rounds} {incr round} {
     update_arrivals
     foreach {iterms buffer target root} $hung {
@@ -76,7 +75,7 @@ proc choose_tree_nets {hung correction buffer_ps rounds} {
       foreach candidate [tree_nets $root] {
         set length [distance_um [[net_driver $candidate] getInst] $buffer]
         set estimate [expr {[iterm_arrival [net_driver $candidate]] + $buffer_ps + 0.002 * $length * $length}]
-        set error [expr {abs($estimate - $wanted) + 0.2 * $length}]
+        set error [expr {abs($estimate - $wanted) + 0.1 * $length}]
         if {$error < $best_error} {
           set best $candidate
           set best_error $error
@@ -169,7 +168,7 @@ proc trunk_above {net} {
     if {![string match BUF* [[$inst getMaster] getName]]} {
       return ""
     }
-    if {[regexp {^clktrunk_[a-z_]+$} [$inst getName]] && ![string match *_half [$inst getName]]} {
+    if {[regexp {^clktrunk_[a-z_]+$} [$inst getName]]} {
       return $net
     }
     set net [[$inst findITerm A] getNet]
@@ -207,17 +206,21 @@ proc hang_direct_leaves {block} {
   update_arrivals
   set gated {}
   set leaves {}
+  set bare {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     set driver ""
     set flops {}
+    set gates 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      } elseif {[string match ICG* [$master getName]]} {
+        incr gates
+      } elseif {[$master isSequential]} {
         lappend flops $iterm
       } else {
         set flops {}
@@ -228,12 +231,40 @@ proc hang_direct_leaves {block} {
       continue
     }
     set trunk [trunk_above $net]
+    if {$gates && $trunk eq ""} {
+      continue
+    }
     if {$trunk ne ""} {
       lappend leaves $net $trunk $flops
     } elseif {[gate_above $net]} {
       lappend gated {*}[lmap iterm $flops {iterm_arrival $iterm}]
+      if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        lappend bare $net $flops
+      }
     }
   }
+
+  # Gate copies that the tree builder left to drive their flops directly
+  # get the buffer that the others have below them.
+  set master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+  set index 0
+  foreach {net flops} $bare {
+    set buffer [odb::dbInst_create $block $master clkgateleaf_$index]
+    set output [odb::dbNet_create $block clkgateleaf_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
+    $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    incr index
+  }
+  puts "$index gate copies given a leaf buffer"
   set target [mean $gated]
 
   set hung {}
@@ -260,7 +291,7 @@ proc hang_direct_leaves {block} {
     dict set correction $buffer 0.0
     incr index
   }
-  choose_tree_nets $hung $correction $::env(CTS_LEAF_BUFFER_PS) $::env(CTS_LEAF_ROUNDS)
+  choose_tree_nets $hung $correction $::env(CTS_LEAF_BUFFER_PS) $::env(CTS_LEAF_ROUNDS) $::env(CTS_HANG_MAX_CORRECTION_PS)
 
   set removed 1
   while {$removed} {
