@@ -6,12 +6,33 @@ DB ?= $(CTS_DB)
 SPEF ?=
 SCHEDULE ?= constraints/skew_schedule.tcl
 
-.PHONY: clock-skew idle-power clock-skew-bad idle-power-bad
+.PHONY: clock-skew idle-power clock-skew-bad idle-power-bad idle-power-sim idle-power-sim-final idle-power-sim-bad
 
 clock-skew:
 	@mkdir -p $(CHECKS)
 	CORNER=$(CORNER) DB=$(DB) SPEF=$(SPEF) SCHEDULE=$(SCHEDULE) CHECKS_DIR=$(CHECKS) \
 	  $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee $(CHECKS)/clock_skew_$(CORNER).log
+
+# The skew schedule with its achieved offsets at SS, TT and FF, measured on
+# the final database and its SPEF unless DB and SPEF are given. RUN names the
+# run and RUN_COMMIT its commit, by default the checkout's.
+# A corner that misses a limit still writes its summary and a crash leaves
+# none, so the generator, not the exit status, decides whether all three ran.
+SKEW_DOCUMENT ?= doc/skew_schedule.rst
+SKEW_SCHEDULE = python3 scripts/skew_schedule.py
+RUN ?=
+RUN_COMMIT ?= $(if $(RUN),$(shell git describe --always --dirty --abbrev=7 2>/dev/null))
+
+.PHONY: skew-schedule skew-schedule-bad
+skew-schedule: DB = $(FINAL_DB)
+skew-schedule: SPEF = $(FINAL_DIR)/$(TOP).spef
+skew-schedule:
+	@for corner in slow typical fast; do \
+	  $(MAKE) --no-print-directory clock-skew CORNER=$$corner DB=$(DB) SPEF=$(SPEF) \
+	    || echo "clock skew at the $$corner corner exited with an error"; \
+	done
+	$(SKEW_SCHEDULE) --summaries $(CHECKS) --output $(SKEW_DOCUMENT) --build-dir $(BUILD_DIR) \
+	  $(if $(RUN),--run $(RUN) --commit "$(RUN_COMMIT)")
 
 # standard-cell power between sectors against full load, typical corner
 IDLE_GATES ?=
@@ -19,6 +40,20 @@ idle-power:
 	@mkdir -p $(CHECKS)
 	DB=$(DB) SPEF=$(SPEF) IDLE_GATES="$(IDLE_GATES)" CHECKS_DIR=$(CHECKS) \
 	  $(OPENROAD) scripts/idle_power.tcl 2>&1 | tee $(CHECKS)/idle_power.log
+
+# standard-cell power between sectors against full load, typical corner, from
+# two windows of the bench on a gate-level netlist: the polled idle stretch
+# and a slice of the workload sector. NETLIST is the netlist simulated, DB its
+# database (empty for the netlist alone) and SPEF its parasitics.
+IDLE_SIM_DIR = $(CHECKS)/idle_power_sim
+IDLE_SIM = python3 scripts/idle_power_sim.py --threads $(THREADS)
+idle-power-sim:
+	@mkdir -p $(IDLE_SIM_DIR)
+	@$(IDLE_SIM) --netlist $(NETLIST) --db "$(DB)" --spef "$(SPEF)" --out $(IDLE_SIM_DIR) > $(IDLE_SIM_DIR)/run.log 2>&1; \
+	status=$$?; cat $(IDLE_SIM_DIR)/run.log; exit $$status
+
+idle-power-sim-final: $(FINAL_DB)
+	$(MAKE) --no-print-directory idle-power-sim DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$(TOP).spef NETLIST=$(FINAL_DIR)/$(TOP).v
 
 # Each bad case must fail and print every line of its expected.txt, so that
 # a crash or a missing database does not count as the expected failure.
@@ -42,7 +77,31 @@ clock-skew-bad-%:
 	$(call expect_measure_failure,$*,CORNER=$(CORNER) DB=$(DB) SPEF=$(SPEF) SCHEDULE=tests/cases/$*/skew_schedule.tcl \
 	  CHECKS_DIR=$(CHECKS)/bad/$* $(OPENROAD) scripts/clock_skew.tcl)
 
+SKEW_SCHEDULE_BAD_CASES = skew_schedule_missing_corner skew_schedule_unparsed
+skew-schedule-bad: $(addprefix skew-schedule-bad-,$(SKEW_SCHEDULE_BAD_CASES))
+skew-schedule-bad-%:
+	$(call expect_measure_failure,$*,$(SKEW_SCHEDULE) --summaries tests/cases/$* --output $(CHECKS)/bad/$*/skew_schedule.rst)
+
 idle-power-bad: $(addprefix idle-power-bad-,$(IDLE_BAD_CASES))
 idle-power-bad-%:
 	$(call expect_measure_failure,$*,DB=$(DB) SPEF=$(SPEF) IDLE_GATES="$$(cat tests/cases/$*/closed_gates.txt)" \
 	  CHECKS_DIR=$(CHECKS)/bad/$* $(OPENROAD) scripts/idle_power.tcl)
+
+# the same netlist, so the bad case shares the simulation build of idle-power-sim
+idle-power-sim-bad:
+	$(call expect_measure_failure,idle_sim_workload_window,$(IDLE_SIM) --netlist $(NETLIST) --db "$(DB)" --spef "$(SPEF)" \
+	  --windows tests/cases/idle_sim_workload_window/windows.txt --objects $(IDLE_SIM_DIR)/obj \
+	  --out $(CHECKS)/bad/idle_sim_workload_window)
+
+# pin table at the end of the integration notes, from a placed or final database
+PINS_DB ?= $(PLACED_DB)
+PINS_RUN ?= the placed database
+.PHONY: integration-pins
+integration-pins:
+	PINS_DB=$(PINS_DB) PINS_RUN="$(PINS_RUN)" PINS_DOC=doc/integration.rst $(OPENROAD) scripts/integration_pins.tcl
+
+# clock arrivals by branch and stage, the budget's figures, one corner a run
+.PHONY: clock-budget
+clock-budget:
+	@mkdir -p $(CHECKS)
+	CORNER=$(CORNER) DB=$(DB) SPEF=$(SPEF) $(OPENROAD) scripts/clock_budget.tcl 2>&1 | tee $(CHECKS)/clock_budget_$(CORNER).log

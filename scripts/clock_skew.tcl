@@ -9,6 +9,12 @@ set database [setting DB]
 set spef [setting SPEF]
 set schedule_file [setting SCHEDULE constraints/skew_schedule.tcl]
 set checks [setting CHECKS_DIR $::env(BUILD_DIR)/checks]
+
+# A summary left by an earlier run must not stand in for this one, so it
+# goes before anything can fail and is written again only at the end.
+set summary_file $checks/clock_skew_$corner.summary
+file delete $summary_file
+
 require_file $database "database (DB)"
 require_file $schedule_file "skew schedule (SCHEDULE)"
 if {$spef ne ""} {
@@ -28,7 +34,7 @@ proc schedule_entry {name args} {
     error "schedule entry $name is given twice"
   }
   foreach {option value} $args {
-    if {$option ni {-sinks -path -offset -reason -achieved}} {
+    if {$option ni {-sinks -path -offset -reason}} {
       error "schedule entry $name: unknown option $option"
     }
   }
@@ -222,6 +228,19 @@ proc result {passed line} {
     incr failures
   }
   lappend results "[expr {$passed ? "PASS" : "FAIL"}] $line"
+  return $passed
+}
+
+# summary for the schedule document, one record a line, tab separated
+set summary {}
+proc summary_line {args} {
+  lappend ::summary [join [lmap field $args {regsub -all {\s+} [string trim $field] " "}] \t]
+}
+
+proc arrival_figures {names clock} {
+  lassign [extremes $names $clock] high low
+  return [list [llength $names] [format %.1f [mean_arrival $names $clock]] [format %.1f [lindex $low 1]] \
+    [format %.1f [lindex $high 1]] [format %.1f [expr {[lindex $high 1] - [lindex $low 1]}]]]
 }
 
 set core_sinks [sinks_of core_clk {flop macro gate}]
@@ -273,6 +292,8 @@ foreach clock {core_clk adc_clk hclk} {
   if {![llength $own] || ![llength $members]} {
     error "$clock has [llength $own] flops and [llength $members] port registers"
   }
+  summary_line arrivals $clock unscheduled {*}[arrival_figures $own $clock]
+  summary_line arrivals $clock port {*}[arrival_figures $members $clock]
   set clock_mean [mean_arrival $own $clock]
   set worst_name ""
   set worst -1.0
@@ -288,9 +309,12 @@ foreach clock {core_clk adc_clk hclk} {
 }
 
 # scheduled offsets
-set achieved {}
 dict for {name options} $schedule {
   set members [dict get $options -sinks]
+  set planned [dict get $options -offset]
+  summary_line sinks $name $members
+  summary_line path $name [dict get $options -path]
+  summary_line reason $name [dict get $options -reason]
   set missing {}
   foreach sink $members {
     if {![dict exists $sinks $sink arrivals core_clk]} {
@@ -299,19 +323,19 @@ dict for {name options} $schedule {
   }
   if {[llength $missing]} {
     result 0 "offset $name: core_clk does not reach [join $missing {, }]"
+    summary_line entry $name $planned none [llength $members] FAIL
     continue
   }
   set offset [expr {[mean_arrival $members core_clk] - $mean}]
-  set planned [dict get $options -offset]
   set miss [expr {$offset - $planned}]
   lassign [extremes $members core_clk] high low
-  dict set achieved $name [format %.1f $offset]
   set spread [format "%d sinks, %s %.1f to %s %.1f" [llength $members] {*}$low {*}$high]
   if {[llength $members] == 1} {
     set spread [format "sink %s %.1f" {*}$low]
   }
-  result [expr {abs($miss) <= 20.0}] [format "offset %s %.1f ps against %g planned, off by %.1f, at most 20 (%s)" \
-    $name $offset $planned $miss $spread]
+  set passed [result [expr {abs($miss) <= 20.0}] [format "offset %s %.1f ps against %g planned, off by %.1f, at most 20 (%s)" \
+    $name $offset $planned $miss $spread]]
+  summary_line entry $name $planned [format %.1f $offset] [llength $members] [expr {$passed ? "PASS" : "FAIL"}]
 }
 
 # report
@@ -325,61 +349,24 @@ puts $out "[expr {[llength $results] - $failures}] passed, $failures failed"
 close $out
 puts [exec cat $report_file]
 
-# achieved schedule
-
-# Other corners' figures are kept when the same script measured the same
-# database against the same schedule.
-set stamp [format "# scripts/clock_skew.tcl on %s (sha256 %s) with %s (sha256 %s)" \
-  $database [string range [lindex [exec sha256sum $database] 0] 0 11] \
-  $schedule_file [string range [lindex [exec sha256sum $schedule_file] 0] 0 11]]
-set handoff $checks/skew_schedule_achieved.tcl
-set notes [dict create $corner [format "%s, unscheduled core_clk flops at %.1f ps" $parasitics $mean]]
-set corners [dict create $corner $achieved]
-if {[file isfile $handoff]} {
-  set channel [open $handoff]
-  set lines [split [read $channel] \n]
-  close $channel
-  if {[lindex $lines 0] eq $stamp} {
-    foreach line $lines {
-      if {[regexp {^# corner (\S+): (.*)$} $line -> other note] && $other ne $corner} {
-        dict set notes $other $note
-      }
-    }
-    dict for {name options} [read_schedule $handoff] {
-      if {![dict exists $options -achieved]} continue
-      dict for {other value} [dict get $options -achieved] {
-        if {$other ne $corner} {
-          dict set corners $other $name $value
-        }
-      }
-    }
-  }
+# summary, written whole or not at all
+set records $summary
+set summary {}
+summary_line format clock_skew 1
+summary_line corner $corner
+summary_line database $database [string range [lindex [exec sha256sum $database] 0] 0 11]
+summary_line schedule $schedule_file [string range [lindex [exec sha256sum $schedule_file] 0] 0 11]
+if {$spef ne ""} {
+  summary_line parasitics spef $spef
+} else {
+  summary_line parasitics placement -
 }
-
-set out [open $handoff w]
-puts $out $stamp
-foreach other [dict keys $corner_libs] {
-  if {[dict exists $notes $other]} {
-    puts $out "# corner $other: [dict get $notes $other]"
-  }
-}
-puts $out "# Achieved offsets are in ps from the mean late arrival of unscheduled core_clk flops."
-dict for {name options} $schedule {
-  set values {}
-  foreach other [dict keys $corner_libs] {
-    if {[dict exists $corners $other $name]} {
-      lappend values $other [dict get $corners $other $name]
-    }
-  }
-  puts $out ""
-  puts $out "schedule_entry $name \\"
-  puts $out "  -sinks {[dict get $options -sinks]} \\"
-  puts $out "  -path [list [dict get $options -path]] \\"
-  puts $out "  -offset [dict get $options -offset] \\"
-  puts $out "  -reason [list [dict get $options -reason]] \\"
-  puts $out "  -achieved [list $values]"
-}
+lappend summary {*}$records
+summary_line end
+set out [open $summary_file.new w]
+puts $out [join $summary \n]
 close $out
+file rename -force $summary_file.new $summary_file
 
 if {$failures} {
   puts "clock skew: $failures of [llength $results] limits missed at the $corner corner, see $report_file"

@@ -1257,6 +1257,43 @@ module limequat_srt_tb;
     $display("FIGURE idle_end_ns %0.0f", idle_end);
   endtask
 
+  // idle stretch between two sectors, with STATUS polled on an otherwise quiet bus
+  localparam int IDLE_CYCLES = 5000;
+  localparam int IDLE_POLL_GAP = 16;
+  bit idle_stretch = 1'b0;
+
+  task automatic test_idle();
+    realtime idle_start;
+    realtime idle_end;
+    longint idle_end_cycle;
+    int polls;
+    load_case("b2b_0");
+    ready_mode = READY_HIGH;
+    bus_write(ADDR_IRQ_ENABLE, 32'h1);
+    run_sector(1'b1, 1'b1, 0, 0, 1'b1);
+
+    @(posedge core_clk);
+    #SKEW;
+    idle_start = $realtime;
+    idle_end_cycle = core_cycle + IDLE_CYCLES;
+    idle_stretch = 1'b1;
+    polls = 0;
+    while (core_cycle < idle_end_cycle) begin
+      check_register(ADDR_STATUS, 32'h0, "STATUS between sectors");
+      polls++;
+      repeat (IDLE_POLL_GAP) @(posedge hclk);
+    end
+    idle_stretch = 1'b0;
+    idle_end = $realtime;
+
+    // the same sector again, which must be exact after the stretch
+    run_sector(1'b0, 1'b0, 0, 0, 1'b1);
+
+    $display("FIGURE idle_start_ns %0.0f", idle_start);
+    $display("FIGURE idle_end_ns %0.0f", idle_end);
+    $display("FIGURE idle_polls %0d", polls);
+  endtask
+
   task automatic test_backpressure();
     load_case("backpressure");
     ready_mode = READY_RANDOM;
@@ -1971,6 +2008,7 @@ module limequat_srt_tb;
     power_on();
     case (test_name)
       "workload": test_workload();
+      "idle": test_idle();
       "backpressure": test_backpressure();
       "overflow": test_overflow();
       "reset_core": test_reset_core();
