@@ -1,42 +1,335 @@
 Limequat-SRT integration notes
 ==============================
 
-These notes are for the chip integrator. The ports and registers are in the
-interface manual, and the behaviour behind them in the specification.
+Limequat-SRT is delivered as one flat ASAP7 block, ``limequat_srt``, with a
+die of 226.692 x 140.400 um and a core of 219.780 x 136.080 um inset by
+3.456 um on the west and east edges and 2.160 um on the south and north
+edges. It has 315 signal ports on M4 and M5 at the die edge and one supply
+pair on its M9 straps. The hand-off views are the GDS, the abstract LEF, the
+final netlist, the SPEF, Liberty timing models at SS, TT and FF, and the
+constraints of the ``func`` and ``shift`` modes. The ports and registers are
+specified in the interface manual and the behaviour behind them in the
+specification.
 
-Clocks and resets
------------------
+The design is not signed off. Figures in these notes come from run F3, the
+latest full run, unless another run is named, and are replaced when a newer
+run is recorded in ``runs/``. Figures that rest on the typical-only views of
+the memories are estimates and are marked so.
 
-``core_clk`` (889 ps), ``adc_clk`` (1.0 ns) and ``hclk`` (4.0 ns) are
-asynchronous to each other, and the block synchronizes every crossing itself.
-The block's timing is closed with the port budgets counted from each clock's
-mean arrival at the port registers, so the chip's budget for each interface
-must be split against that mean, not against the clock pin of the block.
+Pins
+----
 
-Each reset may be asserted alone at any time. Its release is synchronized
-inside the block, so two rising edges of the domain's clock pass before the
-domain takes a transfer again. The AHB manager must not start a transfer to
-the block in the first hclk cycle after ``hresetn`` rises: such a transfer is
-ignored (a write is lost and a read returns 0, both with OKAY).
+Each interface sits on one edge, in a region that the floorplan script
+derives from the macro placement (``flow/pins.tcl``). The regions and the
+fixed pins below follow from rules that have not changed since F3. Inside a
+region the pin placer sets the order and position after a first placement of
+the cells, so these can move between runs, and the chip floorplan should
+reserve the whole region. The positions of one placement are listed in `Pin
+positions`_ at the end of these notes.
 
-The detector must treat ``core_rst_n`` as the end of a sector. A core reset
-withdraws ``det_valid`` without ``det_last``, which is the one exception to
-the valid/ready rule at the detector port. After a core reset the decision
-source must restart each array's load from its first word, since the reset
-clears the loaded marks.
+.. list-table:: pin regions, die coordinates in um
+   :header-rows: 1
+   :widths: 22 8 8 22 40
+
+   * - Interface
+     - Edge
+     - Layer
+     - Region along the edge
+     - Rule
+   * - Samples (``adc_*``)
+     - west
+     - M4
+     - y 56.640 to 80.640
+     - 24 um centered on the sample window, between the bottom of
+       ``u_window_b1`` and the top of ``u_window_b0``
+   * - Decision stream (``dec_*``)
+     - north
+     - M5
+     - x 117.864 to 160.216
+     - between the decision pairs, 2 um clear of each
+   * - Detector (``det_*``)
+     - east
+     - M4
+     - y 60.200 to 80.200
+     - 20 um centered on the edge
+   * - AHB-Lite (``h*``, ``irq``)
+     - south
+     - M5
+     - x 157.614 to 215.614
+     - from 2 um east of the tap store, 58 um long
+   * - ``test_mode``, ``scan_en``
+     - south
+     - M5
+     - x 103.346 to 111.346
+     - west of ``core_clk``
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - M5
+     - x 113.346 and 114.346
+     - fixed at the center of the edge and 1 um east of it
+   * - ``scan_in[c]``, ``scan_out[c]``, c = 0 to 15
+     - south
+     - M5
+     - x (c + 0.3) and (c + 0.7) times 14.168
+     - fixed, one sixteenth of the die width per chain
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - south
+     - M5
+     - x 1.5 and 2.5
+     - fixed at the west end
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - south
+     - M5
+     - x 216.614 and 217.614
+     - fixed east of the AHB-Lite region
+
+Pins inside a region are at least two routing tracks apart (0.096 um), so an
+interface takes only a few um of its region. In the placement of commit
+``c9277a6`` the 35 sample pins span 3.3 um and the 132 decision-stream pins
+37.1 um. In that placement every data input drives one buffer and every
+output is driven by one. The clock pins feed their trees, ``scan_en`` feeds a
+tree of buffers, and ``htrans[0]`` is not connected, because an AHB-Lite
+subordinate takes a transfer on ``htrans[1]`` alone.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and the block synchronizes
+every crossing itself. Each enters at one pin and is distributed inside the
+block. ``core_clk`` enters at the center of the south edge, passes a root
+buffer and five unit clock gates placed near the pin, and reaches its flops
+and the ten memories' clock pins through a tree built below each gate.
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, so the chip's clock tree must treat the block's clock pin as a
+sink whose insertion delay is that mean arrival. The hand-off Liberty models
+hold the same information as clock-to-output and setup and hold times at the
+pins, with the block's tree included.
+
+.. list-table:: clock entry and arrival in run F3 (``make clock-skew-slow``, ``-typical`` and ``-fast``)
+   :header-rows: 1
+   :widths: 12 22 8 14 14 14 16
+
+   * - Clock
+     - Entry pin
+     - Corner
+     - Mean arrival of unscheduled flops (ps)
+     - Latest sink (ps)
+     - Skew among unscheduled flops (ps)
+     - Port registers from the mean (ps)
+   * - ``core_clk``
+     - south, M5, x 113.340
+     - SS
+     - 356.6
+     - 412.6
+     - 94.2
+     - 32.7
+   * -
+     -
+     - TT
+     - 277.4
+     - 328.0
+     - 82.5
+     - 24.3
+   * -
+     -
+     - FF
+     - 238.1
+     - 286.9
+     - 77.5
+     - 21.3
+   * - ``adc_clk``
+     - west, M4, in the samples region (y 77.340 in ``c9277a6``)
+     - SS
+     - not recorded
+     - not recorded
+     - not recorded
+     - 9.7
+   * - ``hclk``
+     - south, M5, in the AHB-Lite region (x 163.260 in ``c9277a6``)
+     - SS
+     - not recorded
+     - not recorded
+     - not recorded
+     - 9.2
+
+The specification's limits are 350 ps of insertion delay at every sink, 80 ps
+of skew among unscheduled flops and 30 ps between a port register and its
+clock's mean, so F3 misses all three on ``core_clk`` at SS. The run record
+does not keep the mean arrival of ``adc_clk`` and ``hclk``. The skew check
+writes it for every clock (the ``arrivals`` lines of
+``build/checks/clock_skew_CORNER.summary``), and the next full run will fill
+these rows. The ``core_clk`` figures at the flops do not rest on the memory
+views. The arrivals at the memories' clock pins do, and they are estimates
+(see `Memory views`_).
+
+Shift mode uses the same trees, with every clock at 100 MHz from its own pin.
+
+Port budgets
+------------
+
+A budget is the time that the outside of the block may use, counted from the
+clock edge as it arrives at the mean of the block's registers on that clock.
+The constraints take that mean over every register on the clock at each
+corner (``at_mean_arrival``), and the clock table above gives the project's
+own figure, the mean of the unscheduled flops. An input budget ends when the
+data reaches the block's pin, and an output budget starts when the data
+leaves it. The minimum of 0 ps holds an input stable until the clock's mean
+arrival and lets an output change right after it, so any hold time of the
+register outside must come from the chip's own wiring. In the constraints
+every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF.
+
+.. list-table:: budgets in mode ``func`` (``constraints/func.sdc``)
+   :header-rows: 1
+   :widths: 22 38 10 15 15
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input max / min (ps)
+     - Output max / min (ps)
+   * - Samples
+     - ``adc_valid``, ``adc_data_a``, ``adc_data_b``
+     - adc_clk
+     - 450 / 0
+     -
+   * - Decision stream
+     - ``dec_valid``, ``dec_kind``, ``dec_last``, ``dec_data`` in,
+       ``dec_ready`` out
+     - core_clk
+     - 445 / 0
+     - 445 / 0
+   * - Detector
+     - ``det_ready`` in, ``det_valid``, ``det_last``, ``det_data`` out
+     - core_clk
+     - 400 / 0
+     - 400 / 0
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``hwdata`` in, ``hreadyout``, ``hresp``, ``hrdata``, ``irq`` out
+     - hclk
+     - 2,200 / 0
+     - 2,200 / 0
+   * - Resets
+     - ``core_rst_n``, ``adc_rst_n``
+     - own clock
+     - 0, and at most 889 ps from the pin to every endpoint
+     -
+   * -
+     - ``hresetn``
+     - hclk
+     - 2,200 / 0, and at most 3,089 ps from the pin
+     -
+   * - Scan ports
+     - ``scan_in[c]``, ``scan_out[c]``
+     - chain's clock
+     - 0, and at most one period of the chain's clock
+     - 0, and at most one period
+   * - Test controls
+     - ``test_mode``, ``scan_en``
+     -
+     - held at 0, not timed
+     -
+
+In mode ``shift`` (``constraints/shift.sdc``) every clock has a period of
+10 ns, ``test_mode`` and ``scan_en`` are held at 1, and every input and output
+on a clock, the scan ports included, has a budget of 3,000 / 0 ps on that
+clock. The setup uncertainty is 26.7 ps on ``core_clk``, 30 ps on
+``adc_clk``, 120 ps on ``hclk`` and 300 ps in shift, and the hold uncertainty
+is 10 ps everywhere.
+
+Resets
+------
+
+Each clock has its own reset, asserted low and asynchronously at the pin. Each
+domain has two-stage synchronizers that assert at once and release on the
+second rising edge of the domain's clock after the pin rises, and every other
+register resets synchronously from them. Each domain's clock must therefore
+run while its reset is asserted. A reset of one domain alone has these
+effects, which the specification gives in full in its section on resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - Effect when asserted alone
+     - Ready again
+   * - ``core_rst_n``
+     - Flushes both sides of the capture FIFO, ends an active sector with
+       cause 6 and clears both decision arrays' loaded marks. ``dec_ready``
+       and ``det_valid`` fall in the cycle the reset asserts, and the
+       detector output ends without ``det_last``. The register file keeps
+       its contents, reports STATUS.CORE_RESET and answers START, ABORT and
+       TAPCMD with ERROR.
+     - ``dec_ready`` rises at the second ``core_clk`` rising edge after
+       ``core_rst_n`` rises, and a decision word offered then is taken.
+   * - ``adc_rst_n``
+     - Flushes the capture FIFO and the capture arm. An active sector ends
+       with cause 3 and a closing beat, and a START while ``adc_rst_n`` is
+       asserted ends at once with cause 3.
+     - The capture takes samples again after the next arm.
+   * - ``hresetn``
+     - Returns the register file to its reset values and ends an active
+       sector with cause 7. The decision arrays and the tap store keep their
+       contents. A sector that ends while ``hresetn`` is asserted keeps its
+       status, and ``dec_ready`` stays low, until the AHB side is out of
+       reset.
+     - A transfer whose address phase is at or after the second ``hclk``
+       rising edge after ``hresetn`` rises is taken. An earlier one is
+       ignored (a write is lost and a read returns 0, both with OKAY).
+
+The chip must meet these rules:
+
+- The detector must treat ``core_rst_n`` as the end of a sector.
+  ``core_rst_n`` reaches ``dec_ready`` and ``det_valid`` through logic alone,
+  so they fall within the 889 ps that the constraints allow from the pin, not
+  at a clock edge. The decision source and the detector must take
+  ``core_rst_n`` as a reset of their own side instead of sampling these
+  outputs in that cycle.
+- After a core reset the decision source must load both arrays again from
+  their first words.
+- After ``hresetn`` the software must write LENGTH, TAPSEL, IRQ_ENABLE and
+  TAPDATA0 to TAPDATA7 again before it uses them, since they are back at
+  their reset values.
+
+The specification sets no order for releasing the resets, and the RTL needs
+none. A command issued while the core is in reset gets ERROR, and a START
+while the sample side is in reset ends at once with cause 3, so the software
+should wait until all three are released and STATUS.CORE_RESET reads 0
+before it starts a sector. The testbench releases ``adc_rst_n``,
+``core_rst_n`` and ``hresetn`` in that order at power-up and each one alone
+afterwards. The four-state reset check (``make reset-check``, on F3's final
+netlist) also releases them in the orders ``hresetn``, ``adc_rst_n``,
+``core_rst_n``, then ``core_rst_n``, ``adc_rst_n``, ``hresetn``, then
+``adc_rst_n``, ``hresetn``, ``core_rst_n``, and all together, and found no
+control output unknown. The other two orders have not been simulated.
+
+The shortest assertions that have been simulated are 24 ``core_clk`` cycles
+of ``core_rst_n``, 8 ``adc_clk`` cycles of ``adc_rst_n`` and 2 ``hclk``
+cycles of ``hresetn``. A shorter pulse has not been simulated.
+
+The unit clock gates' enables take the synchronized core reset, whose
+assertion is asynchronous. An assertion close to a rising ``core_clk`` edge
+can therefore clip one gated clock pulse while the logic behind it is being
+reset. The memories behind these gates keep their contents through a core
+reset, and a clipped pulse could corrupt them. Until the design changes,
+``core_rst_n`` should be asserted in step with ``core_clk`` and clear of its
+rising edge.
 
 Sample front end
 ----------------
 
-For a sector of ``L`` samples per reader, the front end supplies
-``C = L + 40`` samples of each reader, two per ``adc_clk`` cycle, with
-``adc_valid`` rising with sample 0 and staying high for ``C / 2`` cycles.
-``adc_valid`` must be low when the block arms the capture, which takes effect within 64
-``adc_clk`` cycles after the START write completes. A front end that holds ``adc_valid`` high
-across the arm gets a late-start abort, and one that drops it early gets a
-capture-gap abort. The extra 40 samples cover a timing offset of up to 32
-samples and the reach of the interpolation filters, and the block discards
-the ones it does not use.
+For a sector of ``L`` samples per reader, the front end supplies ``C = L +
+40`` samples of each reader, two per ``adc_clk`` cycle, with ``adc_valid``
+rising with sample 0 and staying high for ``C / 2`` cycles. ``adc_valid``
+must be low when the block arms the capture, which takes effect within 64
+``adc_clk`` cycles after the START write completes. A front end that holds
+``adc_valid`` high across the arm gets a late-start abort, and one that drops
+it early gets a capture-gap abort. The extra 40 samples cover a timing offset
+of up to 32 samples and the reach of the interpolation filters, and the block
+discards the ones it does not use.
 
 Software sequence
 -----------------
@@ -49,26 +342,487 @@ Software sequence
 4. Start the sample front end, then wait for the done interrupt and read
    STATUS.CAUSE, BEATS and PHASE.
 
-Power and test
---------------
+Supply and IR drop
+------------------
 
-The block has one supply pair, VDD and VSS, fed from the chip's bumps on the
-M9 straps. Its static drop is held to 3% of the supply at the block level, and
-the chip's own share of drop comes on top. The macros' power in the drop
-analysis is the specification's (5 mW per single-port and 3 mW per two-port
-macro).
+The block has one supply pair, VDD and VSS. Its supply pins are the eleven
+M9 straps of its power grid, 1.6 um wide, running the height of the core
+from y 2.151 to 138.249 um. The straps of each rail are 40 um apart and the
+two rails alternate every 20 um. Below them M8 carries straps of each rail
+every 20 um across the core, and M7, M6 and M5 carry finer straps down to the
+M1 and M2 rails.
 
-Scan has 18 chains: 16 on ``core_clk`` (``scan_in[15:0]``), one on
-``adc_clk`` (``scan_in[16]``) and one on ``hclk`` (``scan_in[17]``). Shift runs
-at up to 100 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` makes
-the reset synchronizers transparent, so each reset port resets its domain
-directly during test. The chains invert, because the scan flops of the kit
-have only an inverted output, and the chain order comes with the hand-off
-views.
+The static IR figure assumes that the supply enters at bump sites directly on
+these straps, 40 um apart along each strap and half a pitch apart between the
+rails. Each site feeds about 16 um of its strap, which the sign-off
+configuration models as five feed points 4 um apart
+(``signoff/power_sources.toml``, written by ``make power-sources`` with
+``scripts/power_sources.tcl``).
+
+.. list-table:: supply straps and bump sites, die coordinates in um
+   :header-rows: 1
+   :widths: 10 40 30 20
+
+   * - Rail
+     - M9 strap centers (x)
+     - Bump site centers along each strap (y)
+     - Sites
+   * - VDD
+     - 27.456, 67.456, 107.456, 147.456, 187.456
+     - 30.2, 70.2, 110.2
+     - 15
+   * - VSS
+     - 7.456, 47.456, 87.456, 127.456, 167.456, 207.456
+     - 10.2, 50.2, 90.2, 130.2
+     - 24
+
+With these sites, sign-off's ``ir`` check on F3 gave 4.93% (34.5 mV) on VDD
+at ``u_window_b1`` on the west edge and 2.67% on VSS, against the
+specification's 3% per rail, so VDD fails. F3 loaded the block with 103.1 mW
+at the workload, 76.1 mW of it in the ten memories. The memories' power is
+their Liberty power at typical plus the addition that the limits
+(``signoff/limequat_srt.limits.toml``) then gave, so these figures are
+estimates. The limits have since changed that addition, and the grid of
+commit ``c9277a6`` adds M5 straps over each memory and M7 straps at half the
+pitch, so the next full run will give new figures.
+
+The block's drop is measured from ideal sources at the bump sites. The drop
+in the chip's bumps and package, and in any chip wiring up to these sites,
+adds to it, so the chip's IR limit must be shared out between the top level
+and the block. The block is designed to hold 3% per rail as its share, and
+the top level must hold its own drop within what remains of the chip's limit.
+A top level that feeds the block from fewer or narrower sites than those
+above must have the block's drop checked again with its own sources.
+
+Scan
+----
+
+Scan replaces every flop except the reset synchronizer stages with a scan
+flop and stitches 18 chains by placement. No chain crosses a clock domain or
+ends on a synchronizer's first stage, so the three clocks can shift at any
+phase to each other.
+
+.. list-table:: chains in the placement of commit ``c9277a6``
+   :header-rows: 1
+   :widths: 20 16 20 14 30
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops each
+     - Notes
+   * - 0 to 15
+     - ``core_clk``
+     - ``scan_in[0:15]``, ``scan_out[0:15]``
+     - 403 or 404
+     - chains 0 and 8 hold 404
+   * - 16
+     - ``adc_clk``
+     - ``scan_in[16]``, ``scan_out[16]``
+     - 591
+     -
+   * - 17
+     - ``hclk``
+     - ``scan_in[17]``, ``scan_out[17]``
+     - 353
+     -
+
+The chains hold 7,394 flops in this placement, and F3's chains held 353 to 591
+flops each. Shift runs at up to 100 MHz on every clock from its own pin, with
+``scan_en`` and ``test_mode`` at 1 and the three resets held high. ``scan_en``
+selects the scan input of every flop and opens every clock gate. ``test_mode``
+makes the reset synchronizers pass each reset pin straight to its domain. Each
+flop passes its inverted output to the next, so a chain with an odd number of
+flops returns its input inverted. The order of the flops is given by the final
+netlist, and ``build/reports/scan_chains.txt`` lists each chain's clock,
+length and end flops.
+
+Shift met setup and hold at SS, TT and FF in F3, and ``make scan-shift``
+shifted a pattern through all 18 chains of F3's final netlist. That
+simulation has no delays, so it shows the connections, not the timing. The
+transitions of ``scan_en`` and ``test_mode`` are not timed in either mode,
+because each mode holds them constant. Capture with ``test_mode`` at 1 and
+``scan_en`` at 0 is neither timed nor simulated, and no test patterns have
+been generated.
+
+Keep-outs and routing
+---------------------
+
+The block routes signals on M2 to M7 (M1 for cell pins), its clock trees on M4
+to M7 and its supply on M1, M2 and M5 to M9, with M8 and M9 straps across the
+whole core. The top level must not place cells inside the die outline or route
+over it on M1 to M7, and on M8 and M9 it may only connect to the block's
+supply straps. The abstract LEF that the flow of commit ``c9277a6`` writes
+blocks every metal layer from M1 to M9 over the whole die outline, pins aside.
+Top-level wires reach the signal pins on M4 from the west and east and on M5
+from the south and north. The band between the die edge and the core (3.456 um
+in x and 2.160 um in y) holds only pins and wiring, and the M9 straps stop
+2.151 um short of the south and north die edges.
+
+Inside the block the memories stand flush with three core edges. Reader B's
+sample window column is against the west edge, the four decision memories
+against the north edge (0.24 um away, with the sliver blocked), and the tap
+store and the phase history against the south edge. Channels narrower than
+10 um between memories carry soft blockages that admit only buffers, and the
+tap cells treat each memory with a 2 um halo. None of these reach outside
+the block.
 
 Memory views
 ------------
 
-The SRAM macros come with typical-only timing views. The block applies a 10%
-derate to them at every corner, and every timing and power figure that
-involves a macro is an estimate until characterized views exist.
+The platform's memory macros have typical-only timing views and no layout.
+The block derates their timing by 10% at every corner, early and late, on
+delays and on setup and hold checks. These figures rest on those views and
+are estimates:
+
+- Every path that starts or ends at a memory pin, at every corner, including
+  the sample-window read into the first pass and the hold delay at the memory
+  inputs at FF.
+- The arrivals at the memories' clock pins and the skew schedule's achieved
+  offsets.
+- The memories' power, and with it the block's power at the workload and
+  the static IR drop.
+
+The GDS holds the memory cells as empty abstracts. The chip team must supply
+the memories' layout and characterized views, and the block's timing, power,
+IR drop, DRC and LVS must then be checked again with them.
+
+Pin positions
+-------------
+
+This section is generated by ``make integration-pins``
+(``scripts/integration_pins.tcl``) from the placed database of commit c9277a6.
+Positions are pin centers in um from the lower left corner of the die (226.692
+x 140.400 um), and the extent of a group is measured along its edge. The
+abstract LEF of the hand-off views gives the pin shapes.
+
+==================== ===== ===== ==== ========= =========
+Interface            Edge  Layer Pins From (um) To (um)
+==================== ===== ===== ==== ========= =========
+Samples              west  M4    35   77.340    80.604
+Decision stream      north M5    132  117.948   155.004
+Detector             east  M4    19   60.252    61.980
+AHB-Lite             south M5    89   157.692   193.404
+Core clock and reset south M5    2    113.340   114.348
+Test                 south M5    38   1.500     222.444
+==================== ===== ===== ==== ========= =========
+
+================== ===== ===== ========= =========
+Port               Edge  Layer x (um)    y (um)
+================== ===== ===== ========= =========
+``adc_clk``        west  M4    0.042     77.340
+``adc_data_b[10]`` west  M4    0.042     77.436
+``adc_data_a[4]``  west  M4    0.042     77.532
+``adc_data_b[5]``  west  M4    0.042     77.628
+``adc_data_a[2]``  west  M4    0.042     77.724
+``adc_data_a[15]`` west  M4    0.042     77.820
+``adc_data_a[11]`` west  M4    0.042     77.916
+``adc_rst_n``      west  M4    0.042     78.012
+``adc_data_b[6]``  west  M4    0.042     78.108
+``adc_data_b[2]``  west  M4    0.042     78.204
+``adc_data_b[14]`` west  M4    0.042     78.300
+``adc_data_b[11]`` west  M4    0.042     78.396
+``adc_data_a[9]``  west  M4    0.042     78.492
+``adc_data_a[6]``  west  M4    0.042     78.588
+``adc_data_a[3]``  west  M4    0.042     78.684
+``adc_data_a[7]``  west  M4    0.042     78.780
+``adc_data_a[12]`` west  M4    0.042     78.876
+``adc_data_a[0]``  west  M4    0.042     78.972
+``adc_data_b[7]``  west  M4    0.042     79.068
+``adc_data_b[8]``  west  M4    0.042     79.164
+``adc_data_a[5]``  west  M4    0.042     79.260
+``adc_data_b[4]``  west  M4    0.042     79.356
+``adc_data_a[14]`` west  M4    0.042     79.452
+``adc_data_b[15]`` west  M4    0.042     79.548
+``adc_data_b[13]`` west  M4    0.042     79.644
+``adc_data_b[9]``  west  M4    0.042     79.740
+``adc_data_b[0]``  west  M4    0.042     79.836
+``adc_data_a[8]``  west  M4    0.042     79.932
+``adc_data_b[3]``  west  M4    0.042     80.028
+``adc_data_a[13]`` west  M4    0.042     80.124
+``adc_data_b[12]`` west  M4    0.042     80.220
+``adc_data_a[1]``  west  M4    0.042     80.316
+``adc_data_b[1]``  west  M4    0.042     80.412
+``adc_data_a[10]`` west  M4    0.042     80.508
+``adc_valid``      west  M4    0.042     80.604
+``dec_data[124]``  north M5    117.948   140.358
+``dec_data[122]``  north M5    118.044   140.358
+``dec_data[123]``  north M5    118.140   140.358
+``dec_data[120]``  north M5    118.236   140.358
+``dec_data[119]``  north M5    118.332   140.358
+``dec_data[121]``  north M5    118.428   140.358
+``dec_data[115]``  north M5    118.524   140.358
+``dec_data[117]``  north M5    118.620   140.358
+``dec_data[114]``  north M5    118.716   140.358
+``dec_data[27]``   north M5    118.812   140.358
+``dec_data[25]``   north M5    118.908   140.358
+``dec_data[53]``   north M5    119.004   140.358
+``dec_data[104]``  north M5    119.100   140.358
+``dec_data[22]``   north M5    119.196   140.358
+``dec_data[24]``   north M5    119.292   140.358
+``dec_data[110]``  north M5    119.388   140.358
+``dec_data[23]``   north M5    119.484   140.358
+``dec_data[127]``  north M5    119.580   140.358
+``dec_data[26]``   north M5    119.676   140.358
+``dec_data[112]``  north M5    119.772   140.358
+``dec_data[111]``  north M5    119.868   140.358
+``dec_data[4]``    north M5    119.964   140.358
+``dec_data[100]``  north M5    120.060   140.358
+``dec_data[118]``  north M5    120.156   140.358
+``dec_data[116]``  north M5    120.252   140.358
+``dec_data[126]``  north M5    120.348   140.358
+``dec_data[34]``   north M5    120.444   140.358
+``dec_data[32]``   north M5    120.540   140.358
+``dec_data[51]``   north M5    120.636   140.358
+``dec_data[49]``   north M5    120.732   140.358
+``dec_data[37]``   north M5    120.828   140.358
+``dec_data[28]``   north M5    120.924   140.358
+``dec_data[103]``  north M5    121.020   140.358
+``dec_data[38]``   north M5    121.116   140.358
+``dec_data[39]``   north M5    121.212   140.358
+``dec_data[35]``   north M5    121.308   140.358
+``dec_data[41]``   north M5    121.404   140.358
+``dec_data[107]``  north M5    121.500   140.358
+``dec_data[47]``   north M5    121.596   140.358
+``dec_data[45]``   north M5    121.692   140.358
+``dec_data[29]``   north M5    121.788   140.358
+``dec_data[59]``   north M5    121.884   140.358
+``dec_data[60]``   north M5    121.980   140.358
+``dec_data[61]``   north M5    122.076   140.358
+``dec_data[62]``   north M5    122.172   140.358
+``dec_data[66]``   north M5    122.268   140.358
+``dec_data[82]``   north M5    122.364   140.358
+``dec_data[67]``   north M5    122.460   140.358
+``dec_data[72]``   north M5    122.556   140.358
+``dec_data[79]``   north M5    122.652   140.358
+``dec_kind``       north M5    122.748   140.358
+``dec_data[98]``   north M5    122.844   140.358
+``dec_data[63]``   north M5    122.940   140.358
+``dec_data[86]``   north M5    123.036   140.358
+``dec_data[90]``   north M5    123.132   140.358
+``dec_data[99]``   north M5    123.228   140.358
+``dec_data[55]``   north M5    123.324   140.358
+``dec_data[88]``   north M5    123.516   140.358
+``dec_data[64]``   north M5    123.612   140.358
+``dec_data[95]``   north M5    124.476   140.358
+``dec_data[68]``   north M5    124.572   140.358
+``dec_data[74]``   north M5    124.668   140.358
+``dec_data[65]``   north M5    124.860   140.358
+``dec_data[58]``   north M5    125.244   140.358
+``dec_data[87]``   north M5    125.340   140.358
+``dec_data[70]``   north M5    125.436   140.358
+``dec_data[56]``   north M5    125.628   140.358
+``dec_data[101]``  north M5    126.012   140.358
+``dec_data[52]``   north M5    126.108   140.358
+``dec_data[78]``   north M5    126.204   140.358
+``dec_data[43]``   north M5    126.396   140.358
+``dec_data[40]``   north M5    126.684   140.358
+``dec_data[54]``   north M5    126.780   140.358
+``dec_data[69]``   north M5    127.356   140.358
+``dec_data[20]``   north M5    127.548   140.358
+``dec_data[106]``  north M5    127.644   140.358
+``dec_data[16]``   north M5    127.740   140.358
+``dec_data[81]``   north M5    127.836   140.358
+``dec_data[46]``   north M5    127.932   140.358
+``dec_data[83]``   north M5    128.028   140.358
+``dec_data[75]``   north M5    128.124   140.358
+``dec_data[30]``   north M5    128.220   140.358
+``dec_data[6]``    north M5    128.316   140.358
+``dec_data[57]``   north M5    128.412   140.358
+``dec_data[80]``   north M5    128.508   140.358
+``dec_data[91]``   north M5    128.604   140.358
+``dec_data[109]``  north M5    128.700   140.358
+``dec_data[94]``   north M5    128.796   140.358
+``dec_data[85]``   north M5    129.468   140.358
+``dec_data[93]``   north M5    129.852   140.358
+``dec_data[21]``   north M5    129.948   140.358
+``dec_data[73]``   north M5    130.140   140.358
+``dec_last``       north M5    130.428   140.358
+``dec_data[92]``   north M5    130.524   140.358
+``dec_data[97]``   north M5    130.716   140.358
+``dec_data[19]``   north M5    130.908   140.358
+``dec_data[102]``  north M5    131.004   140.358
+``dec_data[36]``   north M5    131.100   140.358
+``dec_data[105]``  north M5    131.196   140.358
+``dec_data[77]``   north M5    132.636   140.358
+``dec_data[108]``  north M5    133.308   140.358
+``dec_data[125]``  north M5    133.692   140.358
+``dec_data[76]``   north M5    134.556   140.358
+``dec_data[33]``   north M5    134.844   140.358
+``dec_data[50]``   north M5    135.036   140.358
+``dec_valid``      north M5    135.708   140.358
+``dec_data[3]``    north M5    135.804   140.358
+``dec_data[71]``   north M5    136.668   140.358
+``dec_data[31]``   north M5    136.956   140.358
+``dec_data[18]``   north M5    137.052   140.358
+``dec_data[17]``   north M5    137.724   140.358
+``dec_ready``      north M5    138.012   140.358
+``dec_data[44]``   north M5    138.108   140.358
+``dec_data[2]``    north M5    139.068   140.358
+``dec_data[42]``   north M5    140.508   140.358
+``dec_data[96]``   north M5    140.604   140.358
+``dec_data[89]``   north M5    141.276   140.358
+``dec_data[5]``    north M5    142.236   140.358
+``dec_data[113]``  north M5    142.716   140.358
+``dec_data[48]``   north M5    144.348   140.358
+``dec_data[1]``    north M5    144.444   140.358
+``dec_data[7]``    north M5    145.212   140.358
+``dec_data[84]``   north M5    145.788   140.358
+``dec_data[9]``    north M5    146.076   140.358
+``dec_data[8]``    north M5    147.132   140.358
+``dec_data[10]``   north M5    147.804   140.358
+``dec_data[13]``   north M5    150.204   140.358
+``dec_data[14]``   north M5    151.836   140.358
+``dec_data[0]``    north M5    152.700   140.358
+``dec_data[15]``   north M5    154.332   140.358
+``dec_data[11]``   north M5    154.620   140.358
+``dec_data[12]``   north M5    155.004   140.358
+``det_data[8]``    east  M4    226.650   60.252
+``det_data[15]``   east  M4    226.650   60.348
+``det_data[2]``    east  M4    226.650   60.444
+``det_data[6]``    east  M4    226.650   60.540
+``det_data[11]``   east  M4    226.650   60.636
+``det_data[5]``    east  M4    226.650   60.732
+``det_valid``      east  M4    226.650   60.828
+``det_data[9]``    east  M4    226.650   60.924
+``det_data[12]``   east  M4    226.650   61.020
+``det_data[10]``   east  M4    226.650   61.116
+``det_last``       east  M4    226.650   61.212
+``det_data[1]``    east  M4    226.650   61.308
+``det_data[3]``    east  M4    226.650   61.404
+``det_data[4]``    east  M4    226.650   61.500
+``det_ready``      east  M4    226.650   61.596
+``det_data[13]``   east  M4    226.650   61.692
+``det_data[7]``    east  M4    226.650   61.788
+``det_data[14]``   east  M4    226.650   61.884
+``det_data[0]``    east  M4    226.650   61.980
+``scan_in[16]``    south M5    1.500     0.240
+``scan_out[16]``   south M5    2.508     0.240
+``scan_in[0]``     south M5    4.236     0.240
+``scan_out[0]``    south M5    9.900     0.240
+``scan_in[1]``     south M5    18.396    0.240
+``scan_out[1]``    south M5    24.108    0.240
+``scan_in[2]``     south M5    32.604    0.240
+``scan_out[2]``    south M5    38.268    0.240
+``scan_in[3]``     south M5    46.764    0.240
+``scan_out[3]``    south M5    52.428    0.240
+``scan_in[4]``     south M5    60.924    0.240
+``scan_out[4]``    south M5    66.588    0.240
+``scan_in[5]``     south M5    75.084    0.240
+``scan_out[5]``    south M5    80.748    0.240
+``scan_in[6]``     south M5    89.244    0.240
+``scan_out[6]``    south M5    94.908    0.240
+``scan_en``        south M5    103.356   0.042
+``scan_in[7]``     south M5    103.452   0.240
+``scan_out[7]``    south M5    109.116   0.240
+``test_mode``      south M5    111.324   0.042
+``core_clk``       south M5    113.340   0.240
+``core_rst_n``     south M5    114.348   0.240
+``scan_in[8]``     south M5    117.612   0.240
+``scan_out[8]``    south M5    123.276   0.240
+``scan_in[9]``     south M5    131.772   0.240
+``scan_out[9]``    south M5    137.436   0.240
+``scan_in[10]``    south M5    145.932   0.240
+``scan_out[10]``   south M5    151.596   0.240
+``hwrite``         south M5    157.692   0.042
+``haddr[6]``       south M5    157.788   0.042
+``hwdata[6]``      south M5    157.884   0.042
+``hwdata[2]``      south M5    157.980   0.042
+``hwdata[16]``     south M5    158.076   0.042
+``hwdata[10]``     south M5    158.172   0.042
+``hrdata[8]``      south M5    158.268   0.042
+``haddr[11]``      south M5    158.364   0.042
+``hwdata[4]``      south M5    158.460   0.042
+``haddr[3]``       south M5    158.556   0.042
+``hrdata[3]``      south M5    158.652   0.042
+``hrdata[5]``      south M5    158.748   0.042
+``hwdata[14]``     south M5    158.844   0.042
+``hrdata[9]``      south M5    158.940   0.042
+``hreadyout``      south M5    159.036   0.042
+``hrdata[14]``     south M5    159.132   0.042
+``hsize[0]``       south M5    159.228   0.042
+``hsel``           south M5    159.324   0.042
+``haddr[7]``       south M5    159.420   0.042
+``hsize[2]``       south M5    159.516   0.042
+``hrdata[0]``      south M5    159.612   0.042
+``hwdata[11]``     south M5    159.708   0.042
+``hrdata[15]``     south M5    159.804   0.042
+``hwdata[15]``     south M5    159.900   0.042
+``hrdata[6]``      south M5    159.996   0.042
+``scan_in[11]``    south M5    160.092   0.240
+``hwdata[7]``      south M5    160.188   0.042
+``hwdata[3]``      south M5    160.284   0.042
+``haddr[10]``      south M5    160.380   0.042
+``haddr[2]``       south M5    160.476   0.042
+``hwdata[12]``     south M5    160.572   0.042
+``haddr[8]``       south M5    160.668   0.042
+``hrdata[10]``     south M5    160.764   0.042
+``hrdata[13]``     south M5    160.860   0.042
+``hrdata[1]``      south M5    160.956   0.042
+``hwdata[8]``      south M5    161.052   0.042
+``hrdata[7]``      south M5    161.148   0.042
+``hready``         south M5    161.244   0.042
+``hresp``          south M5    161.340   0.042
+``hsize[1]``       south M5    161.436   0.042
+``hwdata[0]``      south M5    161.532   0.042
+``hwdata[13]``     south M5    161.628   0.042
+``htrans[1]``      south M5    161.724   0.042
+``hwdata[5]``      south M5    161.820   0.042
+``hwdata[9]``      south M5    161.916   0.042
+``haddr[1]``       south M5    162.012   0.042
+``haddr[5]``       south M5    162.108   0.042
+``haddr[4]``       south M5    162.204   0.042
+``hrdata[12]``     south M5    162.300   0.042
+``hrdata[11]``     south M5    162.396   0.042
+``hrdata[16]``     south M5    162.492   0.042
+``hwdata[1]``      south M5    162.588   0.042
+``haddr[9]``       south M5    162.684   0.042
+``hrdata[4]``      south M5    162.780   0.042
+``hresetn``        south M5    162.876   0.042
+``hrdata[31]``     south M5    162.972   0.042
+``hrdata[2]``      south M5    163.068   0.042
+``haddr[0]``       south M5    163.164   0.042
+``hclk``           south M5    163.260   0.042
+``htrans[0]``      south M5    163.356   0.042
+``scan_out[11]``   south M5    165.756   0.240
+``irq``            south M5    170.364   0.042
+``scan_in[12]``    south M5    174.252   0.240
+``hwdata[31]``     south M5    176.028   0.042
+``scan_out[12]``   south M5    179.916   0.240
+``hrdata[29]``     south M5    181.116   0.042
+``hrdata[30]``     south M5    181.500   0.042
+``hrdata[28]``     south M5    182.940   0.042
+``hrdata[27]``     south M5    183.132   0.042
+``hrdata[26]``     south M5    183.228   0.042
+``hrdata[18]``     south M5    184.284   0.042
+``hwdata[28]``     south M5    184.572   0.042
+``hrdata[17]``     south M5    184.668   0.042
+``hrdata[22]``     south M5    184.860   0.042
+``hrdata[20]``     south M5    185.052   0.042
+``hwdata[30]``     south M5    185.148   0.042
+``hwdata[29]``     south M5    185.724   0.042
+``hrdata[19]``     south M5    186.108   0.042
+``hrdata[24]``     south M5    186.204   0.042
+``hrdata[21]``     south M5    186.300   0.042
+``hrdata[25]``     south M5    186.396   0.042
+``hrdata[23]``     south M5    186.492   0.042
+``scan_in[13]``    south M5    188.460   0.240
+``hwdata[26]``     south M5    188.988   0.042
+``hwdata[27]``     south M5    189.276   0.042
+``hwdata[17]``     south M5    189.372   0.042
+``hwdata[18]``     south M5    189.756   0.042
+``hwdata[25]``     south M5    190.620   0.042
+``hwdata[19]``     south M5    191.100   0.042
+``hwdata[21]``     south M5    191.868   0.042
+``hwdata[22]``     south M5    192.444   0.042
+``hwdata[20]``     south M5    192.540   0.042
+``hwdata[23]``     south M5    193.212   0.042
+``hwdata[24]``     south M5    193.404   0.042
+``scan_out[13]``   south M5    194.124   0.240
+``scan_in[14]``    south M5    202.620   0.240
+``scan_out[14]``   south M5    208.284   0.240
+``scan_in[17]``    south M5    216.636   0.240
+``scan_in[15]``    south M5    216.780   0.240
+``scan_out[17]``   south M5    217.596   0.240
+``scan_out[15]``   south M5    222.444   0.240
+================== ===== ===== ========= =========

@@ -146,7 +146,8 @@ asserted, holds with its data until ready.
      - out
      - 18
      - per chain
-     - chain outputs, tied low in the RTL
+     - chain outputs, tied low in the RTL and driven by the chains in the
+       netlist
 
 AHB-Lite transfers
 ------------------
@@ -160,10 +161,11 @@ high). Writes to read-only bits are ignored. Reads of write-only registers
 return 0.
 
 Writes to CMD and TAPCMD are held in at least one wait state (``hreadyout``
-low) until the core has acted on them. Every other transfer completes with no
-wait state. Bits not named in the register table read as 0. ``irq`` is the
-AND of the two DONE register bits, so it follows them at the same ``hclk``
-edge.
+low) until the core has acted on them. A CMD write with neither command bit
+set is held for one wait state and has no effect. Every other transfer
+completes with no wait state. Bits not named in the register table read as 0.
+``irq`` is the AND of the two DONE register bits, so it follows them at the
+same ``hclk`` edge.
 
 Registers
 ---------
@@ -252,6 +254,47 @@ WRITE = 0 reads the entry into them. The write is held until the access has
 completed. START, ABORT and TAPCMD get ERROR while the core is in reset
 (STATUS.CORE_RESET high), and a command waiting for the core when the core
 reset asserts is answered with ERROR.
+
+Between sectors
+---------------
+
+Between sectors only the sequencer, the synchronizers, the command and status
+handshakes and the read side of the capture FIFO run on ``core_clk``, with
+the register file on ``hclk`` and the capture control and the FIFO's write
+side on ``adc_clk``. The rest of the core sits behind five clock gates, which
+open as below. A sector runs while the sequencer is in its ARM, RUN or FLUSH
+state, and every gate is also open while the core is in reset or ``scan_en``
+is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Gate
+     - Clocks
+     - Open while
+   * - ``u_gate_window``
+     - window writer, sample window
+     - a sector runs, or the writer has a word to write
+   * - ``u_gate_first``
+     - first pass, phase history write port
+     - a sector runs
+   * - ``u_gate_second``
+     - second pass, phase history read port
+     - a sector runs
+   * - ``u_gate_decision``
+     - decision loader and readers, decision arrays
+     - ``dec_valid`` is high, a decision word is being written, or a sector
+       runs
+   * - ``u_gate_tap``
+     - tap store
+     - a tap-set load, a write-back or a TAPCMD access is requested or in
+       progress
+
+With ``dec_valid`` low and no TAPCMD access, none of the gated units is
+clocked between sectors. The specification limits the
+standard-cell power in this state to 15% of the power during a sector, and
+the verification document describes how it is measured.
 
 Where requests meet
 -------------------

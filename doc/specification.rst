@@ -637,25 +637,105 @@ Mode ``func`` has the three clocks above. Mode ``shift`` is scan shift, with
 ``scan_en`` and ``test_mode`` at 1 and every clock at 100 MHz from its own
 port. Both modes are signed off at SS (0.63 V, 100 C), TT and FF with 5% OCV.
 
-``core_clk`` enters at the centre of the south edge. A root buffer drives one
-clock gate for each unit group (window writer, first pass, second pass,
-decision loader and readers, tap store), placed near the root, and the tree is
-built below each gate. Registers that must run between sectors (sequencer,
-synchronizers, handshakes, gate enables) stay on an ungated branch. Synthesis
-adds gates for register banks with their own enable. Every clock gate opens
-when ``scan_en`` is high.
+``core_clk`` enters at the centre of the south edge. A root buffer beside
+the entry drives one clock gate for each unit group (window writer, first
+pass, second pass, decision loader and readers, tap store) and one buffer
+for the ungated branch, all in one row at the entry. Registers that must run
+between sectors (sequencer, synchronizers, handshakes, gate enables) stay
+on the ungated branch. Synthesis adds gates for register banks with their
+own enable. Every clock gate opens when ``scan_en`` is high.
+
+The tree below the entry is built in four levels, each with its own rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built by
+     - Rule
+   * - Trunk
+     - the clock-tree script
+     - One wire from the entry cell to a trunk buffer at the middle of the
+       branch's loads, with repeaters spaced evenly along it. Branches whose
+       trees are shallow take more repeaters than their length needs, so
+       that their flops arrive with those of the first and second pass.
+   * - Bank gates
+     - the clock-tree script
+     - Each bank gate is copied once for each group of at most 24 nearby
+       flops within 40 um, and each copy is placed at its flops. The copies
+       share the gate's enable and test enable.
+   * - Distribution
+     - the tree builder
+     - Below each trunk buffer and each gate copy, with leaf clusters of at
+       most 20 sinks within 40 um. The builder is given exactly these nets,
+       so it neither buffers a trunk again nor balances one branch against
+       another, and adds no delay cells.
+   * - Leaves
+     - the clock-tree script
+     - Flops that hang on a trunk without a bank gate get a leaf buffer at
+       their flops, hung on the branch's tree net whose arrival comes
+       closest to the mean of the gated flops. A gate copy that drives its
+       flops directly gets a leaf buffer below it as well. Macro clock pins
+       hang the same way at their scheduled offset, each with a buffer
+       beside its pin, and the four window memories share one driver.
+
+The budget follows from the structure's stages. The figures below are the
+mean arrivals of tree C13 at SS with parasitics estimated from placement,
+before the schedule stage, and rest in part on the macros' typical-only
+views, so they are estimates. Routing adds the wire that the estimate
+leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Root buffer output
+     - 30
+     - 21
+     - 17
+   * - Unit gate output
+     - 57 to 69
+     - 42 to 48
+     - 34 to 37
+   * - Trunk buffer output
+     - 95 to 208
+     - 71 to 162
+     - 59 to 139
+   * - Gate copy clock pin (mean by branch)
+     - 229 to 243
+     - 179 to 189
+     - 153 to 162
+   * - Gated flops (mean by branch)
+     - 287 to 302
+     - 223 to 234
+     - 190 to 199
+   * - All flops (min, mean, max)
+     - 212, 293, 322
+     - 164, 228, 257
+     - 140, 195, 226
 
 Insertion delay is at most 350 ps at every sink. The tree to unscheduled
-flops, root gate included, is budgeted at 300 ps, which leaves 50 ps for late
-offsets. Flops without a scheduled offset lie within 80 ps of each other, and
-every register on a port path within 30 ps of its clock's mean arrival at
-every corner, because the port budgets count from that mean. The skew
-schedule (``constraints/skew_schedule.tcl``) names for each entry its sinks,
-the path that needs it, its offset from the mean arrival of unscheduled flops
-and the achieved value, which must lie within 20 ps. Macro clock pins take
-early or zero offsets, because each macro input already needs about 20 ps of
-hold delay at FF and a late macro clock adds to it. No port register and no
-synchronizer stage has an offset.
+flops, root gate included, is budgeted at 300 ps on average, which leaves
+50 ps for late offsets. Flops without a scheduled offset lie within 80 ps of
+each other, and every register on a port path within 30 ps of its clock's
+mean arrival at every corner, because the port budgets count from that
+mean. The skew schedule (``constraints/skew_schedule.tcl``) names for each
+entry its sinks, the path that needs it, its offset from the mean arrival
+of unscheduled flops and the achieved value, which must lie within 20 ps.
+Macro clock pins take early or zero offsets, because each macro input
+already needs about 20 ps of hold delay at FF and a late macro clock adds
+to it. No port register and no synchronizer stage has an offset.
+
+The achieved offset of every entry at SS, TT and FF, with the mean and
+spread of the arrivals at each clock's unscheduled flops and port
+registers, is listed in the skew schedule document
+(``doc/skew_schedule.rst``). ``make skew-schedule`` generates it from the
+final database and its extracted parasitics, and it names the run and
+commit that the figures come from. ``make clock-budget`` prints the
+arrivals by branch and stage at one corner.
 
 Floorplan sizes
 ---------------

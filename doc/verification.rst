@@ -6,8 +6,9 @@ and the interface manual, not from the RTL. It drives the sample port, the
 decision stream, the detector port and the AHB-Lite port, and compares every
 detector beat, STATUS, BEATS, PHASE, the interrupt and the written-back taps
 with the cases that the reference model writes into ``tests/cases``. Inputs
-change 0.1 ns after a clock edge and outputs are sampled at the edge.
-Verilator is the simulator.
+change 0.1 ns after a clock edge and outputs are sampled at the edge. The
+clocks run at 0.889 ns (``core_clk``), 1.0 ns (``adc_clk``) and 4.0 ns
+(``hclk``) with fixed phases. Verilator is the simulator.
 
 Runs
 ----
@@ -29,61 +30,175 @@ Runs
    * - ``reset_core``, ``reset_adc``, ``reset_host``
      - each reset alone in mid-traffic, the port behaviour of the
        specification's reset table, an access in the first cycle after the
-       reset ends, then an exact sector
+       reset ends, then an exact sector; ``reset_core`` also breaks a
+       decision load with a tap-store read waiting, ``reset_adc`` starts a
+       sector during the ADC reset (cause 3), and ``reset_host`` also resets
+       an idle block
    * - ``registers``
      - register map, access types, ERROR cases, refused starts, tap store
        access and the write-back merge
    * - ``decisions``
      - interleaved loads, a start during a load, a short load, a reload
    * - ``lengths``
-     - lengths 64, 1,000 and 1,002, an odd length, negative drift
+     - lengths 64, 1,000, 1,002 and 4,000, an odd length, negative drift
    * - ``back_to_back``
      - short sectors in sequence, write-back, and an abort swept across the
        last beat of 32 sectors
    * - ``capture_faults``
-     - late start (cause 4), capture gap (cause 5), start during an ADC reset
-       (cause 3)
+     - late start (cause 4), capture gap (cause 5), and software aborts
+       before the first sample, in mid-sector and with a beat on offer
    * - ``arithmetic``
      - every saturation at both rails and every Booth digit value at every
        equalizer tap position
 
-The twelve runs take about 3.4 s of CPU together. The same bench, built with
-the design's EQ_TAPS set to 3, 4 and 6 (``make bench-eq-taps``), gives the
-same ``sector_cycles`` and ``burst_rate``.
+The same bench, built with the design's EQ_TAPS set to 3, 4 and 6 (``make
+bench-eq-taps``), gives the same ``sector_cycles`` and ``burst_rate``.
 
 Results
 -------
 
-On commit ``91ee8ff``, ``signoff run --only
-lock,design,bench,coverage,mutants`` passed with line coverage 99.8% and
-branch coverage 99.1%. The mutants caught 29 of 30 over all modules (bar 26)
-and 18 of 20 in control logic (bar 14).
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 20
 
-Three survivors of the current draw cannot be reached from the ports, and
-each was checked by building it into the RTL and running all twelve runs:
+   * - Figure
+     - Limit
+     - Result
+     - Source
+   * - ``sector_cycles``, one 37,000-sample sector
+     - at most 22,500
+     - 21,389
+     - run F3, sign-off's bench
+   * - ``burst_rate``, beats per 1,000 cycles
+     - at least 990
+     - 1,000
+     - run F3, sign-off's bench
+   * - line coverage
+     - at least 90%
+     - 99.8% (1,196 of 1,198)
+     - ``signoff run --only coverage,mutants`` at commit ``c9277a6``
+   * - branch coverage
+     - at least 90%
+     - 99.1% (533 of 538)
+     - same run
+   * - mutants caught, all modules
+     - 26 of 30
+     - 29 of 30
+     - same run
+   * - mutants caught, control logic
+     - 14 of 20
+     - 18 of 20
+     - same run
 
-- A carry term in the second pass's per-reader sum (``prefix_adder``, bit 23).
-  Every equalizer product is below 2^18 in magnitude, so both adder inputs
-  are sign extension from bit 20 up, and a carry generated at bit 22 never
-  meets a propagate at bit 23.
-- ``state == LOAD`` stuck at 1 on the sequencer's coefficient load. The extra
-  load happens on the write-back read, after the last beat, when the units
-  that use the coefficients are clocked off, and the next start loads them
-  again.
-- ``slopes_done`` stuck at 0 in the smoother. The mutant computes one slope
-  that is never taken and reads the finished phase history, and everything
-  is cleared at the next sector start.
+The RTL and the testbench at commit ``c9277a6`` are those of run F3 (RTL
+frozen at ``0bb05f6``). In F3 sign-off's gate-level simulation passed every
+run on the synthesized and the final netlist, the scan shift simulation
+(``make scan-shift``) shifted a pattern through all 18 chains of the final
+netlist, and the four-state reset simulation (``make reset-check``) found no
+control output unknown over 3,824 samples and 133 register reads. All three
+simulate the netlist without delays.
+
+The lines and branches that no run reaches are these:
+
+- The ``default`` arm of the sequencer's state case (``sequencer.sv``, lines
+  178 and 179), which no reachable state code selects.
+- The capture control's idle state with the arm high but not rising
+  (``capture_control.sv``, line 100).
+- The phase-history writer holding a completed word because the smoother
+  still needs the word it would overwrite (``first_phase_writer.sv``, line
+  74), which the specification expects never to happen in a sector that the
+  window admits.
+- The ``test_mode`` arm of the reset synchronizer (``reset_sync.sv``, line
+  22), since the bench holds ``test_mode`` at 0.
+- The tap store's idle state clocked with no request (``tap_store.sv``, line
+  43), since its clock gate opens only on a request.
+
+Mutant survivors
+----------------
+
+The draw at commit ``c9277a6`` leaves the same three survivors as the draw on
+commit ``91ee8ff``. Sign-off ran each through all twelve runs and every run
+passed. None of them can change an output that the ports show:
+
+- A carry term of the 26-bit adder that sums reader A's products for lane 1 in
+  the second-pass equalizer (``prefix_adder.sv``, line 27, a generate and
+  propagate term stuck at 0). On ``91ee8ff`` this term was at bit 23. Every
+  equalizer product is below 2^18 in magnitude, so both adder inputs are sign
+  extension from bit 20 up, and a carry generated at bit 22 never meets a
+  propagate at bit 23.
+- ``state == LOAD`` stuck at 1 on the sequencer's coefficient load
+  (``sequencer.sv``, line 199). The extra load happens on the write-back
+  read, after the last beat, when the units that use the coefficients are
+  clocked off, and the next start loads them again.
+- ``slopes_done`` stuck at 0 in the smoother (``smoother.sv``, line 250). The
+  mutant computes one slope that is never taken and reads the finished
+  phase history, and everything is cleared at the next sector start.
+
+Idle power
+----------
+
+The specification limits standard-cell power between sectors to 15% of the
+power during a sector. The figure is measured from simulation of the final
+netlist:
+
+1. The bench provides two stretches of activity: an idle stretch between
+   two sectors, in which ``adc_valid`` and ``dec_valid`` are low,
+   ``det_ready`` is high and the AHB side at most polls STATUS, and the
+   workload sector.
+2. The final netlist is simulated without delays, with the memories' own
+   models, and the switching activity of every net is recorded over a
+   window in the idle stretch and a window in the workload sector at full
+   rate.
+3. Each window's activity is annotated on the final database with its SPEF,
+   and the standard-cell power (sequential, combinational and clock network,
+   the memories left out) is reported at TT (0.7 V, 25 C).
+4. The figure is the idle window's standard-cell power as a percentage of
+   the workload window's.
+
+The figure is to be measured. It replaces the estimate from activity that
+the timer propagates, which is recorded with run F3. The second part of the
+target, at least 95% of flops behind a clock gate, is 97.7% (7,233 of 7,406)
+in F3 (``make own-targets``).
 
 Not covered
 -----------
 
-- A reset pulse shorter than a few cycles of the slowest clock. The
-  handshakes rely on it to clear both sides, and no run makes one.
-- An abort during the LOAD state, and aborts from the ADC, host or capture
-  faults at a known beat index. For those, the bench checks only the
-  valid/ready rule and the closing beat.
-- The loop latency of 12 pairs is checked by immediate assertions in the
-  first pass and by the exact comparison with the model, whose output depends
-  on it. The capture FIFO's occupancy is not asserted.
-- Gate-level simulation, the scan shift simulation and the four-state reset
-  simulation have not been run.
+- A reset pulse shorter than those simulated: 24 ``core_clk`` cycles of
+  ``core_rst_n``, 8 ``adc_clk`` cycles of ``adc_rst_n`` and 2 ``hclk`` cycles
+  of ``hresetn``.
+- Two or three resets asserted or released together during traffic. The
+  bench asserts one at a time. The four-state reset check asserts all three
+  together and releases them together and in three orders, with no traffic,
+  and looks only for unknown values.
+- The release orders ``hresetn``, ``core_rst_n``, ``adc_rst_n`` and
+  ``core_rst_n``, ``hresetn``, ``adc_rst_n``.
+- An abort of any cause in the sequencer's LOAD state, and a core or host
+  reset during the end-of-sector write-back.
+- The beat at which the closing beat comes after an ADC reset, a host reset,
+  a capture gap or an overflow. For these the bench checks the beats before
+  it and the closing beat itself, wherever it comes. Only the software abort
+  with a beat on offer has its closing beat at a known index.
+- A core reset while a TAPCMD write waits for the core (the bench breaks a
+  TAPCMD read), and ``hresetn`` while a CMD or TAPCMD write waits.
+- ``adc_rst_n`` with no sector active, and during the wait for the arm.
+- A sample stream that starts before the last allowed point. The bench always
+  raises ``adc_valid`` 64 ``adc_clk`` cycles after START completes.
+- A sector longer than 37,000 samples run to its end. A 65,536-sample sector
+  is only started and aborted before its first sample.
+- EQ_TAPS = 5. The bench is built at 3, 4 and 6.
+- Other clock periods and phases than the fixed ones above. The capture
+  FIFO's occupancy is not asserted, so its worst case of 7 entries is not
+  checked.
+- Back-to-back AHB-Lite transfers, with an address phase in the previous
+  transfer's data phase, run only in ``reset_host``, right after ``hresetn``
+  is released. The bench otherwise leaves an idle cycle between transfers,
+  and never drives a SEQ transfer.
+- ``test_mode`` or ``scan_en`` at 1 in the functional bench, and scan capture
+  anywhere. Scan shift is simulated at gate level only, without delays.
+- Simulation with delays. Timing is covered by static analysis alone, and
+  the crossings by sign-off's structural check, so metastability is not
+  simulated.
+- The lines and branches listed under `Results`_.
+
+The loop latency of 12 pairs is checked by immediate assertions in the first
+pass and by the exact comparison with the model, whose output depends on it.
