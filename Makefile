@@ -228,12 +228,13 @@ check-floorplan: $(PLACED_DB)
 	$(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/check_floorplan.log
 
 early: $(PLACED_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DB)
 
 # Every landing runs the flow through placement in a build of its own, where
 # placement leaves timing to the main build to stay within CI's time.
+CI_PLACE_CHECKS = check-floorplan early
 ci-place:
-	$(MAKE) check-floorplan early BUILD_DIR=$(BUILD_DIR)/ci PLACE_TIMING=0
+	$(MAKE) $(CI_PLACE_CHECKS) BUILD_DIR=$(BUILD_DIR)/ci PLACE_TIMING=0
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(STAMPS)
