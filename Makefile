@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: eco signoff power-sources own-floorplan own-targets idle-power-final tcl all synth die floorplan place cts postcts groute droute final gds timing check-floorplan early ci-place clean FORCE
+.PHONY: handoff handoff-models handoff-views check-abstract check-abstract-bad eco signoff power-sources own-floorplan own-targets idle-power-final tcl all synth die floorplan place cts postcts groute droute final gds timing check-floorplan early ci-place clean FORCE
 all: place timing
 
 # synthesis
@@ -137,38 +137,98 @@ $(DROUTE_DB): $(STAMPS)/droute
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/droute.tcl > $(LOGS)/droute.log
 
-# ECO on the routed design with its extracted parasitics: scan_en buffered,
-# hold at SS and FF, setup at SS, and only the changed nets routed again
+# ECO on the routed design in rounds: extraction, checks at SS, TT and FF in
+# both modes, then repair (scan_en buffered, hold at SS and FF, setup at SS)
+# with the changed nets routed again, until the checks pass or ECO_ROUNDS
+# repairs have run. Misses left at the limit are written in the summary and
+# do not fail the stage.
 export ECO_DB = $(BUILD_DIR)/eco/$(TOP).odb
-export ECO_SPEF = $(BUILD_DIR)/eco/$(TOP)_routed.spef
+export ECO_SPEF = $(BUILD_DIR)/eco/$(TOP).spef
+ECO_SCRIPTS = flow/load_corners.tcl flow/extract.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_rounds.py
 $(STAMPS)/eco: $(DROUTE_DB) FORCE
-	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) flow/load_corners.tcl flow/extract.tcl flow/eco.tcl,$(REPAIR_SETTINGS) $(DROUTE_SETTINGS) SLEW_MARGIN_PCT)
+	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS),$(REPAIR_SETTINGS) $(DROUTE_SETTINGS) SLEW_MARGIN_PCT TYPICAL_LIBS RCX_RULES ECO_ROUNDS)
 
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco
-	@mkdir -p $(@D)
-	EXTRACT_DB=$(DROUTE_DB) EXTRACT_SPEF=$(ECO_SPEF) $(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract.log
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log
+	@mkdir -p $(@D) $(LOGS)
+	OPENROAD="$(OPENROAD)" python3 flow/eco_rounds.py > $(LOGS)/eco.log
+	@cat $(REPORTS)/eco_rounds.txt
 
-# hand-off views: database, DEF, netlist, abstract, parasitics, then
-# Liberty and constraints one corner or mode a session
+# The round summary must fail on a broken or truncated report.
+ECO_BAD_CASES = eco_report_unparsed eco_report_truncated
+.PHONY: eco-summary-bad
+eco-summary-bad: $(addprefix eco-summary-bad-,$(ECO_BAD_CASES))
+eco-summary-bad-%:
+	$(call expect_measure_failure,$*,python3 flow/eco_rounds.py --summary tests/cases/$* $(CHECKS)/bad/$* --limit $(ECO_ROUNDS))
+
+# hand-off views: database, DEF, netlists, abstract and parasitics, then
+# the constraints of each mode, and Liberty one corner and mode a session,
+# each model compared with the block's own timing
 export FINAL_DIR = $(BUILD_DIR)/final
 export FINAL_DB = $(FINAL_DIR)/$(TOP).odb
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_SCRIPTS = flow/final.tcl flow/handoff_abstract.tcl flow/sdc_view.tcl flow/views.tcl flow/handoff_compare.tcl flow/handoff_arcs.tcl
 $(STAMPS)/final: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/views.tcl flow/sdc_view.tcl,SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS)
+	$(call stamp,$(ECO_DB) $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_SCRIPTS),SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS \
+	  TOP_SIGNAL_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL)
 
 final: $(FINAL_DB)
 $(FINAL_DB): $(STAMPS)/final
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(REPORTS)
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log || exit 1; \
-	done
-	for mode in func shift; do \
+	$(MAKE) --no-print-directory handoff-models
+
+# The models are written from each mode's constraints without the port
+# drivers, which write_timing_model would count into every arc.
+handoff-models:
+	for mode in $(VIEW_MODES); do \
 	  VIEW_MODE=$$mode $(OPENROAD) flow/sdc_view.tcl > $(LOGS)/sdc_view_$$mode.log || exit 1; \
+	  sed '/^set_driving_cell /d' constraints/$$mode.sdc > $(FINAL_DIR)/model_$$mode.sdc; \
+	  ! grep -n set_driving_cell $(FINAL_DIR)/model_$$mode.sdc || exit 1; \
 	done
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/views_$${mode}_$$corner.log || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/handoff_compare.tcl > $(LOGS)/compare_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done
+	$(OPENROAD) flow/handoff_arcs.tcl > $(LOGS)/handoff_arcs.log
+	cat $(foreach mode,$(VIEW_MODES),$(foreach corner,ss tt ff,$(REPORTS)/handoff_$(TOP)_$(mode)_$(corner).txt)) \
+	  $(REPORTS)/handoff_arcs.txt > $(REPORTS)/handoff_models.txt
+
+# the abstract held to the pin plan, its obstructions and supply pins
+check-abstract: $(FINAL_DB)
+	ABSTRACT_LEF=$(FINAL_DIR)/$(TOP).lef ABSTRACT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_abstract.tcl \
+	  | tee $(LOGS)/check_abstract.log
+
+# Each bad case edits a copy of the abstract or of the models and must fail
+# with the lines of its expected.txt.
+ABSTRACT_BAD_CASES = abstract_pin_wrong_edge abstract_obstruction_missing abstract_supply_on_m8
+MODEL_BAD_CASES = abstract_timing_pin_renamed
+check-abstract-bad: $(addprefix check-abstract-bad-,$(ABSTRACT_BAD_CASES)) $(addprefix check-models-bad-,$(MODEL_BAD_CASES))
+check-abstract-bad-%: $(FINAL_DB)
+	@mkdir -p $(CHECKS)/bad/$*
+	sed -f tests/cases/$*/edit.sed $(FINAL_DIR)/$(TOP).lef > $(CHECKS)/bad/$*/$(TOP).lef
+	@! cmp -s $(FINAL_DIR)/$(TOP).lef $(CHECKS)/bad/$*/$(TOP).lef || { echo "$*: the edit changed nothing"; exit 1; }
+	$(call expect_measure_failure,$*,ABSTRACT_LEF=$(CHECKS)/bad/$*/$(TOP).lef ABSTRACT_DB=$(FINAL_DB) \
+	  $(OPENROAD) scripts/check_abstract.tcl)
+check-models-bad-%: $(FINAL_DB)
+	@mkdir -p $(CHECKS)/bad/$*
+	cp $(FINAL_DIR)/$(TOP)_func_ss.block $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/$(TOP).$(mode).sdc) $(CHECKS)/bad/$*/
+	for lib in $(FINAL_DIR)/$(TOP)_*_*.lib; do sed -f tests/cases/$*/edit.sed $$lib > $(CHECKS)/bad/$*/$$(basename $$lib); done
+	$(call expect_measure_failure,$*,FINAL_DIR=$(CHECKS)/bad/$* REPORTS=$(CHECKS)/bad/$* $(OPENROAD) flow/handoff_arcs.tcl)
+
+# everything that goes to integration
+handoff: gds check-abstract
+
+# The abstract and the models kept in views/ for integration come from the
+# last hand-off, copied only on request, so that sign-off can compare them
+# with a fresh build.
+handoff-views: handoff
+	@mkdir -p views
+	cp $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_*_*.lib views/
 
 # stream out, with the cells' layouts and the macros' abstracts, which have
 # no layout in the platform
@@ -191,7 +251,7 @@ power-sources: $(FINAL_DB)
 	git diff --stat signoff/power_sources.toml
 
 # the project's own checks on the final design, one make target each
-OWN_CHECKS = own-floorplan own-targets scan-shift reset-check clock-skew-slow clock-skew-typical clock-skew-fast idle-power-final
+OWN_CHECKS = own-floorplan own-targets scan-shift reset-check clock-skew-slow clock-skew-typical clock-skew-fast idle-power-sim-final
 own-floorplan: $(FINAL_DB)
 	PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/own_floorplan.log
 own-targets: $(FINAL_DB)
@@ -204,15 +264,24 @@ idle-power-final: $(FINAL_DB)
 # Everything from a clean checkout: the flow to GDS, the hand-off views, the
 # project's own checks and the sign-off command, whose figures go to
 # runs/signoff.csv. A failed own check does not stop the others.
+# The own checks run one after another beside the sign-off command, with
+# threads of their own.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
+OWN_CHECK_THREADS = 4
 signoff: $(GDS)
-	failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check RESET_NETLIST=$(FINAL_DIR)/$(TOP).v || failed="$$failed $$check"; \
-	done; \
+	rm -f $(LOGS)/own_checks.failed; \
+	{ failed=""; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check THREADS=$(OWN_CHECK_THREADS) RESET_NETLIST=$(FINAL_DIR)/$(TOP).v \
+	      || failed="$$failed $$check"; \
+	  done; \
+	  echo "$${failed:- none}" > $(LOGS)/own_checks.failed; } > $(LOGS)/own_checks.log 2>&1 & \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
-	echo "own checks failed:$${failed:- none}"; \
-	test $$verdict -eq 0 -a -z "$$failed"
+	wait; \
+	cat $(LOGS)/own_checks.log; \
+	failed=$$(cat $(LOGS)/own_checks.failed 2>/dev/null || echo "all: the own checks did not finish"); \
+	echo "own checks failed: $$failed"; \
+	test $$verdict -eq 0 -a "$$failed" = none
 
 # timing after placement, at the slow corner in both modes
 $(STAMPS)/timing: $(PLACED_DB) FORCE

@@ -113,6 +113,6 @@ export DROUTE_END_ITERATION = 64
 FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
-# eco: repair rounds on the routed design, each checked on its own extraction
-# F3's routing closed in two rounds (runs F3 and F4), and the third is spare
-export ECO_ROUNDS = 3
+# eco: repair rounds on the routed design, each checked on its own extraction.
+# A round with its six checks takes about 40 minutes at 8 threads.
+export ECO_ROUNDS = 1

@@ -1,0 +1,2 @@
+# the VDD pin drawn on M8
+/^  PIN VDD$/,/^  END VDD$/s/LAYER M9 ;/LAYER M8 ;/
