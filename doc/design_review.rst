@@ -190,3 +190,94 @@ Second review
        and the pipelines flush at sector end.
      - Every bench run compares exactly with the model under random input
        gaps and ``det_ready`` stalls.
+
+Clock structure and reset review
+--------------------------------
+
+The core_clk structure of trials C7 to C13 and run F6 was read against the
+requirements and the specification by a reviewer who had no part in it,
+with its own measurements on the trials' databases (estimated parasitics,
+before repair). The core reset's assertion was reviewed the same way,
+against the RTL. Figures are at SS unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``core_reset`` rises at any point of the cycle, so one edge can find
+       some flops of a register reset and others not. On the edge where a
+       TAPCMD access moves the tap store from IDLE to HOST, a split leaves
+       it in MERGE, and the next edge writes another entry's contents into
+       the sequencer's entry without any error.
+     - serious
+     - The units and the gate enables take ``core_reset`` one plain
+       ``core_clk`` stage after the synchronizer, released with it, so it
+       changes only just after an edge. ``core_rst_n`` must stay low for
+       one period.
+     - Reset phase bench (``make reset-phase``), which fails on the RTL of
+       run F6 (7 entries overwritten) and passes with the fix; its bad case
+       puts the old reset back. The fix changes the RTL after F6, so no
+       layout has it yet.
+   * - L2
+     - Flops on leaf nets where the tree builder put a dummy load are never
+       hung, and arrive 60 ps before the gated flops. The worst setup path
+       after the tree in F6 (-78.7 ps) captures on one.
+     - serious
+     - The tree is built with ``-dont_use_dummy_load``.
+     - Trial C14: setup after the tree -21.4 ps against F6's -78.7 ps, and
+       the earliest flop at 231.2 ps against 212.2 ps.
+   * - L3
+     - The hang target included adc_clk and hclk flops, 20 ps below the
+       core_clk gated mean.
+     - serious
+     - The target is the mean of the core_clk flops below a bank gate.
+     - Trial C15: target 293.1 ps against 277.1 ps.
+   * - L4
+     - The window memories' shared schedule driver carries 217 fF, with
+       249 ps of clock slew at the pins, and the window offset fails at TT
+       and FF.
+     - serious
+     - The shared driver feeds one buffer beside each memory, which drives
+       that memory's two pins.
+     - Trial C15; sign-off's clocks check on the next full run.
+   * - L5
+     - Gated flops alone spread over 73.5 ps, since the gate copies sit at
+       different depths of their trunk's tree, and the schedule is tuned at
+       SS only, so offsets drift 11 to 25 ps toward zero at FF.
+     - serious
+     - Open. Copies of a few flops can drive them directly, and candidate
+       nets can be scored at SS and FF.
+     - Open: the clock skew check at every corner.
+   * - L6
+     - The clean-up after hanging removed every buffer without a load,
+       including the tree builder's dummy loads and one signal buffer.
+     - serious
+     - Only tree buffers that the hanging emptied are removed.
+     - Trial C15 (60 tree buffers removed, no other cell).
+   * - L7
+     - Gate copies raise the clock power of the branches that run between
+       sectors, by 1.05 mW at TT with the ungated bank gates open.
+     - serious
+     - Open. Gates on the ungated, adc_clk and hclk branches need not be
+       copied.
+     - The idle power simulation on the final netlist.
+   * - L8
+     - A schedule miss at the clock-tree stage passes silently.
+     - minor
+     - The stage stops when a macro clock group lies more than 20 ps from
+       its scheduled arrival.
+     - Trial C15 (worst 14.1 ps).
+   * - L9
+     - Global routing read the database from before the scan-chain hold
+       repair, so the shift-mode hold buffers of that step were lost and
+       left to the ECO.
+     - minor
+     - Global routing reads the scan hold database.
+     - Trial C15.
+

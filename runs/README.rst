@@ -235,6 +235,127 @@ with extracted parasitics where the record says so.
      - n/a
      - 57,323 cells
      - `R1`_
+   * - C7
+     - c9277a6 (trial)
+     - 3
+     - clock tree on this session's placement: trunks, bank gates at their flops
+     - not judged
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `C7 to C15`_
+   * - C8
+     - c9277a6 (trial)
+     - 3
+     - C7 with bank gates copied per group of flops
+     - not judged
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `C7 to C15`_
+   * - C9
+     - c9277a6 (trial)
+     - 3
+     - C8 with direct leaves hung (wrong target)
+     - not judged
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `C7 to C15`_
+   * - C10
+     - c9277a6 (trial)
+     - 3
+     - C9 with every gate copy hung; diverged
+     - not judged
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `C7 to C15`_
+   * - C11
+     - c9277a6 (trial)
+     - 3
+     - C9 with outlying gate copies hung
+     - not judged
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `C7 to C15`_
+   * - F5
+     - aca7aa8
+     - 3
+     - full run, stopped at global routing
+     - -76.0 after the tree
+     - -2,736
+     - +1.9 (3,776 hold buffers)
+     - n/a
+     - n/a
+     -
+     - `C7 to C15`_
+   * - C12
+     - aca7aa8 with trunk repeaters (trial)
+     - 3
+     - clock tree on F5's placement
+     - -320.4 before repair
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `C7 to C15`_
+   * - C13
+     - 13de6ac (trial)
+     - 3
+     - C12 with window 3 stages, bare copies buffered
+     - -311.7 before repair
+     -
+     -
+     - n/a
+     - n/a
+     -
+     - `C7 to C15`_
+   * - F6
+     - 3e5afc0
+     - 3
+     - stage by stage to GDS, own checks and sign-off, SIGNOFF FAIL (see record)
+     - -86.9 (extracted)
+     - -1,585
+     - met
+     - 0 at global route
+     - 0 router markers; deck passes
+     - 9,341 (18,000 with macros, 60.2%)
+     - `F6`_
+   * - C14
+     - 13de6ac with ``-dont_use_dummy_load`` (trial)
+     - 3
+     - clock tree and setup repair on F6's placement
+     - -21.4 after the tree
+     - -115.5
+     -
+     - n/a
+     - n/a
+     -
+     - `C7 to C15`_
+   * - C15
+     - C14 and review fixes L3, L4, L6, L8, L9 (trial)
+     - 3
+     - clock tree to global route on F6's placement
+     - -64.7 at global route
+     - -1,994
+     - +9.5 (2,180 hold buffers)
+     - 0 at global route
+     - n/a
+     -
+     - `C7 to C15`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
@@ -249,6 +370,8 @@ with extracted parasitics where the record says so.
 .. _I1 and I2: i1_power_grid.rst
 .. _C6: c6_leaf_buffers.rst
 .. _R1: r1_array_names.rst
+.. _C7 to C15: c7_c15_clock_structure.rst
+.. _F6: f6_structure_run.rst
 
 Project checks seen to fail
 ---------------------------

@@ -1,4 +1,4 @@
-C7 to C13 and F5: a designed core_clk structure
+C7 to C15 and F5: a designed core_clk structure
 ================================================
 
 F3's tree came from the tree builder alone. It balanced every branch to the
@@ -112,3 +112,60 @@ gates, so it left those flops where the builder put them, about 60 ps
 before the gated flops. Building with ``-dont_use_dummy_load`` removes the
 cause; it was found after F6 had passed the clock-tree stage and is not in
 F6.
+
+C14 and C15
+-----------
+
+Both ran in a worktree of the flow on F6's placed database, at 6 threads,
+through the stages that the record names. C14 added
+``-dont_use_dummy_load`` to C13. C15 added the fixes of the clock
+structure review (rows L3, L4, L6, L8 and L9 of the design review): the
+hang target from core_clk gated flops alone, one schedule buffer beside
+each window memory below the shared driver, a clean-up that removes only
+the tree buffers that the hanging emptied, leaf buffers sized by load,
+a stop when a macro clock group misses its arrival by more than 20 ps, and
+global routing from the scan hold database.
+
+.. list-table:: SS unless named, estimated parasitics
+   :header-rows: 1
+
+   * - Run
+     - Flops after the tree (min, mean, max ps)
+     - Setup after the tree's repair
+     - Hold buffers
+     - Global route
+   * - F6 (C13)
+     - 212.2, 292.9, 321.5
+     - -78.7 ps, TNS -726
+     - 3,443 and 13
+     - -82.5 ps, TNS -2,398, no overflow
+   * - C14
+     - 231.2, 289.0, 321.5
+     - -21.4 ps, TNS -115
+     - not run
+     - not run
+   * - C15
+     - 231.2, 291.1, 322.0
+     - -64.0 ps, TNS -422
+     - 2,016 and 164
+     - -64.7 ps, TNS -1,994, no overflow
+
+C15's clock figures from ``make clock-skew`` on its clock-tree database::
+
+    SS  PASS insertion delay 327.0 ps
+        FAIL unscheduled flop skew 95.8 ps, earliest u_second_pass.u_position.pair_index[5]_reg/CLK 231.2
+        FAIL port registers on core_clk 33.7 ps from the mean 291.7
+        PASS offsets: window -26.5, decision -38.7, phase -43.9 ps
+    FF  PASS insertion delay 225.8 ps, skew 70.9 ps, core_clk port registers 23.4 ps
+        FAIL offset window_macros -19.8 ps against -40 planned, off by 20.2
+
+In C15 every direct leaf aims at the core_clk gated mean (293.1 ps), and
+the direct flops of the second pass cannot reach it from their own tree:
+the worst path after the tree's repair captures at
+``u_second_pass.u_position.pair_index[14]_reg`` through ``clkleaf_45`` at
+199 ps, hung on the deepest net of its register tree, 94 ps below the
+target, while the launch sits behind a gate copy at 298 ps. C14, whose
+target was 20 ps lower, lost less on that path. The gated flops are the
+deeper group, so the next step is to take levels out of them (review row
+L5: copies of a few flops drive them directly) rather than to hang direct
+flops lower.
