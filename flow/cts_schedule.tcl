@@ -9,14 +9,11 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set block [ord::get_db_block]
 source flow/skew_schedule.tcl
 
-# early and zero offsets by height in the tree
+# macro clock pins at their offsets
 set macro_pins {}
 foreach {pin_name net_name} [[odb::dbStringProperty_find $block macro_clock_nets] getValue] {
   lassign [split $pin_name /] inst_name mterm_name
   lappend macro_pins [[$block findInst $inst_name] findITerm $mterm_name] $net_name
-}
-foreach gate $::env(CTS_DELAY_BELOW_GATES) {
-  move_delay_below_gate $block $gate.u_cell
 }
 estimate_parasitics -placement
 hang_macro_pins $block $macro_pins

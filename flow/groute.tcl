@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $::env(POSTCTS_DB)
+read_db $::env(SCANHOLD_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -94,14 +94,16 @@ export CTS_LEAF_SINKS = 20
 export CTS_LEAF_DIAMETER_UM = 40
 export CTS_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
 export CTS_LEAF_BUFFER_PS = 20
+export CTS_LEAF_BUFFER_LARGE = BUFx8_ASAP7_75t_SL
+export CTS_LEAF_LARGE_SINKS = 10
 export CTS_LEAF_ROUNDS = 3
 export CTS_HANG_MAX_CORRECTION_PS = 60
-export CTS_EXTRA_ARGS =
+export CTS_EXTRA_ARGS = -dont_use_dummy_load
 export CTS_SCHEDULE_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_SCHEDULE_BUFFER_PS = 30
 export CTS_SCHEDULE_ROUNDS = 3
+export CTS_SCHEDULE_MAX_ERROR_PS = 20
 export CTS_SHARED_MACRO_DRIVERS = window_macros
-export CTS_DELAY_BELOW_GATES =
 export HOLD_MARGIN_PS = 5
 export HOLD_MAX_BUFFER_PCT = 20
 
@@ -114,5 +116,5 @@ FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
 # eco: repair rounds on the routed design, each checked on its own extraction.
-# A round with its six checks takes about 40 minutes at 8 threads.
-export ECO_ROUNDS = 1
+# A round with its six checks took about 30 minutes at 8 threads in run F6.
+export ECO_ROUNDS = 2

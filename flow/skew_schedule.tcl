@@ -104,13 +104,14 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
     puts [format "round %d: %d groups, mean error %.1f ps, worst %.1f ps" $round [expr {[llength $hung] / 4}] \
       [mean $errors] [tcl::mathfunc::max {*}$errors]]
   }
+  return [tcl::mathfunc::max {*}$errors]
 }
 
 # Each macro clock pin gets a buffer of its own beside the pin, since the
 # pin's 25 fF over a long wire would be slow and break the slew limit. The
-# entries named in CTS_SHARED_MACRO_DRIVERS get one driver for all their
-# pins instead, at the middle of the pins, so that a single wire runs from
-# the tree to them.
+# entries named in CTS_SHARED_MACRO_DRIVERS get one driver at the middle of
+# their pins, which feeds a buffer beside each of their macros, so that a
+# single wire runs from the tree to them.
 proc hang_macro_pins {block macro_pins} {
   set flop_mean [report_clock_arrivals core_clk [scheduled_sinks]]
   set master [[ord::get_db] findMaster $::env(CTS_SCHEDULE_BUFFER)]
@@ -136,19 +137,38 @@ proc hang_macro_pins {block macro_pins} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     set iterms [lmap member $members {lindex $member 0}]
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
     set xs [lmap iterm $iterms {[$iterm getBBox] xMin}]
     set ys [lmap iterm $iterms {[$iterm getBBox] yMin}]
     $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
     $buffer setPlacementStatus PLACED
+    if {[string match pin* $key]} {
+      [lindex $iterms 0] connect $net
+      dict set correction $buffer 0.0
+    } else {
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set local [$block findInst clkschedule_${index}_[$inst getName]]
+        if {$local eq "NULL"} {
+          set local [odb::dbInst_create $block $master clkschedule_${index}_[$inst getName]]
+          set local_net [odb::dbNet_create $block clkschedule_net_${index}_[$inst getName]]
+          $local_net setSigType CLOCK
+          [$local findITerm A] connect $net
+          [$local findITerm Y] connect $local_net
+          $local setLocation [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]
+          $local setPlacementStatus PLACED
+        }
+        $iterm connect [[$local findITerm Y] getNet]
+      }
+      dict set correction $buffer $buffer_ps
+    }
     lappend hung $iterms $buffer $target [$block findNet $net_name]
-    dict set correction $buffer 0.0
     incr index
   }
   detailed_placement
-  choose_tree_nets $hung $correction $buffer_ps $::env(CTS_SCHEDULE_ROUNDS)
+  set worst [choose_tree_nets $hung $correction $buffer_ps $::env(CTS_SCHEDULE_ROUNDS)]
+  if {$worst > $::env(CTS_SCHEDULE_MAX_ERROR_PS)} {
+    utl::error FLW 420 [format "A macro clock group lies %.1f ps from its scheduled arrival." $worst]
+  }
 }
 
 # the trunk net above a leaf net, or nothing where a gate or a port comes
@@ -175,7 +195,27 @@ proc trunk_above {net} {
   }
 }
 
-proc gate_above {net} {
+# a buffer at the middle of some flops that takes them off a net
+proc leaf_buffer {block master name net flops} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
+  $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  return $buffer
+}
+
+# whether a leaf net hangs below a bank gate on a core_clk trunk
+proc gated_on_trunk {net} {
+  set gated 0
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -186,14 +226,19 @@ proc gate_above {net} {
     if {$driver eq ""} {
       return 0
     }
-    set master [[[$driver getInst] getMaster] getName]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      return 1
-    }
-    if {![string match BUF* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      if {[regexp {^clktrunk_[a-z_]+$} [$inst getName]]} {
+        return $gated
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
       return 0
     }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
 }
 
@@ -236,7 +281,7 @@ proc hang_direct_leaves {block} {
     }
     if {$trunk ne ""} {
       lappend leaves $net $trunk $flops
-    } elseif {[gate_above $net]} {
+    } elseif {[gated_on_trunk $net]} {
       lappend gated {*}[lmap iterm $flops {iterm_arrival $iterm}]
       if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
         lappend bare $net $flops
@@ -246,22 +291,10 @@ proc hang_direct_leaves {block} {
 
   # Gate copies that the tree builder left to drive their flops directly
   # get the buffer that the others have below them.
-  set master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+  set small [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
   set index 0
   foreach {net flops} $bare {
-    set buffer [odb::dbInst_create $block $master clkgateleaf_$index]
-    set output [odb::dbNet_create $block clkgateleaf_net_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    foreach iterm $flops {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
-    $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
+    leaf_buffer $block $small clkgateleaf_$index $net $flops
     incr index
   }
   puts "$index gate copies given a leaf buffer"
@@ -271,46 +304,40 @@ proc hang_direct_leaves {block} {
   set correction [dict create]
   puts [format "gated flops: mean %.1f ps, %d direct leaves" $target [expr {[llength $leaves] / 3}]]
 
-  set master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+  set large [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER_LARGE)]
   set index 0
+  set emptied {}
   foreach {net trunk flops} $leaves {
-    set buffer [odb::dbInst_create $block $master clkleaf_$index]
-    set output [odb::dbNet_create $block clkleaf_net_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    foreach iterm $flops {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
-    $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
+    set master [expr {[llength $flops] > $::env(CTS_LEAF_LARGE_SINKS) ? $large : $small}]
+    lappend emptied [[[net_driver $net] getInst] getName]
+    set buffer [leaf_buffer $block $master clkleaf_$index $net $flops]
     lappend hung $flops $buffer $target $trunk
     dict set correction $buffer 0.0
     incr index
   }
   choose_tree_nets $hung $correction $::env(CTS_LEAF_BUFFER_PS) $::env(CTS_LEAF_ROUNDS) $::env(CTS_HANG_MAX_CORRECTION_PS)
 
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      set output [$inst findITerm Y]
-      if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
-        continue
-      }
-      set net [$output getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-          odb::dbNet_destroy $net
-        }
-        incr removed
-      }
+  # Tree buffers that the move left without loads go, and their parents
+  # with them where those are left empty in turn.
+  set removed 0
+  set emptied [lsort -unique $emptied]
+  while {[llength $emptied]} {
+    set inst [$block findInst [lindex $emptied 0]]
+    set emptied [lrange $emptied 1 end]
+    if {$inst eq "NULL" || ![string match clkbuf_* [$inst getName]]} {
+      continue
     }
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    lappend emptied [[[net_driver $input] getInst] getName]
   }
+  puts "$removed tree buffers left without loads removed"
 }
 
 proc report_schedule {block} {
@@ -321,42 +348,4 @@ proc report_schedule {block} {
       [dict get $options -offset] [expr {[mean $arrivals] - $flop_mean}] \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
-}
-
-# The tree builder balances a small gated branch with delay cells ahead of
-# its gate, which leaves no early point below the gate for a macro. The chain
-# moves below the gate, ahead of the branch's own tree.
-proc move_delay_below_gate {block gate_name} {
-  set gate [$block findInst $gate_name]
-  set clock_pin [$gate findITerm CLK]
-  set chain {}
-  set net [$clock_pin getNet]
-  while {1} {
-    set driver [net_driver $net]
-    set inst [$driver getInst]
-    if {![string match delaybuf_* [$inst getName]] || [llength [$net getITerms]] != 2} {
-      break
-    }
-    set chain [linsert $chain 0 $inst]
-    set net [[$inst findITerm A] getNet]
-  }
-  if {![llength $chain]} {
-    puts "no delay cells ahead of $gate_name"
-    return
-  }
-  set chain_in [[[lindex $chain 0] findITerm A] getNet]
-  set chain_out [$clock_pin getNet]
-  set gated [[$gate findITerm GCLK] getNet]
-  set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-
-  $clock_pin disconnect
-  $clock_pin connect $chain_in
-  set first_input [[lindex $chain 0] findITerm A]
-  $first_input disconnect
-  $first_input connect $gated
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $chain_out
-  }
-  puts "moved [llength $chain] delay cells below $gate_name"
 }
