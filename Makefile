@@ -318,6 +318,7 @@ FORCE:
 
 # bench and model
 include tb/bench.mk
+include tb/reset_phase.mk
 include ci.mk
 include sim_checks.mk
 include measure.mk

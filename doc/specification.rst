@@ -606,6 +606,94 @@ A core reset withdraws ``det_valid`` without ``det_last``. This is the one
 exception to the rule that valid holds until ready, and the detector must
 treat ``core_rst_n`` as the end of a sector.
 
+Core reset assertion and retained state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset synchronizer asserts as soon as ``core_rst_n`` falls, at any
+point of the ``core_clk`` cycle. Its output gates ``dec_ready`` and
+``det_valid`` at once and clears the host link synchronizers. The units and the
+five unit clock gates take a separate reset, ``core_reset``, which asserts one
+plain ``core_clk`` stage after the synchronizer and is released with it. It
+therefore changes only just after a rising edge, and every register of the
+units sees it at the same edge, the second rising edge after ``core_rst_n``
+falls (the third when the fall meets the first edge). The release is the
+synchronizer's, so the units leave reset at the edge where ``dec_ready``
+rises. The stage samples an asynchronous edge, and the path from it to the
+units is an ordinary timed ``core_clk`` path whose slack is the time the stage
+has to settle.
+
+Each unit clock gate enable includes ``core_reset``, whose part of the enable
+changes only while ``core_clk`` is high. The gate's latch, which is open while
+the clock is low, therefore never samples it changing, and the reset clips no
+gated clock pulse. A gate that the reset opens belongs to an idle unit whose
+macro enables are all low, so the first pulse through it accesses no macro.
+
+A ``core_rst_n`` pulse shorter than one ``core_clk`` period can gate the ports
+without reaching the units, so ``core_rst_n`` must stay low for at least one
+period.
+
+The state below is not cleared by a core reset. Each entry gives the reason
+why no phase of the assertion can corrupt it. The writes named here are the
+only ones that can still take place in the edges before the units see the
+reset, and each uses the address and data that its unit had already set up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - State
+     - Why it is safe
+   * - Tap store
+     - Written only at the edge of a TAPCMD write or of the write-back, from
+       the tap store's state, the sequencer's and the bridge's requests and the
+       registered entry and data. The tap store and the sequencer see the reset
+       at the same edge, so their state takes no mixed value. The bridge's
+       request flops may see the reset an edge earlier, through the host link
+       synchronizers, but the entry and data of a TAPCMD access are held from
+       the start of the command, so only that entry can be written. A TAPCMD
+       write answered with ERROR leaves its entry with its old or its new
+       contents, and a write-back cut by the reset leaves its entry as it was
+       or with the adapted taps. No other entry changes.
+   * - Decision arrays
+     - ``dec_ready`` falls between edges, so the loader's registers can see the
+       word in flight at different edges and write a wrong word. The reset
+       clears both loaded marks and counters at the next edge, a start needs
+       both arrays loaded again from word 0, and bits at or past ``L`` read as
+       zero, so no word written before the reset is read again.
+   * - Sample window, phase history
+     - A read stream or the smoother reads a word only after it has been
+       written in the same sector, so no word from before the reset is read.
+   * - Capture FIFO entries
+     - Both pointers restart together, and an entry is read only after it has
+       been written again.
+   * - Registers without reset
+     - The sequencer's configuration, the coefficient registers and the LMS
+       taps are loaded at the next accepted start, the bridge's command and
+       status fields with the next command or report, and datapath registers
+       are qualified by valid bits that the reset clears.
+   * - Register file
+     - It sees the core reset through an ``hclk`` synchronizer and one plain
+       stage, so it changes only at ``hclk`` edges. While STATUS.CORE_RESET is
+       high it ignores the acknowledge, response and status from the core,
+       whose toggles the core reset clears no earlier than the register file
+       sees it. LENGTH, TAPSEL, IRQ_ENABLE, TAPDATA and IRQ_STATUS keep their
+       values.
+
+The reset phase run (``tb/reset_phase_tb.sv``, ``make reset-phase``) asserts
+``core_rst_n`` at 5, 40, 220, 430, 460, 640 and 870 ps before the edge of a
+TAPCMD write, a decision word write and an idle cycle, at the same offsets
+alternately before the write-back's read and its write, and at 5, 430 and
+870 ps before a window write, a phase history write and a detector beat
+respectively. It checks that ``core_reset`` changes only at rising
+edges of ``core_clk``, that every tap entry but the one in flight is unchanged
+and the one in flight holds its old or new value, that TAPDATA and the sector
+registers are kept, that state machines, loaded marks, counters and capture
+pointers are cleared, that a one-period pulse reaches the units, and that no
+macro enable is high behind a closed clock gate in any cycle of the run. A
+zero-delay simulation cannot show a reset that reaches the flops of one
+register at different edges, so the run models it for the tap store's state
+register whenever ``core_reset`` changes between edges.
+
 Clocks and skew schedule
 ------------------------
 

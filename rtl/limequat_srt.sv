@@ -38,6 +38,7 @@ module limequat_srt #(
 
   // resets
   logic core_rst_sync_n;
+  logic core_reset_edge;
   logic core_reset;
   logic host_rst_sync_n;
   logic core_reset_in_host_n;
@@ -238,7 +239,19 @@ module limequat_srt #(
     .reset_out_n (host_link_in_core_n)
   );
 
-  assign core_reset = ~core_rst_sync_n;
+  // The units reset synchronously, so their reset must change only at a clock
+  // edge, because one asserted between edges can reach the flops of a register
+  // at different edges. It asserts one stage after the synchronizer and is
+  // released with it, on the edge where dec_ready rises.
+  reset_stages #(
+    .STAGES (1)
+  ) u_core_reset_edge (
+    .clk       (core_clk),
+    .reset_in  (~core_rst_sync_n),
+    .reset_out (core_reset_edge)
+  );
+
+  assign core_reset = core_reset_edge & ~core_rst_sync_n;
   assign host_reset = ~host_link_in_core_n;
 
   // The sequencer and the register file take these resets as data. Plain

@@ -418,3 +418,27 @@ Each of the project's own checks has been seen to fail on a bad input.
        between sectors
      - ``FAIL`` at 64.2% of full load, nonzero exit status; after the change
        of commit ``80f768a``, on F3's final database, ``FAIL`` at 64.3%
+   * - ``scripts/idle_power_sim.py`` (``make idle-power-sim-bad``)
+     - ``tests/cases/idle_sim_workload_window``, whose idle window lies in
+       the middle of the sector, on the placed netlist of this session
+     - ``FAIL`` at 100.9% of full load, then ``failed as expected``
+   * - ``scripts/skew_schedule.py`` (``make skew-schedule-bad``)
+     - ``skew_schedule_missing_corner`` and ``skew_schedule_unparsed``, a
+       set of summaries without the fast corner and one with a misspelt
+       record
+     - ``summary of the fast corner ... is missing`` and
+       ``clock_skew_typical.summary:7: unparsed line``
+   * - ``flow/eco_rounds.py`` (``make eco-summary-bad``)
+     - ``eco_report_unparsed`` and ``eco_report_truncated``, round reports
+       with a broken line and one cut short
+     - an unparsed-line and a no-end-line error, each with a nonzero exit
+       status
+   * - ``scripts/check_abstract.tcl`` (``make check-abstract-bad``)
+     - four edits of a written abstract: a pin on the wrong edge, an
+       obstruction removed, a supply pin on M8 and a renamed timing pin
+     - each ``failed as expected``
+   * - ``tb/reset_phase_tb.sv`` (``make reset-phase-bad``)
+     - ``reset_phase_async_units``, the RTL with the core reset taken
+       straight from the synchronizer again
+     - ``reset-phase-bad: failed as expected``
+
