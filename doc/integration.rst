@@ -310,13 +310,15 @@ The shortest assertions that have been simulated are 24 ``core_clk`` cycles
 of ``core_rst_n``, 8 ``adc_clk`` cycles of ``adc_rst_n`` and 2 ``hclk``
 cycles of ``hresetn``. A shorter pulse has not been simulated.
 
-The unit clock gates' enables take the synchronized core reset, whose
-assertion is asynchronous. An assertion close to a rising ``core_clk`` edge
-can therefore clip one gated clock pulse while the logic behind it is being
-reset. The memories behind these gates keep their contents through a core
-reset, and a clipped pulse could corrupt them. Until the design changes,
-``core_rst_n`` should be asserted in step with ``core_clk`` and clear of its
-rising edge.
+``core_rst_n`` may be asserted at any phase of ``core_clk`` and must stay
+low for at least one ``core_clk`` period. The units and the unit clock
+gates see the core reset one ``core_clk`` stage after its synchronizer, so
+it changes only just after a rising edge, and a shorter pulse can gate the
+ports without resetting the units. The reset phase bench checks both on
+the RTL. In run F6 the units still took the reset straight from the
+synchronizer (design review row L1), so on F6's layout a core reset that
+asserts close to the edge of a TAPCMD access can overwrite another tap
+entry.
 
 Sample front end
 ----------------
