@@ -86,23 +86,29 @@ First review
      - serious
      - Tree to unscheduled flops budgeted at 300 ps with the root gate. Early
        offsets preferred, late ones only within 350 ps.
-     - Open: the insertion and offset script after the clock tree and on the
-       routed design, in the first full layout pass. The first tree trial
-       (run C1) put 587 ps on the ungated branch, so the case stands.
+     - The insertion and offset script on the routed design. Run F3's
+       tree, balanced by the tree builder, reached 412.6 ps at SS; run F6's
+       own structure reaches 308.5 ps at SS, 244.4 ps at TT and 214.1 ps
+       at FF, with no late offset. Met in F6.
    * - R10
      - Port registers were bounded only by the 80 ps skew, but sign-off holds
        them within 30 ps of the mean.
      - serious
      - Every port register within 30 ps of its clock's mean arrival at every
        corner, and no offset on port registers.
-     - Open: the skew script and sign-off's clock check, in the first full
-       layout pass.
+     - The skew script and sign-off's clock check. Open: core_clk port
+       registers lie up to 32.7 ps from the mean in F3 and 72.4 ps in F6
+       at SS, on leaves that the clock-tree stage did not hang (row L2).
    * - R11
      - Point feeds at a 40 um pitch exceed 3% IR drop over the macros.
      - serious
      - Each bump feeds about 16 um of its rail's M9 strap on a 40 um pitch.
-     - Open: sign-off's IR check with those sources, in the first full
-       layout pass.
+     - Sign-off's IR check with those sources. F3 read 4.93% on VDD at
+       the old macro power; F6, with each memory's own M5 straps and M7 at
+       5.4 um, reads 2.48% on VDD and 1.85% on VSS at the specification's
+       macro power in a trial configuration, because the project's run
+       stops on the locked limits' macro power of zero. Met on that
+       figure.
    * - R12
      - The tap store cannot face north, and cannot share columns with a
        decision macro.
@@ -122,8 +128,8 @@ First review
        needs about 22 ps at FF, and a late macro clock adds to it.
      - minor
      - Macro clock pins take only early or zero offsets.
-     - Open: hold at FF in both modes and the hold-buffer area script, in the
-       first full layout pass.
+     - Hold at FF in both modes and the hold-buffer area script: hold met
+       in F3 and F6, hold buffers 3.26% and 2.86% of cell area. Met.
 
 Second review
 -------------
