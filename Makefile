@@ -138,13 +138,14 @@ $(DROUTE_DB): $(STAMPS)/droute
 	$(OPENROAD) flow/droute.tcl > $(LOGS)/droute.log
 
 # ECO on the routed design in rounds: extraction, checks at SS, TT and FF in
-# both modes, then repair (scan_en buffered, hold at SS and FF, setup at SS)
-# with the changed nets routed again, until the checks pass or ECO_ROUNDS
-# repairs have run. Misses left at the limit are written in the summary and
-# do not fail the stage.
+# both modes, then repair (scan_en buffered and hold at SS and FF in one
+# session, setup at SS in the next) with the changed nets routed again, until
+# the checks pass or ECO_ROUNDS repairs have run. Misses left at the limit
+# are written in the summary and do not fail the stage.
 export ECO_DB = $(BUILD_DIR)/eco/$(TOP).odb
 export ECO_SPEF = $(BUILD_DIR)/eco/$(TOP).spef
-ECO_SCRIPTS = flow/load_corners.tcl flow/extract.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_rounds.py
+ECO_SCRIPTS = flow/load.tcl flow/load_corners.tcl flow/extract.tcl flow/eco_check.tcl flow/eco_nets.tcl flow/eco.tcl \
+  flow/eco_setup.tcl flow/eco_rounds.py
 $(STAMPS)/eco: $(DROUTE_DB) FORCE
 	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS),$(REPAIR_SETTINGS) $(DROUTE_SETTINGS) SLEW_MARGIN_PCT TYPICAL_LIBS RCX_RULES ECO_ROUNDS)
 

@@ -18,19 +18,8 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Pins, cells and places before the edits. The cell and pin names catch a
-# resized cell and a pin swap, which leave every place as it was.
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
-  }]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-
+source flow/eco_nets.tcl
+set before [net_snapshot $block]
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
@@ -65,51 +54,20 @@ if {$shift_hold} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# setup, at the few paths left
-repair_timing -setup -setup_margin 0 -skip_gate_cloning -max_utilization $::env(MAX_UTILIZATION_PCT)
+# The setup session reads this database, so the changed nets get their
+# global routes here and their detailed routes there.
 detailed_placement
 set cells_after [llength [$block getInsts]]
-
-# Nets whose pins changed or moved lose their wires, so the router takes
-# them up again.
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-}
-puts "$changed nets to route again"
+set changed [unroute_changed $block $before]
 global_route -end_incremental
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set drc_report [file dirname $figures_file]/drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-report_design_area
-write_db $::env(ECO_OUTPUT_DB)
-
-# router markers left, one "violation type" line each
-if {![file exists $drc_report]} {
-  utl::error FLW 160 "The router wrote no marker report $drc_report."
-}
-set channel [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
+write_db $::env(ECO_HOLD_DB)
 
 set out [open $figures_file w]
-puts $out [join {format eco_repair 1} \t]
+puts $out [join {format eco_hold 1} \t]
 puts $out [join [list input $::env(ECO_INPUT_DB) $::env(ECO_INPUT_SPEF)] \t]
-puts $out [join [list output $::env(ECO_OUTPUT_DB)] \t]
+puts $out [join [list output $::env(ECO_HOLD_DB)] \t]
 puts $out [join [list cells $cells_before $cells_after] \t]
 puts $out [join [list shift_hold $shift_hold] \t]
-puts $out [join [list routed $changed] \t]
-puts $out [join [list markers $markers] \t]
+puts $out [join [list changed $changed] \t]
 puts $out end
 close $out

@@ -48,13 +48,38 @@ if {$parasitics eq "placement"} {
 } else {
   lappend lines [list parasitics spef $parasitics]
 }
+# Drivers without parasitics count only where their net has a load, since
+# the tree builder's dummy loads drive nothing.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> none partial]} {
+set listed 0
+set found {}
+set drivers {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> number kind]} {
+    dict set found $kind $number
+    incr listed $number
+  } elseif {[string trim $line] ne ""} {
+    lappend drivers [string trim $line]
+  }
+}
+if {[dict size $found] != 2 || [llength $drivers] != $listed} {
   utl::error FLW 170 "Unread parasitic annotation report: $annotation"
 }
-lappend lines [list unannotated $none $partial]
+set loaded 0
+foreach driver $drivers {
+  set pin [sta::find_pin $driver]
+  if {$pin eq "NULL"} {
+    utl::error FLW 171 "The parasitic annotation report names $driver, which is no pin."
+  }
+  set net [$pin net]
+  if {$net ne "NULL" && [llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                                         [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
+    incr loaded
+  }
+}
+lappend lines [list unannotated $loaded [expr {[llength $drivers] - $loaded}]]
 foreach {check side} {setup max hold min} {
   lappend lines [list $check \
     [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]] \

@@ -12,6 +12,8 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 ELECTRICAL = ("slew", "capacitance", "fanout")
+HOLD_COUNTS = {"shift_hold": 1, "changed": 1}
+SETUP_COUNTS = {"changed": 1, "routed": 1, "markers": 1}
 
 
 class ReportError(Exception):
@@ -78,7 +80,10 @@ def read_check(path, mode, corner):
         raise ReportError(f"{where}: parasitics '{values[0]}' are neither spef nor placement")
     check = {"database": records["database"][0][0], "parasitics": " ".join(values)}
     values, where = records["unannotated"]
-    check["unannotated"] = count(values[0], where) + count(values[1], where)
+    loaded, unloaded = count(values[0], where), count(values[1], where)
+    if loaded and check["parasitics"].startswith("spef "):
+        raise ReportError(f"{where}: {loaded} drivers with loads have no parasitics in the SPEF")
+    check["unannotated"] = loaded
     for record in ("setup", "hold"):
         values, where = records[record]
         worst, total, endpoints = number(values[0], where), number(values[1], where), count(values[2], where)
@@ -103,38 +108,53 @@ def read_check(path, mode, corner):
     return check
 
 
-# one repair session's figures from flow/eco.tcl
-def read_repair(path):
-    shapes = {"format": 2, "input": 2, "output": 1, "cells": 2, "shift_hold": 1, "routed": 1, "markers": 1,
-              "end": 0}
-    records = read_records(path, shapes, "repair report")
+def read_session(path, kind, shapes):
+    records = read_records(path, dict(shapes, format=2, input=2, output=1, cells=2, end=0), f"{kind} session report")
     values, where = records["format"]
-    if values != ["eco_repair", "1"]:
-        raise ReportError(f"{where}: format {' '.join(values)} is not eco_repair 1")
+    if values != [f"eco_{kind}", "1"]:
+        raise ReportError(f"{where}: format {' '.join(values)} is not eco_{kind} 1")
+    figures = {"input": records["input"][0][0], "parasitics": records["input"][0][1],
+               "output": records["output"][0][0], "path": path}
     values, where = records["cells"]
-    before, after = count(values[0], where), count(values[1], where)
-    values, where = records["shift_hold"]
-    if values[0] not in ("0", "1"):
-        raise ReportError(f"{where}: shift_hold '{values[0]}' is neither 0 nor 1")
-    return {"input": records["input"][0][0], "parasitics": records["input"][0][1],
-            "output": records["output"][0][0], "cells_before": before, "cells_after": after,
-            "shift_hold": values[0] == "1",
-            "routed": count(*records["routed"][0], records["routed"][1]),
-            "markers": count(*records["markers"][0], records["markers"][1])}
+    figures["cells"] = (count(values[0], where), count(values[1], where))
+    for record in shapes:
+        values, where = records[record]
+        figures[record] = count(values[0], where)
+    return figures
+
+
+# the round's repair from flow/eco.tcl (electrical and hold) and
+# flow/eco_setup.tcl (setup and routing)
+def read_repair(rounds_dir, index):
+    hold = read_session(hold_path(rounds_dir, index), "hold", HOLD_COUNTS)
+    setup = read_session(setup_path(rounds_dir, index), "setup", SETUP_COUNTS)
+    if hold["shift_hold"] not in (0, 1):
+        raise ReportError(f"{hold['path']}: shift_hold {hold['shift_hold']} is neither 0 nor 1")
+    if (setup["input"], setup["parasitics"], setup["cells"][0]) != (hold["output"], hold["parasitics"], hold["cells"][1]):
+        raise ReportError(f"{setup['path']}: the setup session did not start from the hold session's database, "
+                          "parasitics and cells")
+    return {"input": hold["input"], "parasitics": hold["parasitics"], "output": setup["output"],
+            "cells_before": hold["cells"][0], "cells_hold": hold["cells"][1], "cells_after": setup["cells"][1],
+            "shift_hold": hold["shift_hold"] == 1, "hold_changed": hold["changed"],
+            "setup_changed": setup["changed"], "routed": setup["routed"], "markers": setup["markers"]}
 
 
 def check_path(rounds_dir, index, mode, corner):
     return os.path.join(rounds_dir, f"round_{index}", f"check_{mode}_{corner}.txt")
 
 
-def repair_path(rounds_dir, index):
-    return os.path.join(rounds_dir, f"round_{index}", "repair.txt")
+def hold_path(rounds_dir, index):
+    return os.path.join(rounds_dir, f"round_{index}", "hold.txt")
+
+
+def setup_path(rounds_dir, index):
+    return os.path.join(rounds_dir, f"round_{index}", "setup.txt")
 
 
 def read_round(rounds_dir, index):
     figures = {"index": index, "repair": None, "checks": {}}
     if index > 0:
-        figures["repair"] = read_repair(repair_path(rounds_dir, index))
+        figures["repair"] = read_repair(rounds_dir, index)
     if figures["repair"] is not None and unchanged(figures["repair"]):
         if glob.glob(check_path(rounds_dir, index, "*", "*")):
             raise ReportError(f"round {index}: checks of a round whose repair changed nothing")
@@ -192,7 +212,10 @@ def round_report(figures, limit):
             "",
             f"repair input        {repair['input']}",
             f"repair parasitics   {repair['parasitics']}",
-            f"scan hold step      {'yes' if repair['shift_hold'] else 'no'}",
+            f"hold session        {repair['cells_hold'] - repair['cells_before']} cells added, "
+            f"{repair['hold_changed']} nets changed, scan hold step {'yes' if repair['shift_hold'] else 'no'}",
+            f"setup session       {repair['cells_after'] - repair['cells_hold']} cells added, "
+            f"{repair['setup_changed']} nets changed",
             f"cells added         {repair['cells_after'] - repair['cells_before']} "
             f"({repair['cells_before']} to {repair['cells_after']}, without fill)",
             f"nets routed again   {repair['routed']}",
@@ -359,12 +382,17 @@ def loop():
         # the functional repair does not see the scan paths.
         shift_hold = any(figures["checks"][("shift", corner)]["hold"][2] for corner in CORNERS)
         index += 1
+        held = os.path.join(work, f"round_{index}_hold.odb")
         repaired = os.path.join(work, f"round_{index}.odb")
         os.makedirs(os.path.join(rounds_dir, f"round_{index}"), exist_ok=True)
-        environment = dict(os.environ, ECO_INPUT_DB=database, ECO_INPUT_SPEF=spef, ECO_OUTPUT_DB=repaired,
-                           ECO_SHIFT_HOLD=str(int(shift_hold)), ECO_FIGURES=repair_path(rounds_dir, index))
-        run(openroad + ["flow/eco.tcl"], os.path.join(logs, f"eco_round_{index}_repair.log"), environment)
-        repair = read_repair(repair_path(rounds_dir, index))
+        environment = dict(os.environ, ECO_INPUT_DB=database, ECO_INPUT_SPEF=spef, ECO_HOLD_DB=held,
+                           ECO_SHIFT_HOLD=str(int(shift_hold)), ECO_FIGURES=hold_path(rounds_dir, index))
+        run(openroad + ["flow/eco.tcl"], os.path.join(logs, f"eco_round_{index}_hold.log"), environment)
+        read_session(hold_path(rounds_dir, index), "hold", HOLD_COUNTS)
+        environment = dict(os.environ, ECO_HOLD_DB=held, ECO_INPUT_SPEF=spef, ECO_OUTPUT_DB=repaired,
+                           ECO_FIGURES=setup_path(rounds_dir, index))
+        run(openroad + ["flow/eco_setup.tcl"], os.path.join(logs, f"eco_round_{index}_setup.log"), environment)
+        repair = read_repair(rounds_dir, index)
         if unchanged(repair):
             break
         database = repaired

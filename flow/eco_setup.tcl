@@ -1,0 +1,71 @@
+set figures_file $::env(ECO_FIGURES)
+file delete $figures_file
+
+source flow/load.tcl
+read_db $::env(ECO_HOLD_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# The round's parasitics predate the hold session, so the nets that it split
+# keep their old wires here, and the pins that it moved to new nets are not
+# reported one by one. Those nets lie on short paths.
+suppress_message STA 1651
+read_spef $::env(ECO_INPUT_SPEF)
+report_worst_slack -max
+
+source flow/eco_nets.tcl
+set before [net_snapshot $block]
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+
+# Setup is repaired at the slow corner alone, as after the tree, where the
+# repair took over ten times as long with two corners loaded.
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -max_utilization $::env(MAX_UTILIZATION_PCT)
+detailed_placement
+set cells_after [llength [$block getInsts]]
+set changed [unroute_changed $block $before]
+global_route -end_incremental
+
+# nets without wires, changed in either session
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "$unrouted nets to route again"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set drc_report [file dirname $figures_file]/drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+report_design_area
+write_db $::env(ECO_OUTPUT_DB)
+
+# router markers left, one "violation type" line each
+if {![file exists $drc_report]} {
+  utl::error FLW 160 "The router wrote no marker report $drc_report."
+}
+set channel [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
+set out [open $figures_file w]
+puts $out [join {format eco_setup 1} \t]
+puts $out [join [list input $::env(ECO_HOLD_DB) $::env(ECO_INPUT_SPEF)] \t]
+puts $out [join [list output $::env(ECO_OUTPUT_DB)] \t]
+puts $out [join [list cells $cells_before $cells_after] \t]
+puts $out [join [list changed $changed] \t]
+puts $out [join [list routed $unrouted] \t]
+puts $out [join [list markers $markers] \t]
+puts $out end
+close $out
