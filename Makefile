@@ -252,7 +252,8 @@ power-sources: $(FINAL_DB)
 	git diff --stat signoff/power_sources.toml
 
 # the project's own checks on the final design, one make target each
-OWN_CHECKS = own-floorplan own-targets scan-shift reset-check clock-skew-slow clock-skew-typical clock-skew-fast idle-power-sim-final
+OWN_CHECKS = own-floorplan own-targets check-abstract scan-shift reset-check clock-skew-slow clock-skew-typical clock-skew-fast \
+  skew-schedule-document idle-power-sim-final
 own-floorplan: $(FINAL_DB)
 	PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/own_floorplan.log
 own-targets: $(FINAL_DB)

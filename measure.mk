@@ -23,7 +23,7 @@ SKEW_SCHEDULE = python3 scripts/skew_schedule.py
 RUN ?=
 RUN_COMMIT ?= $(if $(RUN),$(shell git describe --always --dirty --abbrev=7 2>/dev/null))
 
-.PHONY: skew-schedule skew-schedule-bad
+.PHONY: skew-schedule skew-schedule-document skew-schedule-bad
 skew-schedule: DB = $(FINAL_DB)
 skew-schedule: SPEF = $(FINAL_DIR)/$(TOP).spef
 skew-schedule:
@@ -31,6 +31,12 @@ skew-schedule:
 	  $(MAKE) --no-print-directory clock-skew CORNER=$$corner DB=$(DB) SPEF=$(SPEF) \
 	    || echo "clock skew at the $$corner corner exited with an error"; \
 	done
+	$(SKEW_SCHEDULE) --summaries $(CHECKS) --output $(SKEW_DOCUMENT) --build-dir $(BUILD_DIR) \
+	  $(if $(RUN),--run $(RUN) --commit "$(RUN_COMMIT)")
+
+# the same document from the summaries that make signoff's clock-skew-slow,
+# -typical and -fast checks have just written
+skew-schedule-document:
 	$(SKEW_SCHEDULE) --summaries $(CHECKS) --output $(SKEW_DOCUMENT) --build-dir $(BUILD_DIR) \
 	  $(if $(RUN),--run $(RUN) --commit "$(RUN_COMMIT)")
 
