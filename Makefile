@@ -256,6 +256,13 @@ OWN_CHECKS = own-floorplan own-targets check-abstract scan-shift reset-check clo
   skew-schedule-document idle-power-sim-final
 own-floorplan: $(FINAL_DB)
 	PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/own_floorplan.log
+FLOORPLAN_BAD_CASES = floorplan_scan_input_tied
+.PHONY: own-floorplan-bad
+own-floorplan-bad: $(addprefix own-floorplan-bad-,$(FLOORPLAN_BAD_CASES))
+own-floorplan-bad-%: $(FINAL_DB)
+	@mkdir -p $(CHECKS)/bad/$*
+	EDIT_DB=$(FINAL_DB) BAD_DB=$(CHECKS)/bad/$*/$(TOP).odb $(OPENROAD) tests/cases/$*/edit.tcl
+	$(call expect_measure_failure,$*,PLACED_DB=$(CHECKS)/bad/$*/$(TOP).odb $(OPENROAD) scripts/check_floorplan.tcl)
 own-targets: $(FINAL_DB)
 	TARGETS_DB=$(FINAL_DB) $(OPENROAD) scripts/check_targets.tcl | tee $(LOGS)/own_targets.log
 clock-skew-%: $(FINAL_DB)

@@ -63,9 +63,12 @@ proc schedule_entry_of {pin_name} {
 # Each hung group's buffer takes its input from the tree net, below the
 # group's root, whose arrival plus the wire and the buffer comes closest to
 # the group's target. Later rounds correct the choice by the error that the
-# last one measured.
+# last one measured. A correction can overshoot, so the round with the
+# smallest worst error is the one kept.
 proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
   set base $correction
+  set kept_worst 1e9
+  set kept {}
   for {set round 0} {$round < $rounds} {incr round} {
     update_arrivals
     foreach {iterms buffer target root} $hung {
@@ -101,10 +104,35 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
           [[[$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]] getNet] getName] $error]
       }
     }
+    set worst [tcl::mathfunc::max {*}$errors]
     puts [format "round %d: %d groups, mean error %.1f ps, worst %.1f ps" $round [expr {[llength $hung] / 4}] \
-      [mean $errors] [tcl::mathfunc::max {*}$errors]]
+      [mean $errors] $worst]
+    if {$worst < $kept_worst} {
+      set kept_worst $worst
+      set kept_round $round
+      set kept [lmap {iterms buffer target root} $hung {
+        [[$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]] getNet] getName
+      }]
+    }
   }
-  return [tcl::mathfunc::max {*}$errors]
+
+  # back to the best round
+  if {$kept_round != $rounds - 1} {
+    set block [ord::get_db_block]
+    foreach {iterms buffer target root} $hung net_name $kept {
+      set input [$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]]
+      $input disconnect
+      $input connect [$block findNet $net_name]
+    }
+    estimate_parasitics -placement
+    update_arrivals
+    set errors [lmap {iterms buffer target root} $hung {
+      expr {abs([mean [lmap iterm $iterms {iterm_arrival $iterm}]] - $target)}
+    }]
+    set kept_worst [tcl::mathfunc::max {*}$errors]
+    puts [format "kept round %d: mean error %.1f ps, worst %.1f ps" $kept_round [mean $errors] $kept_worst]
+  }
+  return $kept_worst
 }
 
 # Each macro clock pin gets a buffer of its own beside the pin, since the

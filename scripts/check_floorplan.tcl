@@ -349,33 +349,46 @@ dict for {inst clock} $scan {
   }
 }
 
-# The scan input or output port that a net reaches through buffers and
-# inverters, as {flop inst} or {port name}.
-proc next_in_chain {net} {
+# The scan flop or input port that drives a net through buffers and
+# inverters, as {flop inst}, {port name} or {break reason}. Chains are traced
+# back from their scan output because a net has one driver, whereas a flop's
+# output may also fan out through buffers to functional logic and ports.
+proc previous_in_chain {net input} {
   global scan
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
-    set net [lindex $nets $index]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list break "$input, which is unconnected"]
+    }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "INPUT"} {
         return [list port [$bterm getName]]
       }
     }
+    set drivers {}
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" && [dict exists $scan $inst]} {
-        return [list flop $inst]
-      }
-      if {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
       }
     }
+    if {[llength $drivers] != 1} {
+      return [list break "[$net getName] with [llength $drivers] drivers"]
+    }
+    set driver [lindex $drivers 0]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan $inst] && [[$driver getMTerm] getName] eq "QN"} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [list break "[$net getName] driven by [$inst getName] ($master)"]
+    }
+    set net [[$inst findITerm A] getNet]
+    set input "[$inst getName] pin A"
   }
-  return {}
+  return [list break "more than 64 buffers in series at $input"]
 }
 
-# chains traced from each scan input to its scan output
+# chains traced from each scan output back to its scan input
 set chained {}
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] clock range
@@ -384,22 +397,31 @@ foreach entry $::env(SCAN_CHAINS) {
     set last $first
   }
   for {set chain $first} {$chain <= $last} {incr chain} {
-    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set net [[$block findBTerm scan_out\[$chain\]] getNet]
+    set input "scan_out\[$chain\]"
     set order {}
     set problems {}
-    set ends 0
-    while {$net ne "" && [llength $order] <= [dict size $scan]} {
-      lassign [next_in_chain $net] kind found
-      set net ""
+    set start ""
+    while {$start eq ""} {
+      lassign [previous_in_chain $net $input] kind found
       if {$kind eq "flop"} {
-        lappend order $found
-        set net [[$found findITerm QN] getNet]
+        if {$found in $order} {
+          lappend problems "loops at [$found getName]"
+          break
+        }
+        set order [linsert $order 0 $found]
+        set net [[$found findITerm SI] getNet]
+        set input "[$found getName] pin SI"
       } elseif {$kind eq "port"} {
-        set ends [expr {$found eq "scan_out\[$chain\]"}]
+        set start $found
+      } else {
+        lappend problems "breaks at $found"
+        break
       }
     }
-    if {!$ends} {
-      lappend problems "does not reach scan_out\[$chain\]"
+    if {$start ne "scan_in\[$chain\]"} {
+      set from [expr {[llength $order] ? [[lindex $order 0] getName] : "scan_out\[$chain\]"}]
+      lappend problems "does not reach scan_in\[$chain\] back from $from[expr {$start ne {} ? ", starts at $start" : ""}]"
     }
     if {![llength $order]} {
       lappend problems "holds no flop"
@@ -423,8 +445,14 @@ foreach entry $::env(SCAN_CHAINS) {
       "[llength $order] flops on $clock[expr {[llength $problems] ? ", [join [lrange $problems 0 4] {; }]" : ""}]"
   }
 }
-result [expr {[dict size $chained] == [dict size $scan]}] scan/coverage \
-  "[dict size $chained] of [dict size $scan] scan flops in chains, [dict size $first_stage] synchronizer first stages each followed by its next stage"
+set unchained {}
+dict for {inst clock} $scan {
+  if {![dict exists $chained $inst]} {
+    lappend unchained [$inst getName]
+  }
+}
+result [expr {![llength $unchained]}] scan/coverage \
+  "[dict size $chained] of [dict size $scan] scan flops in chains, [dict size $first_stage] synchronizer first stages each followed by its next stage[expr {[llength $unchained] ? ", not chained: [join [lrange $unchained 0 4] {, }]" : ""}]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {
