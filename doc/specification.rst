@@ -768,10 +768,11 @@ The tree below the entry is built in four levels, each with its own rule.
        beside its pin, and the four window memories share one driver.
 
 The budget follows from the structure's stages. The figures below are the
-mean arrivals of tree C13 at SS with parasitics estimated from placement,
-before the schedule stage, and rest in part on the macros' typical-only
-views, so they are estimates. Routing adds the wire that the estimate
-leaves out.
+arrivals of run F8's tree at SS, TT and FF with parasitics estimated from
+placement, after the schedule stage and before timing repair (``make
+clock-budget`` on F8's clock-tree database). Arrivals at the memories rest on
+their typical-only views, so the figures are estimates. Routing adds the wire
+that the estimate leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -785,25 +786,34 @@ leaves out.
      - 21
      - 17
    * - Unit gate output
-     - 57 to 69
-     - 42 to 48
-     - 34 to 37
+     - 51 to 64
+     - 39 to 46
+     - 33 to 37
    * - Trunk buffer output
      - 95 to 208
      - 71 to 162
      - 59 to 139
    * - Gate copy clock pin (mean by branch)
-     - 229 to 243
-     - 179 to 189
-     - 153 to 162
+     - 196 to 238
+     - 154 to 187
+     - 133 to 162
    * - Gated flops (mean by branch)
-     - 287 to 302
-     - 223 to 234
-     - 190 to 199
+     - 256 to 297
+     - 199 to 233
+     - 171 to 200
+   * - Direct flops (mean by branch)
+     - 258 to 282
+     - 201 to 224
+     - 173 to 194
    * - All flops (min, mean, max)
-     - 212, 293, 322
-     - 164, 228, 257
-     - 140, 195, 226
+     - 234, 289, 325
+     - 184, 226, 257
+     - 154, 194, 224
+
+The gated flops of the first and second pass spread over 78 to 84 ps at SS,
+because their gate copies sit at different depths below the trunk buffer
+(211 to 259 ps at SS). That spread, not the direct flops, now sets the
+skew among unscheduled flops.
 
 Insertion delay is at most 350 ps at every sink. The tree to unscheduled
 flops, root gate included, is budgeted at 300 ps on average, which leaves

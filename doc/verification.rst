@@ -54,6 +54,14 @@ Runs
 The same bench, built with the design's EQ_TAPS set to 3, 4 and 6 (``make
 bench-eq-taps``), gives the same ``sector_cycles`` and ``burst_rate``.
 
+A second bench (``tb/reset_phase_tb.sv``, ``make reset-phase``) asserts
+``core_rst_n`` at fixed phases before a ``core_clk`` edge in mid-traffic, in
+five runs (``tapcmd``, ``idle``, ``load``, ``writeback`` and ``sector``). Its
+offsets and checks are listed in the specification (Resets, Core reset
+assertion and retained state). ``make reset-phase-bad`` runs it on the RTL
+with the core reset taken straight from the synchronizer, where it must
+fail.
+
 Results
 -------
 
@@ -155,10 +163,12 @@ netlist:
 4. The figure is the idle window's standard-cell power as a percentage of
    the workload window's.
 
-The figure is to be measured. It replaces the estimate from activity that
-the timer propagates, which is recorded with run F3. The second part of the
-target, at least 95% of flops behind a clock gate, is 97.7% (7,233 of 7,406)
-in F3 (``make own-targets``).
+``make idle-power-sim-final`` runs these steps on the final database and
+fails above 15%. The figure of each full run is in its record and in the
+README. It replaces the estimate from activity that the timer propagates,
+which is recorded with run F3 (20.1%, with the ungated branch's bank gates
+assumed open). The second part of the target, at least 95% of flops behind
+a clock gate, is checked by ``make own-targets``.
 
 Not covered
 -----------
