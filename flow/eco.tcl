@@ -4,17 +4,25 @@ file delete $figures_file
 set ::env(CORNERS) "slow fast"
 source flow/load_corners.tcl
 read_db $::env(ECO_INPUT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# the round's extracted parasitics at both corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+# The port budgets take as reference the register nearest the mean arrival
+# under the parasitics at hand, so the round's SPEF is read before the
+# constraints and again after them. Read after them alone, the budgets of
+# run F8 counted from the wrong register, and the session saw -3.4 ps of
+# hold where the checks found -10.2 ps at FF on the decision inputs.
+proc read_round_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+  }
 }
+read_round_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+read_round_parasitics
 report_worst_slack -max
 report_worst_slack -min
 

@@ -3,8 +3,6 @@ file delete $figures_file
 
 source flow/load.tcl
 read_db $::env(ECO_HOLD_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -12,8 +10,12 @@ set block [ord::get_db_block]
 
 # The round's parasitics predate the hold session, so the nets that it split
 # keep their old wires here, and the pins that it moved to new nets are not
-# reported one by one. Those nets lie on short paths.
+# reported one by one. Those nets lie on short paths. They are read on both
+# sides of the constraints, as in the hold session.
 suppress_message STA 1651
+read_spef $::env(ECO_INPUT_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 read_spef $::env(ECO_INPUT_SPEF)
 report_worst_slack -max
 
