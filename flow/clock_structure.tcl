@@ -30,10 +30,23 @@ proc split_sinks {sinks max_sinks max_span} {
 
 # A bank gate whose registers spread wide sits high in the tree and needs a
 # deep tree of its own, which every other branch is then balanced to. Such a
-# gate is copied once for each group of nearby registers, so that each copy
-# takes the place of a leaf buffer.
-proc split_bank_gates {block keep max_sinks max_span} {
+# gate is copied once for each group of nearby registers and drives its group
+# directly, sized by the group's flop count. Gates of the other clocks stay
+# whole, since nothing is balanced against them.
+proc size_gate {gate count sizes} {
+  foreach {limit name} $sizes {
+    set master $name
+    if {$count <= $limit} {
+      break
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $master]
+}
+
+proc split_bank_gates {block keep max_sinks max_span sizes} {
   set copies 0
+  set whole {}
+  set whole_clocks [lmap port {adc_clk hclk} {[$block findBTerm $port] getNet}]
   set gates [lmap inst [$block getInsts] {
     expr {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $keep ? $inst : [continue]}
   }]
@@ -43,9 +56,14 @@ proc split_bank_gates {block keep max_sinks max_span} {
     if {![llength $sinks]} {
       continue
     }
+    if {[[$gate findITerm CLK] getNet] in $whole_clocks} {
+      lappend whole $gate
+      continue
+    }
     set parts [split_sinks $sinks $max_sinks $max_span]
     $gate setLocation {*}[center_of [lindex $parts 0]]
     $gate setPlacementStatus PLACED
+    size_gate $gate [llength [lindex $parts 0]] $sizes
     set index 0
     foreach part [lrange $parts 1 end] {
       incr index
@@ -65,10 +83,12 @@ proc split_bank_gates {block keep max_sinks max_span} {
       }
       $copy setLocation {*}[center_of $part]
       $copy setPlacementStatus PLACED
+      size_gate $copy [llength $part] $sizes
       incr copies
     }
   }
-  puts "split [llength $gates] bank gates with $copies copies"
+  puts "split [expr {[llength $gates] - [llength $whole]}] bank gates with $copies copies, [llength $whole] gates of adc_clk and hclk left whole"
+  return $whole
 }
 
 proc load_iterms {net} {
@@ -109,13 +129,8 @@ set um [ord::microns_to_dbu 1]
 set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
 
 # bank gates at their own flops, one copy for each group of nearby flops
-split_bank_gates $block [lmap name $unit_gates {string cat $name .u_cell}] $::env(CTS_BANK_MAX_SINKS) $::env(CTS_BANK_MAX_SPAN)
-set bank_gates {}
-foreach inst [$block getInsts] {
-  if {[is_gate $inst] && [lsearch -exact $unit_gates [regsub {\.u_cell$} [$inst getName] {}]] < 0} {
-    lappend bank_gates $inst
-  }
-}
+set whole_gates [split_bank_gates $block [lmap name $unit_gates {string cat $name .u_cell}] \
+  $::env(CTS_BANK_MAX_SINKS) $::env(CTS_BANK_MAX_SPAN) $::env(CTS_BANK_GATE_SIZES)]
 
 # The root buffer sits at the entry beside the unit gates. The ungated
 # branch leaves it through a buffer in the gates' row, so that every branch
@@ -140,44 +155,95 @@ foreach iterm $free_loads {
 place_at $free_buffer [list [expr {int($x)}] [expr {int($::env(CTS_GATE_Y) * $um)}]]
 
 # A trunk buffer at the middle of each branch's loads takes the long wire
-# from the entry, with repeaters spaced evenly along it. The small branches
-# take more repeaters than their length needs, so that their flops arrive
-# with those of the first and second pass, whose trees are deeper.
+# from the entry, with one repeater for every CTS_TRUNK_REPEAT_UM of it.
 set branches [list clkfree $free_net]
 foreach name $unit_gates {
   lappend branches $name [[[$block findInst $name.u_cell] findITerm GCLK] getNet]
 }
-set tree_nets {}
+set trunk_nets {}
 foreach {name net} $branches {
   set start [lrange [[net_driver $net] getAvgXY] 1 2]
   set middle [center_of [load_iterms $net]]
   set length [distance_dbu $start $middle]
-  set stages [expr {$length > $::env(CTS_TRUNK_REPEAT_UM) * $um ? 2 : 1}]
-  foreach {branch count} $::env(CTS_TRUNK_STAGES) {
-    if {$branch eq $name} {
-      set stages $count
-    }
-  }
+  set stages [expr {max(1, int(ceil($length / double($::env(CTS_TRUNK_REPEAT_UM) * $um))))}]
   for {set stage 1} {$stage < $stages} {incr stage} {
     set xy [lmap a $start b $middle {expr {$a + ($b - $a) * $stage / $stages}}]
     set net [insert_driver $block $net $trunk_master clktrunk_${name}_$stage $xy]
   }
-  lappend tree_nets [insert_driver $block $net $trunk_master clktrunk_$name $middle]
+  lappend trunk_nets $name [insert_driver $block $net $trunk_master clktrunk_$name $middle]
   puts [format "trunk %s: %.1f um from its gate in %d stages" $name [expr {$length / double($um)}] $stages]
+}
+
+# a buffer for each part of some loads, placed at their middle and sized by
+# the part's load count from a list of count and master pairs
+proc drive_parts {block sizes prefix loads max_loads max_span} {
+  set inputs {}
+  set index 0
+  foreach part [split_sinks $loads $max_loads $max_span] {
+    foreach {limit name} $sizes {
+      set master $name
+      if {[llength $part] <= $limit} {
+        break
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
+    $net setSigType CLOCK
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    place_at $buffer [center_of $part]
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+# Below each trunk the same levels are built on every branch: a leaf buffer
+# for each group of flops without a bank gate, then one level of buffers for
+# each entry of CTS_TREE_SPANS over the gate copies and leaf buffers, grouped
+# by place. Every gate copy thus sits the same number of stages from the
+# entry.
+set leaf_sizes [list $::env(CTS_LEAF_LARGE_SINKS) $::env(CTS_LEAF_BUFFER) $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_BUFFER_LARGE)]
+set tree_sizes [list $::env(CTS_TREE_FANOUT) $::env(CTS_TREE_BUFFER)]
+foreach {name trunk} $trunk_nets {
+  set gates {}
+  set flops {}
+  foreach iterm [load_iterms $trunk] {
+    if {[is_gate [$iterm getInst]]} {
+      lappend gates $iterm
+    } else {
+      lappend flops $iterm
+    }
+  }
+  set leaves {}
+  if {[llength $flops]} {
+    set leaves [drive_parts $block $leaf_sizes clkleaf_$name $flops $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_DIAMETER_UM)]
+  }
+  set loads [concat $gates $leaves]
+  set level 0
+  foreach span $::env(CTS_TREE_SPANS) {
+    incr level
+    set loads [drive_parts $block $tree_sizes clktree_${name}_$level $loads $::env(CTS_TREE_FANOUT) $span]
+  }
+  foreach iterm $loads {
+    $iterm connect $trunk
+  }
+  puts [format "branch %s: %d gates, %d direct flops in %d leaves, %d buffers at the top level" \
+    $name [llength $gates] [llength $flops] [llength $leaves] [llength $loads]]
 }
 detailed_placement
 foreach inst [concat [$block findInst clkroot] [$block findInst clkfree] [lmap name $unit_gates {$block findInst $name.u_cell}]] {
   $inst setPlacementStatus FIRM
 }
 
-# The tree builder builds below each trunk buffer, each bank gate and the
-# other clocks' ports, and is given exactly those nets, so that it neither
-# buffers the trunks again nor balances one branch against another.
-foreach inst $bank_gates {
+# The tree builder builds only the adc_clk and hclk trees, below their ports
+# and the gates left whole.
+set tree_nets [lmap port {adc_clk hclk} {[$block findBTerm $port] getNet}]
+foreach inst $whole_gates {
   lappend tree_nets [[$inst findITerm GCLK] getNet]
-}
-foreach port {adc_clk hclk} {
-  lappend tree_nets [[$block findBTerm $port] getNet]
 }
 set names [lmap net $tree_nets {$net getName}]
 clock_tree_synthesis -clk_nets $names -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \

@@ -75,6 +75,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source flow/skew_schedule.tcl
 estimate_parasitics -placement
+balance_branches $block $unit_gates
 hang_direct_leaves $block
 detailed_placement
 

@@ -1,4 +1,7 @@
-source flow/load.tcl
+# macro offsets are scored at the slow and the fast corner, since an offset
+# taken from the tree shrinks with the tree's delay
+set ::env(CORNERS) "slow fast"
+source flow/load_corners.tcl
 source flow/clock_procs.tcl
 read_db $::env(CTS_TREE_DB)
 set ::clock_tree_built 1
@@ -16,7 +19,7 @@ foreach {pin_name net_name} [[odb::dbStringProperty_find $block macro_clock_nets
   lappend macro_pins [[$block findInst $inst_name] findITerm $mterm_name] $net_name
 }
 estimate_parasitics -placement
-hang_macro_pins $block $macro_pins
+hang_macro_pins $block $macro_pins $::env(CORNERS)
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -60,31 +60,69 @@ proc schedule_entry_of {pin_name} {
   error "clock pin $pin_name has no skew schedule entry"
 }
 
+# Late arrival in ps at one corner, or the worst over the corners for
+# the corner "".
+proc corner_arrival {pin corner} {
+  if {$corner eq ""} {
+    return [pin_arrival $pin]
+  }
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> name] && $name eq $corner
+        && ($found eq "" || [$path arrival] * 1e12 > $found)} {
+      set found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "no arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return $found
+}
+
+proc iterm_corner_arrival {iterm corner} {
+  return [corner_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
+}
+
+proc buffer_input {buffer} {
+  $buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]
+}
+
 # Each hung group's buffer takes its input from the tree net, below the
 # group's root, whose arrival plus the wire and the buffer comes closest to
-# the group's target. Later rounds correct the choice by the error that the
-# last one measured. A correction can overshoot, so the round with the
-# smallest worst error is the one kept.
+# the group's target at every corner of its targets. Later rounds correct
+# the choice by the error that the last one measured, and the round with the
+# smallest worst error is kept, since a correction can overshoot.
 proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
   set base $correction
-  set kept_worst 1e9
-  set kept {}
+  set reference [lindex [dict values $buffer_ps] 0]
+  set best_worst 1e9
+  set best_inputs {}
   for {set round 0} {$round < $rounds} {incr round} {
     update_arrivals
-    foreach {iterms buffer target root} $hung {
-      set wanted [expr {$target - [dict get $correction $buffer]}]
+    foreach {iterms buffer targets root} $hung {
       set best ""
       set best_error 1e9
       foreach candidate [tree_nets $root] {
-        set length [distance_um [[net_driver $candidate] getInst] $buffer]
-        set estimate [expr {[iterm_arrival [net_driver $candidate]] + $buffer_ps + 0.002 * $length * $length}]
-        set error [expr {abs($estimate - $wanted) + 0.1 * $length}]
+        set driver [net_driver $candidate]
+        set length [distance_um [$driver getInst] $buffer]
+        set error 0.0
+        dict for {corner target} $targets {
+          set scale [expr {[dict get $buffer_ps $corner] / $reference}]
+          set wanted [expr {$target - [dict get $correction $buffer $corner]}]
+          set estimate [expr {[iterm_corner_arrival $driver $corner] + [dict get $buffer_ps $corner] \
+            + 0.002 * $scale * $length * $length}]
+          set error [expr {max($error, abs($estimate - $wanted))}]
+        }
+        set error [expr {$error + 0.1 * $length}]
         if {$error < $best_error} {
           set best $candidate
           set best_error $error
         }
       }
-      set input [$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]]
+      set input [buffer_input $buffer]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
@@ -93,46 +131,40 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
     estimate_parasitics -placement
     update_arrivals
     set errors {}
-    foreach {iterms buffer target root} $hung {
-      set error [expr {[mean [lmap iterm $iterms {iterm_arrival $iterm}]] - $target}]
-      set adjust [expr {[dict get $correction $buffer] - [dict get $base $buffer] + $error}]
-      set adjust [expr {max(-$limit, min($limit, $adjust))}]
-      dict set correction $buffer [expr {[dict get $base $buffer] + $adjust}]
-      lappend errors [expr {abs($error)}]
+    foreach {iterms buffer targets root} $hung {
+      set worst 0.0
+      dict for {corner target} $targets {
+        set error [expr {[mean [lmap iterm $iterms {iterm_corner_arrival $iterm $corner}]] - $target}]
+        set adjust [expr {[dict get $correction $buffer $corner] - [dict get $base $buffer $corner] + $error}]
+        set adjust [expr {max(-$limit, min($limit, $adjust))}]
+        dict set correction $buffer $corner [expr {[dict get $base $buffer $corner] + $adjust}]
+        if {abs($error) > abs($worst)} {
+          set worst $error
+        }
+      }
+      lappend errors [expr {abs($worst)}]
       if {[llength $hung] <= 40} {
         puts [format "round %d: %s on %s, %.1f ps from its target" $round [$buffer getName] \
-          [[[$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]] getNet] getName] $error]
+          [[[buffer_input $buffer] getNet] getName] $worst]
       }
     }
     set worst [tcl::mathfunc::max {*}$errors]
     puts [format "round %d: %d groups, mean error %.1f ps, worst %.1f ps" $round [expr {[llength $hung] / 4}] \
       [mean $errors] $worst]
-    if {$worst < $kept_worst} {
-      set kept_worst $worst
-      set kept_round $round
-      set kept [lmap {iterms buffer target root} $hung {
-        [[$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]] getNet] getName
-      }]
+    if {$worst < $best_worst} {
+      set best_worst $worst
+      set best_inputs [lmap {iterms buffer targets root} $hung {list $buffer [[buffer_input $buffer] getNet]}]
     }
   }
-
-  # back to the best round
-  if {$kept_round != $rounds - 1} {
-    set block [ord::get_db_block]
-    foreach {iterms buffer target root} $hung net_name $kept {
-      set input [$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]]
-      $input disconnect
-      $input connect [$block findNet $net_name]
-    }
-    estimate_parasitics -placement
-    update_arrivals
-    set errors [lmap {iterms buffer target root} $hung {
-      expr {abs([mean [lmap iterm $iterms {iterm_arrival $iterm}]] - $target)}
-    }]
-    set kept_worst [tcl::mathfunc::max {*}$errors]
-    puts [format "kept round %d: mean error %.1f ps, worst %.1f ps" $kept_round [mean $errors] $kept_worst]
+  foreach item $best_inputs {
+    lassign $item buffer net
+    set input [buffer_input $buffer]
+    $input disconnect
+    $input connect $net
   }
-  return $kept_worst
+  estimate_parasitics -placement
+  puts [format "kept the round with the worst error %.1f ps" $best_worst]
+  return $best_worst
 }
 
 # Each macro clock pin gets a buffer of its own beside the pin, since the
@@ -140,10 +172,20 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
 # entries named in CTS_SHARED_MACRO_DRIVERS get one driver at the middle of
 # their pins, which feeds a buffer beside each of their macros, so that a
 # single wire runs from the tree to them.
-proc hang_macro_pins {block macro_pins} {
-  set flop_mean [report_clock_arrivals core_clk [scheduled_sinks]]
+proc hang_macro_pins {block macro_pins corners} {
+  update_arrivals
+  set flops [lmap pin [flop_clock_pins core_clk] {expr {[get_full_name $pin] in [scheduled_sinks] ? [continue] : $pin}}]
+  set flop_mean [dict create]
+  foreach corner $corners {
+    dict set flop_mean $corner [mean [lmap pin $flops {corner_arrival $pin $corner}]]
+    puts [format "core_clk flops at the %s corner: mean %.1f ps" $corner [dict get $flop_mean $corner]]
+  }
   set master [[ord::get_db] findMaster $::env(CTS_SCHEDULE_BUFFER)]
-  set buffer_ps $::env(CTS_SCHEDULE_BUFFER_PS)
+  set buffer_ps [dict create]
+  foreach corner $corners {
+    dict set buffer_ps $corner [expr {$::env(CTS_SCHEDULE_BUFFER_PS) * [dict get $flop_mean $corner] \
+      / [dict get $flop_mean [lindex $corners 0]]}]
+  }
   set groups [dict create]
   set index 0
   foreach {iterm net_name} $macro_pins {
@@ -159,7 +201,10 @@ proc hang_macro_pins {block macro_pins} {
   set index 0
   dict for {key members} $groups {
     lassign [lindex $members 0] first net_name offset
-    set target [expr {$flop_mean + $offset}]
+    set targets [dict create]
+    foreach corner $corners {
+      dict set targets $corner [expr {[dict get $flop_mean $corner] + $offset}]
+    }
     set buffer [odb::dbInst_create $block $master clkschedule_$index]
     set net [odb::dbNet_create $block clkschedule_net_$index]
     $net setSigType CLOCK
@@ -171,7 +216,9 @@ proc hang_macro_pins {block macro_pins} {
     $buffer setPlacementStatus PLACED
     if {[string match pin* $key]} {
       [lindex $iterms 0] connect $net
-      dict set correction $buffer 0.0
+      foreach corner $corners {
+        dict set correction $buffer $corner 0.0
+      }
     } else {
       foreach iterm $iterms {
         set inst [$iterm getInst]
@@ -189,13 +236,80 @@ proc hang_macro_pins {block macro_pins} {
       }
       dict set correction $buffer $buffer_ps
     }
-    lappend hung $iterms $buffer $target [$block findNet $net_name]
+    lappend hung $iterms $buffer $targets [$block findNet $net_name]
     incr index
   }
   detailed_placement
   set worst [choose_tree_nets $hung $correction $buffer_ps $::env(CTS_SCHEDULE_ROUNDS)]
   if {$worst > $::env(CTS_SCHEDULE_MAX_ERROR_PS)} {
     utl::error FLW 420 [format "A macro clock group lies %.1f ps from its scheduled arrival." $worst]
+  }
+}
+
+# flop clock pins below a net through buffers and gates, each with whether
+# a gate lies on the way
+proc flops_below {net gated} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend found {*}[flops_below [[$inst findITerm GCLK] getNet] 1]
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend found {*}[flops_below [[$inst findITerm Y] getNet] $gated]
+    } elseif {[$master isSequential]} {
+      lappend found [list $iterm $gated]
+    }
+  }
+  return $found
+}
+
+# The branches differ in load and trunk length, so their gated flops arrive
+# at different times. Each branch that arrives early by more than half a
+# trunk stage gets repeaters at the start of its trunk, one for each
+# CTS_TRUNK_STAGE_PS it is early, placed along the wire. The latest branch
+# sets the arrival, since no branch can be made faster this way.
+proc balance_branches {block unit_gates} {
+  set master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+  set starts [list clkfree [$block findInst clkfree]]
+  foreach name $unit_gates {
+    lappend starts $name [$block findInst $name.u_cell]
+  }
+  for {set round 0} {$round < 2} {incr round} {
+    update_arrivals
+    set arrivals [dict create]
+    dict for {name start} $starts {
+      set output [[$start findITerm [expr {[is_gate $start] ? "GCLK" : "Y"}]] getNet]
+      set flops [flops_below $output 0]
+      set gated [lmap item $flops {expr {[lindex $item 1] ? [lindex $item 0] : [continue]}}]
+      if {![llength $gated]} {
+        set gated [lmap item $flops {lindex $item 0}]
+      }
+      dict set arrivals $name [mean [lmap iterm $gated {iterm_arrival $iterm}]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set inserted 0
+    dict for {name start} $starts {
+      set stages [expr {int(round(($latest - [dict get $arrivals $name]) / $::env(CTS_TRUNK_STAGE_PS)))}]
+      puts [format "round %d: branch %s gated flops at %.1f ps, %d trunk stages added" $round $name \
+        [dict get $arrivals $name] $stages]
+      set net [[$start findITerm [expr {[is_gate $start] ? "GCLK" : "Y"}]] getNet]
+      set from [lrange [[net_driver $net] getAvgXY] 1 2]
+      set to [lrange [[lindex [load_iterms $net] 0] getAvgXY] 1 2]
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        set xy [lmap a $from b $to {expr {int($a + ($b - $a) * $stage / ($stages + 1))}}]
+        set net [insert_driver $block $net $master clktrunk_${name}_pad${round}_$stage $xy]
+        incr inserted
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    if {!$inserted} {
+      break
+    }
   }
 }
 
@@ -271,15 +385,14 @@ proc gated_on_trunk {net} {
 }
 
 # Flops that sit on a unit's trunk without a bank gate come one gate stage
-# earlier than the gated flops around them. Each such leaf gets a buffer at
-# its flops, hung on the branch's tree net whose arrival plus the buffer
-# comes closest to the gated flops' mean. Buffers left without loads are
-# removed.
+# earlier than the gated flops around them. Each such leaf keeps or gets a
+# buffer at its flops, hung on the branch's tree net whose arrival plus the
+# buffer comes closest to the gated flops' mean. Buffers left without loads
+# are removed.
 proc hang_direct_leaves {block} {
   update_arrivals
   set gated {}
   set leaves {}
-  set bare {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -311,39 +424,34 @@ proc hang_direct_leaves {block} {
       lappend leaves $net $trunk $flops
     } elseif {[gated_on_trunk $net]} {
       lappend gated {*}[lmap iterm $flops {iterm_arrival $iterm}]
-      if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        lappend bare $net $flops
-      }
     }
   }
-
-  # Gate copies that the tree builder left to drive their flops directly
-  # get the buffer that the others have below them.
-  set small [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
-  set index 0
-  foreach {net flops} $bare {
-    leaf_buffer $block $small clkgateleaf_$index $net $flops
-    incr index
-  }
-  puts "$index gate copies given a leaf buffer"
   set target [mean $gated]
 
   set hung {}
   set correction [dict create]
   puts [format "gated flops: mean %.1f ps, %d direct leaves" $target [expr {[llength $leaves] / 3}]]
 
+  set small [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
   set large [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER_LARGE)]
   set index 0
   set emptied {}
   foreach {net trunk flops} $leaves {
-    set master [expr {[llength $flops] > $::env(CTS_LEAF_LARGE_SINKS) ? $large : $small}]
-    lappend emptied [[[net_driver $net] getInst] getName]
-    set buffer [leaf_buffer $block $master clkleaf_$index $net $flops]
-    lappend hung $flops $buffer $target $trunk
-    dict set correction $buffer 0.0
-    incr index
+    set driver [[net_driver $net] getInst]
+    if {[string match clkleaf_* [$driver getName]] && [llength [$net getITerms]] == [llength $flops] + 1} {
+      set buffer $driver
+      lappend emptied [[[net_driver [[$buffer findITerm A] getNet]] getInst] getName]
+    } else {
+      set master [expr {[llength $flops] > $::env(CTS_LEAF_LARGE_SINKS) ? $large : $small}]
+      lappend emptied [$driver getName]
+      set buffer [leaf_buffer $block $master clkleaf_$index $net $flops]
+      incr index
+    }
+    lappend hung $flops $buffer [dict create "" $target] $trunk
+    dict set correction $buffer "" 0.0
   }
-  choose_tree_nets $hung $correction $::env(CTS_LEAF_BUFFER_PS) $::env(CTS_LEAF_ROUNDS) $::env(CTS_HANG_MAX_CORRECTION_PS)
+  choose_tree_nets $hung $correction [dict create "" $::env(CTS_LEAF_BUFFER_PS)] $::env(CTS_LEAF_ROUNDS) \
+    $::env(CTS_HANG_MAX_CORRECTION_PS)
 
   # Tree buffers that the move left without loads go, and their parents
   # with them where those are left empty in turn.
@@ -352,7 +460,7 @@ proc hang_direct_leaves {block} {
   while {[llength $emptied]} {
     set inst [$block findInst [lindex $emptied 0]]
     set emptied [lrange $emptied 1 end]
-    if {$inst eq "NULL" || ![string match clkbuf_* [$inst getName]]} {
+    if {$inst eq "NULL" || ![regexp {^clk(buf|tree)_} [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
