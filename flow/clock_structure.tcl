@@ -31,8 +31,9 @@ proc split_sinks {sinks max_sinks max_span} {
 # A bank gate whose registers spread wide sits high in the tree and needs a
 # deep tree of its own, which every other branch is then balanced to. Such a
 # gate is copied once for each group of nearby registers and drives its group
-# directly, sized by the group's flop count. Gates of the other clocks stay
-# whole, since nothing is balanced against them.
+# directly, sized by the group's flop count. Gates on the ungated branch and
+# on the other clocks stay whole: those branches run between sectors, where
+# every copy adds clock power.
 proc size_gate {gate count sizes} {
   foreach {limit name} $sizes {
     set master $name
@@ -46,7 +47,7 @@ proc size_gate {gate count sizes} {
 proc split_bank_gates {block keep max_sinks max_span sizes} {
   set copies 0
   set whole {}
-  set whole_clocks [lmap port {adc_clk hclk} {[$block findBTerm $port] getNet}]
+  set whole_clocks [lmap port {core_clk adc_clk hclk} {[$block findBTerm $port] getNet}]
   set gates [lmap inst [$block getInsts] {
     expr {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $keep ? $inst : [continue]}
   }]
@@ -87,7 +88,7 @@ proc split_bank_gates {block keep max_sinks max_span sizes} {
       incr copies
     }
   }
-  puts "split [expr {[llength $gates] - [llength $whole]}] bank gates with $copies copies, [llength $whole] gates of adc_clk and hclk left whole"
+  puts "split [expr {[llength $gates] - [llength $whole]}] bank gates with $copies copies, [llength $whole] left whole"
   return $whole
 }
 
@@ -201,11 +202,12 @@ proc drive_parts {block sizes prefix loads max_loads max_span} {
   return $inputs
 }
 
-# Below each trunk the same levels are built on every branch: a leaf buffer
-# for each group of flops without a bank gate, then one level of buffers for
-# each entry of CTS_TREE_SPANS over the gate copies and leaf buffers, grouped
-# by place. Every gate copy thus sits the same number of stages from the
-# entry.
+# Below each trunk the same number of stages is built on every branch: a
+# leaf buffer for each group of flops without a bank gate, then one level of
+# buffers for each entry of CTS_TREE_SPANS over the gate copies and leaf
+# buffers, grouped by place. A whole gate on the ungated branch drives leaf
+# buffers of its own, so that branch takes one level fewer.
+set free_gates {}
 set leaf_sizes [list $::env(CTS_LEAF_LARGE_SINKS) $::env(CTS_LEAF_BUFFER) $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_BUFFER_LARGE)]
 set tree_sizes [list $::env(CTS_TREE_FANOUT) $::env(CTS_TREE_BUFFER)]
 foreach {name trunk} $trunk_nets {
@@ -218,13 +220,29 @@ foreach {name trunk} $trunk_nets {
       lappend flops $iterm
     }
   }
+  set spans $::env(CTS_TREE_SPANS)
+  if {$name eq "clkfree"} {
+    set spans [lrange $spans 0 end-1]
+    foreach iterm $gates {
+      set gate [$iterm getInst]
+      lappend free_gates $gate
+      set gated [[$gate findITerm GCLK] getNet]
+      set leaves [drive_parts $block $leaf_sizes clkleaf_[$gated getName] [load_iterms $gated] \
+        $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_DIAMETER_UM)]
+      foreach leaf $leaves {
+        $leaf connect $gated
+      }
+      place_at $gate [center_of $leaves]
+      size_gate $gate [llength $leaves] $::env(CTS_BANK_GATE_SIZES)
+    }
+  }
   set leaves {}
   if {[llength $flops]} {
     set leaves [drive_parts $block $leaf_sizes clkleaf_$name $flops $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_DIAMETER_UM)]
   }
   set loads [concat $gates $leaves]
   set level 0
-  foreach span $::env(CTS_TREE_SPANS) {
+  foreach span $spans {
     incr level
     set loads [drive_parts $block $tree_sizes clktree_${name}_$level $loads $::env(CTS_TREE_FANOUT) $span]
   }
@@ -243,7 +261,9 @@ foreach inst [concat [$block findInst clkroot] [$block findInst clkfree] [lmap n
 # and the gates left whole.
 set tree_nets [lmap port {adc_clk hclk} {[$block findBTerm $port] getNet}]
 foreach inst $whole_gates {
-  lappend tree_nets [[$inst findITerm GCLK] getNet]
+  if {$inst ni $free_gates} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
 }
 set names [lmap net $tree_nets {$net getName}]
 clock_tree_synthesis -clk_nets $names -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
