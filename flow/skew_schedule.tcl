@@ -267,11 +267,12 @@ proc flops_below {net gated} {
   return $found
 }
 
-# The branches differ in load and trunk length, so their gated flops arrive
-# at different times. Each branch that arrives early by more than half a
-# trunk stage gets repeaters at the start of its trunk, one for each
-# CTS_TRUNK_STAGE_PS it is early, placed along the wire. The latest branch
-# sets the arrival, since no branch can be made faster this way.
+# The branches differ in load and trunk length, so their gated flops (all
+# their flops where a branch has no bank gate) arrive at different times.
+# Each branch that arrives early by more than half a trunk stage gets
+# repeaters at the start of its trunk, one for each CTS_TRUNK_STAGE_PS it is
+# early, placed along the wire. The latest branch sets the arrival, since no
+# branch can be made faster this way.
 proc balance_branches {block unit_gates} {
   set master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
   set starts [list clkfree [$block findInst clkfree]]
