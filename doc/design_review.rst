@@ -257,9 +257,15 @@ against the RTL. Figures are at SS unless a corner is named.
        different depths of their trunk's tree, and the schedule is tuned at
        SS only, so offsets drift 11 to 25 ps toward zero at FF.
      - serious
-     - Open. Copies of a few flops can drive them directly, and candidate
-       nets can be scored at SS and FF.
-     - Open: the clock skew check at every corner.
+     - Each gate copy takes at most 16 flops and drives them directly,
+       every trunk gets the same levels of buffers grouped by place, a
+       balancing step evens out the branches, and macro offsets are scored
+       at SS and FF (commits ``6d6ae76`` to ``bde76dd``, after release 1.0).
+     - Trials C17 and C18 on F8's placement: skew 57.8 / 47.4 / 42.7 ps and
+       port registers within 24.2 ps at SS / TT / FF, every offset within
+       20 ps, setup -21.6 ps after the tree and -38.2 ps at global route,
+       against F8's -72.2 and -67.3 ps (estimates). Not yet through
+       detailed routing or sign-off.
    * - L6
      - The clean-up after hanging removed every buffer without a load,
        including the tree builder's dummy loads and one signal buffer.
@@ -270,15 +276,21 @@ against the RTL. Figures are at SS unless a corner is named.
      - Gate copies raise the clock power of the branches that run between
        sectors, by 1.05 mW at TT with the ungated bank gates open.
      - serious
-     - Open. Gates on the ungated, adc_clk and hclk branches need not be
-       copied.
-     - The idle power simulation on the final netlist.
+     - Gates on the ungated, adc_clk and hclk branches are no longer
+       copied (commit ``d7f76c7``, after release 1.0).
+     - Trial C18: between sectors 17 buffers and 5 gates of the ungated
+       branch keep toggling, against 32 and 35 in F8. The idle power
+       simulation on a final netlist with this tree has not run.
    * - L8
      - A schedule miss at the clock-tree stage passes silently.
      - minor
      - The stage stops when a macro clock group lies more than 20 ps from
-       its scheduled arrival.
-     - Trial C15 (worst 14.1 ps).
+       its scheduled arrival. The rounds that choose the tree nets keep the
+       round with the smallest worst error, since a correction can
+       overshoot.
+     - Trial C15 (worst 14.1 ps). Run F7 stopped here when its third round
+       overshot to 23.5 ps after 11.8 ps in the second; F8, on the same
+       placement, kept the second round.
    * - L9
      - Global routing read the database from before the scan-chain hold
        repair, so the shift-mode hold buffers of that step were lost and
@@ -286,4 +298,14 @@ against the RTL. Figures are at SS unless a corner is named.
      - minor
      - Global routing reads the scan hold database.
      - Trial C15.
+   * - L10
+     - The ECO sessions read the constraints before the round's SPEF, so
+       the port budgets took their reference register from unextracted
+       timing. In F8's first round the hold session saw -3.4 ps where the
+       round's checks found -10.2 ps at FF on the decision inputs, and 124
+       endpoints stayed unrepaired.
+     - serious
+     - The sessions read the SPEF before and after the constraints, as the
+       checks do. On F8's round-1 database such a session gives -10.27 ps.
+     - Run F8 from its ECO stage on (``6f7d601``).
 
