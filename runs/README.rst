@@ -357,6 +357,86 @@ with extracted parasitics where the record says so.
      -
      - `C7 to C15`_
 
+   * - F7
+     - 5d47e5e
+     - 3
+     - ``make signoff`` from a clean clone, stopped after the clock tree
+       (macro schedule 23.5 ps from its target, at most 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     -
+     - `F8`_
+   * - F8
+     - 0668300, from the ECO stage 6f7d601
+     - 3
+     - ``make signoff`` from a clean clone, SIGNOFF OPEN (23 passed; slack,
+       clocks, power and ir open)
+     - -29.8 (sign-off)
+     - -148
+     - +2.7
+     - 0 at global route
+     - 0 router markers; deck passes
+     - 9,298 (60.1% of the core)
+     - `F8`_
+   * - C16
+     - gate copies drive their flops, two own levels (trial)
+     - 3
+     - clock tree on F8's placement, schedule stopped
+     - n/a
+     - n/a
+     -
+     - n/a
+     - n/a
+     -
+     - `C16 to C20`_
+   * - C17
+     - ``6d6ae76``: three levels by place, balancing, SS and FF offsets (trial)
+     - 3
+     - clock tree and setup repair on F8's placement
+     - -22.9 after the tree
+     - -144
+     -
+     - n/a
+     - n/a
+     -
+     - `C16 to C20`_
+   * - C18
+     - ``d7f76c7``: C17 with whole ungated gates, row L7 (trial)
+     - 3
+     - clock tree to global route on F8's placement
+     - -38.2 at global route
+     - -1,079
+     - +0.3 at SS (2,092 hold buffers)
+     - 0 at global route
+     - n/a
+     -
+     - `C16 to C20`_
+   * - C19
+     - C18 with an 80 um reach limit on the hanging (trial)
+     - 3
+     - clock tree on F8's placement, stopped
+     - n/a
+     - n/a
+     -
+     - n/a
+     - n/a
+     -
+     - `C16 to C20`_
+   * - C20
+     - C18 with whole ungated gates at ICGx5 (trial)
+     - 3
+     - clock tree on F8's placement, stopped
+     - n/a
+     - n/a
+     -
+     - n/a
+     - n/a
+     -
+     - `C16 to C20`_
+
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
@@ -372,6 +452,8 @@ with extracted parasitics where the record says so.
 .. _R1: r1_array_names.rst
 .. _C7 to C15: c7_c15_clock_structure.rst
 .. _F6: f6_structure_run.rst
+.. _F8: f8_release_run.rst
+.. _C16 to C20: c16_c20_direct_copies.rst
 
 Project checks seen to fail
 ---------------------------
@@ -388,6 +470,11 @@ Each of the project's own checks has been seen to fail on a bad input.
      - a copy of the placed database with ``u_window_a0`` turned to R180
      - ``FAIL macros/orientation: u_window_a0.u_macro R180``, then
        ``77 passed, 1 failed``, exit status 1
+   * - ``scripts/check_floorplan.tcl`` (``make own-floorplan-bad``)
+     - ``floorplan_scan_input_tied``, a copy of the final database whose
+       ``det_data[7]`` register takes its scan input from a tie-low cell
+     - ``breaks at scan_input_tie_out driven by scan_input_tie (TIELO...``,
+       then ``FAIL scan/coverage``, on F6's final database
    * - ``scripts/check_targets.tcl``
      - the P2 database, whose tap data registers were not gated
      - ``FAIL clock_gating: 7230 of 7656 flops behind a clock gate (94.4%,
