@@ -309,3 +309,57 @@ against the RTL. Figures are at SS unless a corner is named.
        checks do. On F8's round-1 database such a session gives -10.27 ps.
      - Run F8 from its ECO stage on (``6f7d601``).
 
+Results at release 1.0
+----------------------
+
+Release 1.0 is the design of run F8 (commit ``6f7d601``). Each row's
+covering test or run gave this on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rows
+     - Result in F8
+   * - R1 to R8, S1, S3 to S6
+     - Sign-off's bench passed 15 of 15 runs on the RTL and gate-level
+       simulation 24 of 24 on the synthesized and final netlists; coverage
+       and mutants passed (three survivors, as listed in the verification
+       manual). The EQ_TAPS comparison for R2 passed in CI at ``7277afb``.
+   * - S2
+     - Bench run ``reset_adc`` passed; sign-off's crossings check passed
+       16 of 16 items.
+   * - R9
+     - Met: insertion delay 313.1, 248.4 and 216.9 ps at SS, TT and FF.
+   * - R10
+     - Not met: core_clk port registers 41.6 and 31.6 ps from the mean at
+       SS and TT (26.9 ps at FF), against 30. Sign-off's port skew, at 5%
+       of the period, passed.
+   * - R11
+     - Met in a trial configuration: VDD 2.47%, VSS 1.37%. The project's
+       own configuration stops on the locked limits (``tool:`` rows).
+   * - R12, R13
+     - The floorplan check passed 79 of 79 rules; sign-off's placement
+       and macros checks passed.
+   * - R14
+     - Met: hold at FF +2.7 ps in both modes, hold buffers 2.89% of cell
+       area.
+   * - L1
+     - F8 is the first layout with the later core reset. Sign-off's rtl,
+       equiv and gatesim checks passed on it; the reset phase bench passed
+       on the same RTL (five runs, ``make reset-phase`` at ``fb12296``).
+   * - L2, L3, L6, L9
+     - In F8's flow; the tree had no dummy loads and the scan hold buffers
+       reached global routing.
+   * - L4
+     - Met: the window memories reach -44.3, -35.6 and -32.1 ps against
+       -40 ps at SS, TT and FF.
+   * - L5, L7
+     - Not in F8: skew 97.2 ps at SS. The fix is the clock-tree stage after
+       the release (trial C18).
+   * - L8
+     - F8 kept the second schedule round (11.8 ps).
+   * - L10
+     - Met: the ECO's hold session inserted 463 hold buffers in its first
+       round, and hold closed at every corner (+2.7 ps at FF).
+
