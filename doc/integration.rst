@@ -5,27 +5,32 @@ Limequat-SRT is delivered as one flat ASAP7 block, ``limequat_srt``, with a
 die of 226.692 x 140.400 um and a core of 219.780 x 136.080 um inset by
 3.456 um on the west and east edges and 2.160 um on the south and north
 edges. It has 315 signal ports on M4 and M5 at the die edge and one supply
-pair on its M9 straps. The hand-off views are the GDS, the abstract LEF, the
-final netlist, the SPEF, Liberty timing models at SS, TT and FF, and the
-constraints of the ``func`` and ``shift`` modes. The ports and registers are
-specified in the interface manual and the behaviour behind them in the
-specification.
+pair on its M9 straps. The hand-off views are listed in `Hand-off views`_.
+The ports and registers are specified in the interface manual and the
+behaviour behind them in the specification.
 
-The design is not signed off. Figures in these notes come from run F3, the
-latest full run, unless another run is named, and are replaced when a newer
-run is recorded in ``runs/``. Figures that rest on the typical-only views of
-the memories are estimates and are marked so.
+These notes describe the release design of run F8, which ran ``make
+signoff THREADS=8 RUN=F8`` in a clean clone with the flow of commit
+``6f7d601``. The stages up to detailed routing ran at commit
+``0668300``, and the ECO stage and everything after it at ``6f7d601``,
+which changes only the ECO scripts. Figures come from F8 unless another run
+is named, and figures that rest on the typical-only views of the memories
+are estimates and are marked so. Later commits change the clock-tree stage,
+so ``make signoff`` at a later commit builds a different tree from the one
+described here.
+
+The design is not signed off. The README lists the open items.
 
 Pins
 ----
 
 Each interface sits on one edge, in a region that the floorplan script
 derives from the macro placement (``flow/pins.tcl``). The regions and the
-fixed pins below follow from rules that have not changed since F3. Inside a
-region the pin placer sets the order and position after a first placement of
-the cells, so these can move between runs, and the chip floorplan should
-reserve the whole region. The positions of one placement are listed in `Pin
-positions`_ at the end of these notes.
+fixed pins below follow from rules that have not changed since run F3.
+Inside a region the pin placer sets the order and position after a first
+placement of the cells, so these can move between runs, and the chip
+floorplan should reserve the whole region. The positions in F8 are listed in
+`Pin positions`_ at the end of these notes.
 
 .. list-table:: pin regions, die coordinates in um
    :header-rows: 1
@@ -84,29 +89,34 @@ positions`_ at the end of these notes.
      - fixed east of the AHB-Lite region
 
 Pins inside a region are at least two routing tracks apart (0.096 um), so an
-interface takes only a few um of its region. In the placement of commit
-``c9277a6`` the 35 sample pins span 3.3 um and the 132 decision-stream pins
-37.1 um. In that placement every data input drives one buffer and every
-output is driven by one. The clock pins feed their trees, ``scan_en`` feeds a
-tree of buffers, and ``htrans[0]`` is not connected, because an AHB-Lite
-subordinate takes a transfer on ``htrans[1]`` alone.
+interface takes only a few um of its region. In F8 the sample pins span
+3.2 um (y 77.436 to 80.604) except ``adc_rst_n``, which the placer put at
+y 61.404, and the 132 decision-stream pins span 39.2 um. Every data input
+drives one buffer and every output is driven by one. The clock pins feed
+their trees, ``scan_en`` feeds four buffers, and ``htrans[0]`` is not
+connected, because an AHB-Lite subordinate takes a transfer on
+``htrans[1]`` alone.
 
 Clocks
 ------
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Each enters at one pin and is distributed inside the
-block. ``core_clk`` enters at the center of the south edge, passes a root
-buffer and five unit clock gates placed near the pin, and reaches its flops
-and the ten memories' clock pins through a tree built below each gate.
+block. ``core_clk`` enters at the center of the south edge. A root buffer
+beside the pin drives the five unit clock gates and the buffer of the
+ungated branch, and below each of them a trunk, copies of the bank gates
+placed at their flops and leaf buffers reach the flops and the ten
+memories' clock pins. The specification describes the levels. ``adc_clk``
+and ``hclk`` each have a tree of their own.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip's clock tree must treat the block's clock pin as a
 sink whose insertion delay is that mean arrival. The hand-off Liberty models
 hold the same information as clock-to-output and setup and hold times at the
-pins, with the block's tree included.
+pins, with the block's tree included, but their output arcs are optimistic
+for hold (see `Liberty models`_).
 
-.. list-table:: clock entry and arrival in run F3 (``make clock-skew-slow``, ``-typical`` and ``-fast``)
+.. list-table:: clock arrivals in run F8, late edge from the clock pin (``make clock-skew-slow``, ``-typical``, ``-fast``)
    :header-rows: 1
    :widths: 12 22 8 14 14 14 16
 
@@ -120,48 +130,87 @@ pins, with the block's tree included.
    * - ``core_clk``
      - south, M5, x 113.340
      - SS
-     - 356.6
-     - 412.6
-     - 94.2
-     - 32.7
+     - 277.8
+     - 313.1
+     - 97.2
+     - 41.6
    * -
      -
      - TT
-     - 277.4
-     - 328.0
-     - 82.5
-     - 24.3
+     - 217.5
+     - 248.4
+     - 79.2
+     - 31.6
    * -
      -
      - FF
-     - 238.1
-     - 286.9
-     - 77.5
-     - 21.3
+     - 187.4
+     - 216.9
+     - 71.4
+     - 26.9
    * - ``adc_clk``
-     - west, M4, in the samples region (y 77.340 in ``c9277a6``)
+     - west, M4, y 77.436
      - SS
-     - not recorded
-     - not recorded
-     - not recorded
-     - 9.7
+     - 176.9
+     - 191.9
+     - 27.3
+     - 9.6
+   * -
+     -
+     - TT
+     - 134.0
+     - 146.7
+     - 20.5
+     - 7.6
+   * -
+     -
+     - FF
+     - 112.8
+     - 124.3
+     - 17.4
+     - 7.4
    * - ``hclk``
-     - south, M5, in the AHB-Lite region (x 163.260 in ``c9277a6``)
+     - south, M5, x 162.300
      - SS
-     - not recorded
-     - not recorded
-     - not recorded
-     - 9.2
+     - 147.2
+     - 151.8
+     - 8.6
+     - 4.6
+   * -
+     -
+     - TT
+     - 111.4
+     - 115.0
+     - 6.7
+     - 3.6
+   * -
+     -
+     - FF
+     - 93.4
+     - 96.6
+     - 5.7
+     - 3.1
 
-The specification's limits are 350 ps of insertion delay at every sink, 80 ps
-of skew among unscheduled flops and 30 ps between a port register and its
-clock's mean, so F3 misses all three on ``core_clk`` at SS. The run record
-does not keep the mean arrival of ``adc_clk`` and ``hclk``. The skew check
-writes it for every clock (the ``arrivals`` lines of
-``build/checks/clock_skew_CORNER.summary``), and the next full run will fill
-these rows. The ``core_clk`` figures at the flops do not rest on the memory
-views. The arrivals at the memories' clock pins do, and they are estimates
-(see `Memory views`_).
+The latest sink of ``core_clk`` is taken over its 6,457 flops, 15 memory
+clock pins and 412 clock gates, and that of ``adc_clk`` and ``hclk`` over
+their flops. The specification limits ``core_clk`` to 350 ps of insertion
+delay at every sink and 80 ps of skew among unscheduled flops, and every
+clock to 30 ps between a port register and its clock's mean. Against these
+limits F8 gives the results below.
+
+- Insertion delay passes at every corner.
+- Skew passes at TT and FF and misses at SS by 17.2 ps.
+- The ``core_clk`` port registers miss at SS and TT and pass at FF. The
+  register that sets the figure at every corner is
+  ``u_first_pass.equalizer.delay_line[3][4]_reg``, the last flop of scan
+  chain 14, which reaches ``scan_out[14]``.
+- The ``adc_clk`` and ``hclk`` figures pass at every corner.
+
+The ``core_clk`` figures at the flops do not rest on the memory views. The
+arrivals at the memories' clock pins do, and they are estimates (see `Memory
+views`_). The skew schedule document lists the memories' achieved offsets,
+which are within the specification's 20 ps except for the decision
+memories at FF.
 
 Shift mode uses the same trees, with every clock at 100 MHz from its own pin.
 
@@ -300,14 +349,15 @@ while the sample side is in reset ends at once with cause 3, so the software
 should wait until all three are released and STATUS.CORE_RESET reads 0
 before it starts a sector. The testbench releases ``adc_rst_n``,
 ``core_rst_n`` and ``hresetn`` in that order at power-up and each one alone
-afterwards. The four-state reset check (``make reset-check``, on F3's final
+afterwards. The four-state reset check (``make reset-check``, on F8's final
 netlist) also releases them in the orders ``hresetn``, ``adc_rst_n``,
 ``core_rst_n``, then ``core_rst_n``, ``adc_rst_n``, ``hresetn``, then
 ``adc_rst_n``, ``hresetn``, ``core_rst_n``, and all together, and found no
 control output unknown. The other two orders have not been simulated.
 
 The shortest assertions that have been simulated are 24 ``core_clk`` cycles
-of ``core_rst_n``, 8 ``adc_clk`` cycles of ``adc_rst_n`` and 2 ``hclk``
+of ``core_rst_n`` in mid-traffic and one ``core_clk`` period at idle (the
+reset phase bench), 8 ``adc_clk`` cycles of ``adc_rst_n`` and 2 ``hclk``
 cycles of ``hresetn``. A shorter pulse has not been simulated.
 
 ``core_rst_n`` may be asserted at any phase of ``core_clk`` and must stay
@@ -315,10 +365,7 @@ low for at least one ``core_clk`` period. The units and the unit clock
 gates see the core reset one ``core_clk`` stage after its synchronizer, so
 it changes only just after a rising edge, and a shorter pulse can gate the
 ports without resetting the units. The reset phase bench checks both on
-the RTL. In run F6 the units still took the reset straight from the
-synchronizer (design review row L1), so on F6's layout a core reset that
-asserts close to the edge of a TAPCMD access can overwrite another tap
-entry.
+the RTL. F8 is the first layout with this stage (design review row L1).
 
 Sample front end
 ----------------
@@ -378,15 +425,17 @@ configuration models as five feed points 4 um apart
      - 10.2, 50.2, 90.2, 130.2
      - 24
 
-With these sites, sign-off's ``ir`` check on F3 gave 4.93% (34.5 mV) on VDD
-at ``u_window_b1`` on the west edge and 2.67% on VSS, against the
-specification's 3% per rail, so VDD fails. F3 loaded the block with 103.1 mW
-at the workload, 76.1 mW of it in the ten memories. The memories' power is
-their Liberty power at typical plus the addition that the limits
-(``signoff/limequat_srt.limits.toml``) then gave, so these figures are
-estimates. The limits have since changed that addition, and the grid of
-commit ``c9277a6`` adds M5 straps over each memory and M7 straps at half the
-pitch, so the next full run will give new figures.
+With these sites, sign-off's ``ir`` check gave 2.47% (17.3 mV) on VDD at
+``u_window_b1`` and 1.37% (9.6 mV) on VSS in run F8, against the
+specification's 3% per rail, so both rails pass. The
+check ran in a trial configuration that gives the two-port memories
+0.001 mW in place of the 0.0 mW of the limits
+(``signoff/limequat_srt.limits.toml``), because sign-off stops on a memory
+power of zero. F8 loaded the block with 79.6 mW at the workload at TT,
+51.1 mW of it in the ten memories. The memories' power is their Liberty
+power at typical plus the addition that the limits give, which brings every
+single-port memory to at least 5 mW and every two-port memory to at least
+3 mW, so these figures are estimates.
 
 The block's drop is measured from ideal sources at the bump sites. The drop
 in the chip's bumps and package, and in any chip wiring up to these sites,
@@ -404,7 +453,7 @@ flop and stitches 18 chains by placement. No chain crosses a clock domain or
 ends on a synchronizer's first stage, so the three clocks can shift at any
 phase to each other.
 
-.. list-table:: chains in the placement of commit ``c9277a6``
+.. list-table:: chains in run F8 (``build/reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 20 16 20 14 30
 
@@ -417,7 +466,7 @@ phase to each other.
      - ``core_clk``
      - ``scan_in[0:15]``, ``scan_out[0:15]``
      - 403 or 404
-     - chains 0 and 8 hold 404
+     - chains 0, 5 and 10 hold 404
    * - 16
      - ``adc_clk``
      - ``scan_in[16]``, ``scan_out[16]``
@@ -429,23 +478,25 @@ phase to each other.
      - 353
      -
 
-The chains hold 7,394 flops in this placement, and F3's chains held 353 to 591
-flops each. Shift runs at up to 100 MHz on every clock from its own pin, with
-``scan_en`` and ``test_mode`` at 1 and the three resets held high. ``scan_en``
-selects the scan input of every flop and opens every clock gate. ``test_mode``
-makes the reset synchronizers pass each reset pin straight to its domain. Each
-flop passes its inverted output to the next, so a chain with an odd number of
-flops returns its input inverted. The order of the flops is given by the final
-netlist, and ``build/reports/scan_chains.txt`` lists each chain's clock,
-length and end flops.
+The chains hold 7,395 flops in F8, every flop of the block except the 12 reset
+synchronizer stages. Shift runs at up to 100 MHz on every clock from its own
+pin, with ``scan_en`` and ``test_mode`` at 1 and the three resets held high.
+``scan_en`` selects the scan input of every flop and opens every clock gate.
+``test_mode`` makes the reset synchronizers pass each reset pin straight to
+its domain. Each flop passes its inverted output to the next, so a chain with
+an odd number of flops returns its input inverted. The order of the flops is
+given by the final netlist, and ``build/reports/scan_chains.txt`` lists each
+chain's clock, length and end flops.
 
-Shift met setup and hold at SS, TT and FF in F3, and ``make scan-shift``
-shifted a pattern through all 18 chains of F3's final netlist. That
-simulation has no delays, so it shows the connections, not the timing. The
-transitions of ``scan_en`` and ``test_mode`` are not timed in either mode,
-because each mode holds them constant. Capture with ``test_mode`` at 1 and
-``scan_en`` at 0 is neither timed nor simulated, and no test patterns have
-been generated.
+In F8 ``make scan-shift`` shifted a pattern through all 18 chains of the final
+netlist, each with its expected length and polarity (18 passed, 0 failed), and
+the floorplan check traced every chain between its ports. That simulation has
+no delays, so it shows the connections, not the timing. The ECO stage's last
+round met setup and hold in shift at SS, TT and FF on its own extraction, with
+the worst hold slack +2.7 ps at FF and +19.6 ps at SS. The transitions of
+``scan_en`` and ``test_mode`` are not timed in either mode, because each mode
+holds them constant. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
+neither timed nor simulated, and no test patterns have been generated.
 
 Keep-outs and routing
 ---------------------
@@ -454,12 +505,14 @@ The block routes signals on M2 to M7 (M1 for cell pins), its clock trees on M4
 to M7 and its supply on M1, M2 and M5 to M9, with M8 and M9 straps across the
 whole core. The top level must not place cells inside the die outline or route
 over it on M1 to M7, and on M8 and M9 it may only connect to the block's
-supply straps. The abstract LEF that the flow of commit ``c9277a6`` writes
-blocks every metal layer from M1 to M9 over the whole die outline, pins aside.
-Top-level wires reach the signal pins on M4 from the west and east and on M5
-from the south and north. The band between the die edge and the core (3.456 um
-in x and 2.160 um in y) holds only pins and wiring, and the M9 straps stop
-2.151 um short of the south and north die edges.
+supply straps. F8's abstract LEF blocks M1 to M7 over the whole die outline,
+pins aside, and marks each M8 strap as an obstruction, while the M9 straps are
+the supply pins. It leaves M8 between the straps and M9 between the pins open,
+so the chip's router must be kept off the block on M8 and M9 by a blockage of
+its own. Top-level wires reach the signal pins on M4 from the west and east
+and on M5 from the south and north. The band between the die edge and the core
+(3.456 um in x and 2.160 um in y) holds only pins and wiring, and the M9
+straps stop 2.151 um short of the south and north die edges.
 
 Inside the block the memories stand flush with three core edges. Reader B's
 sample window column is against the west edge, the four decision memories
@@ -468,6 +521,137 @@ store and the phase history against the south edge. Channels narrower than
 10 um between memories carry soft blockages that admit only buffers, and the
 tap cells treat each memory with a 2 um halo. None of these reach outside
 the block.
+
+Hand-off views
+--------------
+
+``make signoff`` writes the hand-off views into ``build/final/`` through
+``make final`` and ``make gds``, and runs ``make check-abstract`` on the
+abstract. In F8 the abstract check passed 10 of 10 items (pins, supply pins
+and the M1 to M7 obstructions), and every signal port has an arc in at least
+one mode's model at SS, TT and FF, except ``test_mode``, which both modes
+hold, and ``htrans[0]``, which reaches no cell.
+
+.. list-table:: hand-off views of run F8, in ``build/final/``
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - View
+     - Files
+     - Contents
+   * - Layout
+     - ``limequat_srt.gds``
+     - the cells' layouts, with the memories as empty cells
+   * - Abstract
+     - ``limequat_srt.lef``
+     - outline, pins and obstructions (``flow/handoff_abstract.tcl``)
+   * - Netlist
+     - ``limequat_srt.v``
+     - for timing and simulation, without supplies, tap and fill cells
+   * - Netlist for LVS
+     - ``limequat_srt.pg.v``
+     - with supplies and physical cells
+   * - Placed and routed design
+     - ``limequat_srt.def``, ``limequat_srt.odb``
+     - the final database
+   * - Parasitics
+     - ``limequat_srt.spef``
+     - one extraction, which serves SS, TT and FF
+   * - Constraints
+     - ``limequat_srt.func.sdc``, ``limequat_srt.shift.sdc``
+     - each mode's constraints as read with the three corners loaded, with
+       each port delay referred to the clock pin of a register near its
+       clock's mean arrival
+   * - Timing models
+     - ``limequat_srt_MODE_CORNER.lib``, MODE ``func`` or ``shift``, CORNER
+       ``ss``, ``tt`` or ``ff``
+     - Liberty models with the block's clock tree, one corner and mode a
+       session (``flow/views.tcl``)
+
+The other files in ``build/final/`` (``model_*.sdc``, ``model_top.v``,
+``*.block``, ``klayout.lyt``) serve the models' comparison and the stream-out
+and are not hand-off views.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+Each model is written in a session of its own with only its corner's libraries
+and the SPEF loaded, so no corner's model carries another's delays. OpenSTA's
+``write_timing_model`` writes one delay for each arc, and each output arc
+carries the latest clock-to-output at its corner. The models are therefore
+optimistic for hold at the top, by the difference between the model's delay
+and the block's earliest arrival in the tables below (up to 145.3 ps at SS
+among the compared ports). Hold at the top on the block's outputs must use the
+block's earliest arrival from these tables, or flat timing with the final
+netlist and SPEF.
+
+``make final`` compares the models with the block's own timing at eight ports
+in ``func`` and six in ``shift`` (``build/reports/handoff_models.txt``). The
+block's figures come from the final database and SPEF with the mode's
+constraints, and the model's from the model alone with the same clocks and
+loads. Times are in ps from the clock edge at the block's clock pin. For an
+output they are its arrival at the pin, and for an input the latest (setup) or
+earliest (hold) arrival that the block accepts. The difference is the model's
+figure minus the block's. The tables list every compared output's earliest
+arrival and the worst difference of each other kind. The input arcs are
+optimistic too, by up to 27.2 ps at SS, since the model accepts a later input
+for setup and an earlier one for hold than the block does, so timing at the
+top with the models must keep that margin. The other ports have not been
+compared.
+
+.. table:: models against the block's own timing in run F8, SS
+
+   ================ ===== ======================== ======= ======= ==========
+   Port             Mode  Arrival                  Block   Model   Difference
+   ================ ===== ======================== ======= ======= ==========
+   ``hreadyout``    func  output, earliest         295.3   440.6   +145.3
+   ``det_valid``    func  output, earliest         387.3   500.8   +113.5
+   ``dec_ready``    func  output, earliest         444.5   543.1   +98.6
+   ``irq``          func  output, earliest         274.3   331.5   +57.2
+   ``scan_out[0]``  shift output, earliest         355.5   416.3   +60.8
+   ``scan_out[16]`` shift output, earliest         398.2   454.4   +56.2
+   ``scan_out[17]`` shift output, earliest         242.7   287.7   +45.0
+   ``dec_ready``    func  output, latest           559.6   558.6   -1.0
+   ``det_ready``    func  input, latest accepted   750.5   777.7   +27.2
+   ``dec_valid``    func  input, earliest accepted 110.9   90.1    -20.8
+   ================ ===== ======================== ======= ======= ==========
+
+.. table:: models against the block's own timing in run F8, TT
+
+   ================ ===== ======================== ======= ======= ==========
+   Port             Mode  Arrival                  Block   Model   Difference
+   ================ ===== ======================== ======= ======= ==========
+   ``hreadyout``    func  output, earliest         216.9   311.3   +94.4
+   ``det_valid``    func  output, earliest         297.4   377.3   +79.9
+   ``dec_ready``    func  output, earliest         338.6   408.3   +69.7
+   ``irq``          func  output, earliest         201.2   241.1   +39.9
+   ``scan_out[0]``  shift output, earliest         268.6   312.8   +44.2
+   ``scan_out[16]`` shift output, earliest         296.6   339.2   +42.6
+   ``scan_out[17]`` shift output, earliest         178.5   210.8   +32.3
+   ``dec_ready``    func  output, latest           414.1   411.1   -3.0
+   ``det_ready``    func  input, latest accepted   810.7   831.0   +20.3
+   ``dec_valid``    func  input, earliest accepted 97.9    81.7    -16.2
+   ================ ===== ======================== ======= ======= ==========
+
+.. table:: models against the block's own timing in run F8, FF
+
+   ================ ===== ======================== ======= ======= ==========
+   Port             Mode  Arrival                  Block   Model   Difference
+   ================ ===== ======================== ======= ======= ==========
+   ``hreadyout``    func  output, earliest         171.3   237.7   +66.4
+   ``det_valid``    func  output, earliest         247.8   309.0   +61.2
+   ``dec_ready``    func  output, earliest         281.1   331.7   +50.6
+   ``irq``          func  output, earliest         158.6   187.8   +29.2
+   ``scan_out[0]``  shift output, earliest         221.8   256.9   +35.1
+   ``scan_out[16]`` shift output, earliest         240.1   272.6   +32.5
+   ``scan_out[17]`` shift output, earliest         142.8   167.6   +24.8
+   ``dec_ready``    func  output, latest           339.3   333.6   -5.7
+   ``det_ready``    func  input, latest accepted   845.6   862.1   +16.5
+   ``dec_valid``    func  input, earliest accepted 95.1    81.4    -13.7
+   ================ ===== ======================== ======= ======= ==========
+
+Arcs whose paths start or end at a memory pin rest on the memories'
+typical-only views, in the models as in the block, and are estimates.
 
 Memory views
 ------------
@@ -493,18 +677,18 @@ Pin positions
 -------------
 
 This section is generated by ``make integration-pins``
-(``scripts/integration_pins.tcl``) from the placed database of commit c9277a6.
-Positions are pin centers in um from the lower left corner of the die (226.692
-x 140.400 um), and the extent of a group is measured along its edge. The
-abstract LEF of the hand-off views gives the pin shapes.
+(``scripts/integration_pins.tcl``) from the final database of run F8 (commit
+``6f7d601``). Positions are pin centers in um from the lower left corner of
+the die (226.692 x 140.400 um), and the extent of a group is measured along
+its edge. The abstract LEF of the hand-off views gives the pin shapes.
 
 ==================== ===== ===== ==== ========= =========
 Interface            Edge  Layer Pins From (um) To (um)
 ==================== ===== ===== ==== ========= =========
-Samples              west  M4    35   77.340    80.604
-Decision stream      north M5    132  117.948   155.004
+Samples              west  M4    35   61.404    80.604
+Decision stream      north M5    132  117.948   157.116
 Detector             east  M4    19   60.252    61.980
-AHB-Lite             south M5    89   157.692   193.404
+AHB-Lite             south M5    89   157.692   192.732
 Core clock and reset south M5    2    113.340   114.348
 Test                 south M5    38   1.500     222.444
 ==================== ===== ===== ==== ========= =========
@@ -512,173 +696,173 @@ Test                 south M5    38   1.500     222.444
 ================== ===== ===== ========= =========
 Port               Edge  Layer x (um)    y (um)
 ================== ===== ===== ========= =========
-``adc_clk``        west  M4    0.042     77.340
-``adc_data_b[10]`` west  M4    0.042     77.436
-``adc_data_a[4]``  west  M4    0.042     77.532
-``adc_data_b[5]``  west  M4    0.042     77.628
-``adc_data_a[2]``  west  M4    0.042     77.724
-``adc_data_a[15]`` west  M4    0.042     77.820
-``adc_data_a[11]`` west  M4    0.042     77.916
-``adc_rst_n``      west  M4    0.042     78.012
-``adc_data_b[6]``  west  M4    0.042     78.108
-``adc_data_b[2]``  west  M4    0.042     78.204
-``adc_data_b[14]`` west  M4    0.042     78.300
-``adc_data_b[11]`` west  M4    0.042     78.396
-``adc_data_a[9]``  west  M4    0.042     78.492
-``adc_data_a[6]``  west  M4    0.042     78.588
-``adc_data_a[3]``  west  M4    0.042     78.684
-``adc_data_a[7]``  west  M4    0.042     78.780
-``adc_data_a[12]`` west  M4    0.042     78.876
-``adc_data_a[0]``  west  M4    0.042     78.972
-``adc_data_b[7]``  west  M4    0.042     79.068
-``adc_data_b[8]``  west  M4    0.042     79.164
-``adc_data_a[5]``  west  M4    0.042     79.260
-``adc_data_b[4]``  west  M4    0.042     79.356
-``adc_data_a[14]`` west  M4    0.042     79.452
-``adc_data_b[15]`` west  M4    0.042     79.548
-``adc_data_b[13]`` west  M4    0.042     79.644
-``adc_data_b[9]``  west  M4    0.042     79.740
-``adc_data_b[0]``  west  M4    0.042     79.836
-``adc_data_a[8]``  west  M4    0.042     79.932
-``adc_data_b[3]``  west  M4    0.042     80.028
-``adc_data_a[13]`` west  M4    0.042     80.124
-``adc_data_b[12]`` west  M4    0.042     80.220
-``adc_data_a[1]``  west  M4    0.042     80.316
-``adc_data_b[1]``  west  M4    0.042     80.412
-``adc_data_a[10]`` west  M4    0.042     80.508
-``adc_valid``      west  M4    0.042     80.604
-``dec_data[124]``  north M5    117.948   140.358
-``dec_data[122]``  north M5    118.044   140.358
-``dec_data[123]``  north M5    118.140   140.358
-``dec_data[120]``  north M5    118.236   140.358
-``dec_data[119]``  north M5    118.332   140.358
-``dec_data[121]``  north M5    118.428   140.358
-``dec_data[115]``  north M5    118.524   140.358
-``dec_data[117]``  north M5    118.620   140.358
-``dec_data[114]``  north M5    118.716   140.358
-``dec_data[27]``   north M5    118.812   140.358
-``dec_data[25]``   north M5    118.908   140.358
-``dec_data[53]``   north M5    119.004   140.358
-``dec_data[104]``  north M5    119.100   140.358
-``dec_data[22]``   north M5    119.196   140.358
-``dec_data[24]``   north M5    119.292   140.358
-``dec_data[110]``  north M5    119.388   140.358
-``dec_data[23]``   north M5    119.484   140.358
-``dec_data[127]``  north M5    119.580   140.358
-``dec_data[26]``   north M5    119.676   140.358
-``dec_data[112]``  north M5    119.772   140.358
-``dec_data[111]``  north M5    119.868   140.358
-``dec_data[4]``    north M5    119.964   140.358
-``dec_data[100]``  north M5    120.060   140.358
-``dec_data[118]``  north M5    120.156   140.358
-``dec_data[116]``  north M5    120.252   140.358
-``dec_data[126]``  north M5    120.348   140.358
-``dec_data[34]``   north M5    120.444   140.358
-``dec_data[32]``   north M5    120.540   140.358
-``dec_data[51]``   north M5    120.636   140.358
-``dec_data[49]``   north M5    120.732   140.358
-``dec_data[37]``   north M5    120.828   140.358
-``dec_data[28]``   north M5    120.924   140.358
-``dec_data[103]``  north M5    121.020   140.358
-``dec_data[38]``   north M5    121.116   140.358
-``dec_data[39]``   north M5    121.212   140.358
-``dec_data[35]``   north M5    121.308   140.358
-``dec_data[41]``   north M5    121.404   140.358
-``dec_data[107]``  north M5    121.500   140.358
-``dec_data[47]``   north M5    121.596   140.358
-``dec_data[45]``   north M5    121.692   140.358
-``dec_data[29]``   north M5    121.788   140.358
-``dec_data[59]``   north M5    121.884   140.358
-``dec_data[60]``   north M5    121.980   140.358
-``dec_data[61]``   north M5    122.076   140.358
-``dec_data[62]``   north M5    122.172   140.358
-``dec_data[66]``   north M5    122.268   140.358
-``dec_data[82]``   north M5    122.364   140.358
-``dec_data[67]``   north M5    122.460   140.358
-``dec_data[72]``   north M5    122.556   140.358
-``dec_data[79]``   north M5    122.652   140.358
-``dec_kind``       north M5    122.748   140.358
-``dec_data[98]``   north M5    122.844   140.358
-``dec_data[63]``   north M5    122.940   140.358
-``dec_data[86]``   north M5    123.036   140.358
-``dec_data[90]``   north M5    123.132   140.358
-``dec_data[99]``   north M5    123.228   140.358
-``dec_data[55]``   north M5    123.324   140.358
-``dec_data[88]``   north M5    123.516   140.358
-``dec_data[64]``   north M5    123.612   140.358
-``dec_data[95]``   north M5    124.476   140.358
-``dec_data[68]``   north M5    124.572   140.358
-``dec_data[74]``   north M5    124.668   140.358
-``dec_data[65]``   north M5    124.860   140.358
-``dec_data[58]``   north M5    125.244   140.358
-``dec_data[87]``   north M5    125.340   140.358
-``dec_data[70]``   north M5    125.436   140.358
-``dec_data[56]``   north M5    125.628   140.358
-``dec_data[101]``  north M5    126.012   140.358
-``dec_data[52]``   north M5    126.108   140.358
-``dec_data[78]``   north M5    126.204   140.358
-``dec_data[43]``   north M5    126.396   140.358
-``dec_data[40]``   north M5    126.684   140.358
-``dec_data[54]``   north M5    126.780   140.358
-``dec_data[69]``   north M5    127.356   140.358
-``dec_data[20]``   north M5    127.548   140.358
-``dec_data[106]``  north M5    127.644   140.358
-``dec_data[16]``   north M5    127.740   140.358
-``dec_data[81]``   north M5    127.836   140.358
-``dec_data[46]``   north M5    127.932   140.358
-``dec_data[83]``   north M5    128.028   140.358
-``dec_data[75]``   north M5    128.124   140.358
-``dec_data[30]``   north M5    128.220   140.358
-``dec_data[6]``    north M5    128.316   140.358
-``dec_data[57]``   north M5    128.412   140.358
-``dec_data[80]``   north M5    128.508   140.358
-``dec_data[91]``   north M5    128.604   140.358
-``dec_data[109]``  north M5    128.700   140.358
-``dec_data[94]``   north M5    128.796   140.358
-``dec_data[85]``   north M5    129.468   140.358
-``dec_data[93]``   north M5    129.852   140.358
-``dec_data[21]``   north M5    129.948   140.358
-``dec_data[73]``   north M5    130.140   140.358
-``dec_last``       north M5    130.428   140.358
-``dec_data[92]``   north M5    130.524   140.358
-``dec_data[97]``   north M5    130.716   140.358
-``dec_data[19]``   north M5    130.908   140.358
-``dec_data[102]``  north M5    131.004   140.358
-``dec_data[36]``   north M5    131.100   140.358
-``dec_data[105]``  north M5    131.196   140.358
-``dec_data[77]``   north M5    132.636   140.358
-``dec_data[108]``  north M5    133.308   140.358
-``dec_data[125]``  north M5    133.692   140.358
-``dec_data[76]``   north M5    134.556   140.358
-``dec_data[33]``   north M5    134.844   140.358
-``dec_data[50]``   north M5    135.036   140.358
-``dec_valid``      north M5    135.708   140.358
-``dec_data[3]``    north M5    135.804   140.358
-``dec_data[71]``   north M5    136.668   140.358
-``dec_data[31]``   north M5    136.956   140.358
-``dec_data[18]``   north M5    137.052   140.358
-``dec_data[17]``   north M5    137.724   140.358
-``dec_ready``      north M5    138.012   140.358
-``dec_data[44]``   north M5    138.108   140.358
-``dec_data[2]``    north M5    139.068   140.358
-``dec_data[42]``   north M5    140.508   140.358
-``dec_data[96]``   north M5    140.604   140.358
-``dec_data[89]``   north M5    141.276   140.358
-``dec_data[5]``    north M5    142.236   140.358
-``dec_data[113]``  north M5    142.716   140.358
-``dec_data[48]``   north M5    144.348   140.358
-``dec_data[1]``    north M5    144.444   140.358
-``dec_data[7]``    north M5    145.212   140.358
-``dec_data[84]``   north M5    145.788   140.358
-``dec_data[9]``    north M5    146.076   140.358
-``dec_data[8]``    north M5    147.132   140.358
-``dec_data[10]``   north M5    147.804   140.358
-``dec_data[13]``   north M5    150.204   140.358
-``dec_data[14]``   north M5    151.836   140.358
-``dec_data[0]``    north M5    152.700   140.358
-``dec_data[15]``   north M5    154.332   140.358
-``dec_data[11]``   north M5    154.620   140.358
-``dec_data[12]``   north M5    155.004   140.358
+``adc_rst_n``      west  M4    0.042     61.404
+``adc_clk``        west  M4    0.042     77.436
+``adc_data_a[0]``  west  M4    0.042     77.532
+``adc_data_a[13]`` west  M4    0.042     77.628
+``adc_data_a[6]``  west  M4    0.042     77.724
+``adc_data_b[5]``  west  M4    0.042     77.820
+``adc_data_a[3]``  west  M4    0.042     77.916
+``adc_data_a[14]`` west  M4    0.042     78.012
+``adc_data_a[10]`` west  M4    0.042     78.108
+``adc_data_b[7]``  west  M4    0.042     78.204
+``adc_data_b[3]``  west  M4    0.042     78.300
+``adc_data_b[15]`` west  M4    0.042     78.396
+``adc_data_b[12]`` west  M4    0.042     78.492
+``adc_data_b[0]``  west  M4    0.042     78.588
+``adc_data_a[7]``  west  M4    0.042     78.684
+``adc_data_a[4]``  west  M4    0.042     78.780
+``adc_data_a[1]``  west  M4    0.042     78.876
+``adc_data_b[10]`` west  M4    0.042     78.972
+``adc_data_b[13]`` west  M4    0.042     79.068
+``adc_data_b[9]``  west  M4    0.042     79.164
+``adc_data_a[8]``  west  M4    0.042     79.260
+``adc_data_a[12]`` west  M4    0.042     79.356
+``adc_data_a[2]``  west  M4    0.042     79.452
+``adc_data_b[1]``  west  M4    0.042     79.548
+``adc_data_b[14]`` west  M4    0.042     79.644
+``adc_valid``      west  M4    0.042     79.740
+``adc_data_b[6]``  west  M4    0.042     79.836
+``adc_data_a[9]``  west  M4    0.042     79.932
+``adc_data_b[4]``  west  M4    0.042     80.028
+``adc_data_a[5]``  west  M4    0.042     80.124
+``adc_data_a[11]`` west  M4    0.042     80.220
+``adc_data_b[11]`` west  M4    0.042     80.316
+``adc_data_b[2]``  west  M4    0.042     80.412
+``adc_data_a[15]`` west  M4    0.042     80.508
+``adc_data_b[8]``  west  M4    0.042     80.604
+``dec_data[101]``  north M5    117.948   140.358
+``dec_data[106]``  north M5    118.044   140.358
+``dec_data[113]``  north M5    118.140   140.358
+``dec_data[121]``  north M5    118.236   140.358
+``dec_data[20]``   north M5    118.332   140.358
+``dec_data[111]``  north M5    118.428   140.358
+``dec_data[122]``  north M5    118.524   140.358
+``dec_data[108]``  north M5    118.620   140.358
+``dec_data[110]``  north M5    118.716   140.358
+``dec_data[107]``  north M5    118.812   140.358
+``dec_data[112]``  north M5    118.908   140.358
+``dec_data[13]``   north M5    119.004   140.358
+``dec_data[16]``   north M5    119.100   140.358
+``dec_data[114]``  north M5    119.196   140.358
+``dec_data[116]``  north M5    119.292   140.358
+``dec_data[105]``  north M5    119.388   140.358
+``dec_data[115]``  north M5    119.484   140.358
+``dec_data[120]``  north M5    119.580   140.358
+``dec_data[18]``   north M5    119.676   140.358
+``dec_data[127]``  north M5    119.772   140.358
+``dec_data[104]``  north M5    119.868   140.358
+``dec_data[119]``  north M5    119.964   140.358
+``dec_data[124]``  north M5    120.060   140.358
+``dec_data[100]``  north M5    120.156   140.358
+``dec_data[125]``  north M5    120.252   140.358
+``dec_data[15]``   north M5    120.348   140.358
+``dec_data[117]``  north M5    120.444   140.358
+``dec_data[126]``  north M5    120.540   140.358
+``dec_data[123]``  north M5    120.636   140.358
+``dec_data[109]``  north M5    120.732   140.358
+``dec_data[10]``   north M5    120.828   140.358
+``dec_data[118]``  north M5    120.924   140.358
+``dec_data[102]``  north M5    121.020   140.358
+``dec_data[103]``  north M5    121.116   140.358
+``dec_data[0]``    north M5    121.212   140.358
+``dec_data[19]``   north M5    121.308   140.358
+``dec_data[12]``   north M5    121.404   140.358
+``dec_data[11]``   north M5    121.500   140.358
+``dec_data[17]``   north M5    121.596   140.358
+``dec_data[14]``   north M5    121.692   140.358
+``dec_data[1]``    north M5    121.788   140.358
+``dec_data[22]``   north M5    121.884   140.358
+``dec_data[47]``   north M5    121.980   140.358
+``dec_data[23]``   north M5    122.076   140.358
+``dec_data[24]``   north M5    122.172   140.358
+``dec_data[76]``   north M5    122.268   140.358
+``dec_data[25]``   north M5    122.364   140.358
+``dec_data[26]``   north M5    122.460   140.358
+``dec_data[27]``   north M5    122.556   140.358
+``dec_data[28]``   north M5    122.652   140.358
+``dec_data[29]``   north M5    122.748   140.358
+``dec_data[2]``    north M5    122.844   140.358
+``dec_data[30]``   north M5    122.940   140.358
+``dec_data[31]``   north M5    123.036   140.358
+``dec_data[32]``   north M5    123.132   140.358
+``dec_data[33]``   north M5    123.228   140.358
+``dec_data[34]``   north M5    123.324   140.358
+``dec_data[35]``   north M5    123.420   140.358
+``dec_data[36]``   north M5    123.516   140.358
+``dec_data[65]``   north M5    123.612   140.358
+``dec_data[37]``   north M5    123.708   140.358
+``dec_data[38]``   north M5    123.804   140.358
+``dec_data[39]``   north M5    123.900   140.358
+``dec_data[3]``    north M5    123.996   140.358
+``dec_data[43]``   north M5    124.092   140.358
+``dec_data[45]``   north M5    124.188   140.358
+``dec_data[46]``   north M5    124.284   140.358
+``dec_data[48]``   north M5    124.380   140.358
+``dec_data[52]``   north M5    124.476   140.358
+``dec_data[49]``   north M5    124.572   140.358
+``dec_data[4]``    north M5    124.668   140.358
+``dec_data[50]``   north M5    124.764   140.358
+``dec_data[53]``   north M5    124.860   140.358
+``dec_data[57]``   north M5    124.956   140.358
+``dec_data[58]``   north M5    125.052   140.358
+``dec_data[59]``   north M5    125.148   140.358
+``dec_data[5]``    north M5    125.244   140.358
+``dec_data[61]``   north M5    125.340   140.358
+``dec_data[6]``    north M5    125.436   140.358
+``dec_data[73]``   north M5    125.532   140.358
+``dec_data[75]``   north M5    125.628   140.358
+``dec_data[79]``   north M5    125.724   140.358
+``dec_data[7]``    north M5    125.820   140.358
+``dec_data[83]``   north M5    125.916   140.358
+``dec_data[89]``   north M5    126.012   140.358
+``dec_data[8]``    north M5    126.108   140.358
+``dec_data[54]``   north M5    126.204   140.358
+``dec_data[90]``   north M5    126.300   140.358
+``dec_data[56]``   north M5    126.396   140.358
+``dec_data[91]``   north M5    126.492   140.358
+``dec_data[94]``   north M5    126.588   140.358
+``dec_data[51]``   north M5    126.684   140.358
+``dec_data[95]``   north M5    126.780   140.358
+``dec_data[96]``   north M5    126.876   140.358
+``dec_data[97]``   north M5    126.972   140.358
+``dec_data[44]``   north M5    127.068   140.358
+``dec_data[98]``   north M5    127.164   140.358
+``dec_data[99]``   north M5    127.260   140.358
+``dec_data[9]``    north M5    127.356   140.358
+``dec_data[21]``   north M5    127.452   140.358
+``dec_data[63]``   north M5    127.836   140.358
+``dec_data[55]``   north M5    128.124   140.358
+``dec_data[93]``   north M5    128.508   140.358
+``dec_data[42]``   north M5    128.988   140.358
+``dec_data[84]``   north M5    131.388   140.358
+``dec_data[41]``   north M5    132.444   140.358
+``dec_data[87]``   north M5    136.860   140.358
+``dec_kind``       north M5    138.588   140.358
+``dec_data[71]``   north M5    140.412   140.358
+``dec_data[77]``   north M5    142.812   140.358
+``dec_data[70]``   north M5    143.100   140.358
+``dec_data[82]``   north M5    144.156   140.358
+``dec_data[78]``   north M5    146.460   140.358
+``dec_data[66]``   north M5    146.556   140.358
+``dec_data[81]``   north M5    146.652   140.358
+``dec_data[62]``   north M5    147.228   140.358
+``dec_data[40]``   north M5    147.516   140.358
+``dec_data[67]``   north M5    147.900   140.358
+``dec_data[72]``   north M5    149.244   140.358
+``dec_valid``      north M5    149.340   140.358
+``dec_data[68]``   north M5    149.916   140.358
+``dec_data[80]``   north M5    150.012   140.358
+``dec_ready``      north M5    150.780   140.358
+``dec_data[92]``   north M5    150.876   140.358
+``dec_data[60]``   north M5    152.892   140.358
+``dec_last``       north M5    152.988   140.358
+``dec_data[69]``   north M5    153.276   140.358
+``dec_data[85]``   north M5    153.468   140.358
+``dec_data[74]``   north M5    153.756   140.358
+``dec_data[64]``   north M5    155.100   140.358
+``dec_data[86]``   north M5    156.636   140.358
+``dec_data[88]``   north M5    157.116   140.358
 ``det_data[8]``    east  M4    226.650   60.252
 ``det_data[15]``   east  M4    226.650   60.348
 ``det_data[2]``    east  M4    226.650   60.444
@@ -726,100 +910,100 @@ Port               Edge  Layer x (um)    y (um)
 ``scan_out[9]``    south M5    137.436   0.240
 ``scan_in[10]``    south M5    145.932   0.240
 ``scan_out[10]``   south M5    151.596   0.240
-``hwrite``         south M5    157.692   0.042
-``haddr[6]``       south M5    157.788   0.042
-``hwdata[6]``      south M5    157.884   0.042
-``hwdata[2]``      south M5    157.980   0.042
-``hwdata[16]``     south M5    158.076   0.042
-``hwdata[10]``     south M5    158.172   0.042
-``hrdata[8]``      south M5    158.268   0.042
-``haddr[11]``      south M5    158.364   0.042
-``hwdata[4]``      south M5    158.460   0.042
-``haddr[3]``       south M5    158.556   0.042
-``hrdata[3]``      south M5    158.652   0.042
-``hrdata[5]``      south M5    158.748   0.042
-``hwdata[14]``     south M5    158.844   0.042
-``hrdata[9]``      south M5    158.940   0.042
-``hreadyout``      south M5    159.036   0.042
-``hrdata[14]``     south M5    159.132   0.042
-``hsize[0]``       south M5    159.228   0.042
-``hsel``           south M5    159.324   0.042
-``haddr[7]``       south M5    159.420   0.042
-``hsize[2]``       south M5    159.516   0.042
-``hrdata[0]``      south M5    159.612   0.042
-``hwdata[11]``     south M5    159.708   0.042
-``hrdata[15]``     south M5    159.804   0.042
-``hwdata[15]``     south M5    159.900   0.042
-``hrdata[6]``      south M5    159.996   0.042
+``hwdata[9]``      south M5    157.692   0.042
+``hrdata[2]``      south M5    157.788   0.042
+``hwdata[10]``     south M5    157.884   0.042
+``hrdata[9]``      south M5    157.980   0.042
+``hwdata[12]``     south M5    158.076   0.042
+``hready``         south M5    158.172   0.042
+``htrans[1]``      south M5    158.268   0.042
+``hresp``          south M5    158.364   0.042
+``hrdata[6]``      south M5    158.460   0.042
+``hrdata[5]``      south M5    158.556   0.042
+``hwdata[14]``     south M5    158.652   0.042
+``hwdata[2]``      south M5    158.748   0.042
+``hresetn``        south M5    158.844   0.042
+``hrdata[14]``     south M5    158.940   0.042
+``hwdata[6]``      south M5    159.036   0.042
+``hrdata[4]``      south M5    159.132   0.042
+``hrdata[8]``      south M5    159.228   0.042
+``hreadyout``      south M5    159.324   0.042
+``hsel``           south M5    159.420   0.042
+``hsize[1]``       south M5    159.516   0.042
+``hwdata[13]``     south M5    159.612   0.042
+``hrdata[12]``     south M5    159.708   0.042
+``hrdata[0]``      south M5    159.804   0.042
+``hwdata[11]``     south M5    159.900   0.042
+``hwdata[8]``      south M5    159.996   0.042
 ``scan_in[11]``    south M5    160.092   0.240
-``hwdata[7]``      south M5    160.188   0.042
-``hwdata[3]``      south M5    160.284   0.042
-``haddr[10]``      south M5    160.380   0.042
-``haddr[2]``       south M5    160.476   0.042
-``hwdata[12]``     south M5    160.572   0.042
-``haddr[8]``       south M5    160.668   0.042
-``hrdata[10]``     south M5    160.764   0.042
-``hrdata[13]``     south M5    160.860   0.042
-``hrdata[1]``      south M5    160.956   0.042
-``hwdata[8]``      south M5    161.052   0.042
-``hrdata[7]``      south M5    161.148   0.042
-``hready``         south M5    161.244   0.042
-``hresp``          south M5    161.340   0.042
-``hsize[1]``       south M5    161.436   0.042
-``hwdata[0]``      south M5    161.532   0.042
-``hwdata[13]``     south M5    161.628   0.042
-``htrans[1]``      south M5    161.724   0.042
-``hwdata[5]``      south M5    161.820   0.042
-``hwdata[9]``      south M5    161.916   0.042
-``haddr[1]``       south M5    162.012   0.042
-``haddr[5]``       south M5    162.108   0.042
+``haddr[6]``       south M5    160.188   0.042
+``haddr[3]``       south M5    160.284   0.042
+``hsize[2]``       south M5    160.380   0.042
+``hrdata[10]``     south M5    160.476   0.042
+``hwdata[5]``      south M5    160.572   0.042
+``haddr[1]``       south M5    160.668   0.042
+``haddr[2]``       south M5    160.764   0.042
+``hsize[0]``       south M5    160.860   0.042
+``hrdata[15]``     south M5    160.956   0.042
+``haddr[5]``       south M5    161.052   0.042
+``hrdata[1]``      south M5    161.148   0.042
+``hwrite``         south M5    161.244   0.042
+``hrdata[7]``      south M5    161.340   0.042
+``hwdata[0]``      south M5    161.436   0.042
+``hwdata[15]``     south M5    161.532   0.042
+``hrdata[11]``     south M5    161.628   0.042
+``hwdata[16]``     south M5    161.724   0.042
+``hrdata[3]``      south M5    161.820   0.042
+``haddr[0]``       south M5    161.916   0.042
+``htrans[0]``      south M5    162.012   0.042
+``hrdata[13]``     south M5    162.108   0.042
 ``haddr[4]``       south M5    162.204   0.042
-``hrdata[12]``     south M5    162.300   0.042
-``hrdata[11]``     south M5    162.396   0.042
-``hrdata[16]``     south M5    162.492   0.042
-``hwdata[1]``      south M5    162.588   0.042
-``haddr[9]``       south M5    162.684   0.042
-``hrdata[4]``      south M5    162.780   0.042
-``hresetn``        south M5    162.876   0.042
-``hrdata[31]``     south M5    162.972   0.042
-``hrdata[2]``      south M5    163.068   0.042
-``haddr[0]``       south M5    163.164   0.042
-``hclk``           south M5    163.260   0.042
-``htrans[0]``      south M5    163.356   0.042
+``hclk``           south M5    162.300   0.042
+``irq``            south M5    163.260   0.042
+``haddr[9]``       south M5    165.468   0.042
 ``scan_out[11]``   south M5    165.756   0.240
-``irq``            south M5    170.364   0.042
+``haddr[10]``      south M5    165.948   0.042
+``haddr[7]``       south M5    166.044   0.042
+``haddr[11]``      south M5    166.140   0.042
+``haddr[8]``       south M5    166.236   0.042
+``hwdata[7]``      south M5    171.036   0.042
+``hwdata[3]``      south M5    172.284   0.042
+``hwdata[1]``      south M5    173.052   0.042
+``hwdata[4]``      south M5    173.724   0.042
 ``scan_in[12]``    south M5    174.252   0.240
-``hwdata[31]``     south M5    176.028   0.042
+``hrdata[16]``     south M5    174.684   0.042
+``hwdata[18]``     south M5    177.276   0.042
+``hwdata[31]``     south M5    177.372   0.042
 ``scan_out[12]``   south M5    179.916   0.240
-``hrdata[29]``     south M5    181.116   0.042
-``hrdata[30]``     south M5    181.500   0.042
-``hrdata[28]``     south M5    182.940   0.042
-``hrdata[27]``     south M5    183.132   0.042
-``hrdata[26]``     south M5    183.228   0.042
-``hrdata[18]``     south M5    184.284   0.042
-``hwdata[28]``     south M5    184.572   0.042
-``hrdata[17]``     south M5    184.668   0.042
-``hrdata[22]``     south M5    184.860   0.042
-``hrdata[20]``     south M5    185.052   0.042
-``hwdata[30]``     south M5    185.148   0.042
-``hwdata[29]``     south M5    185.724   0.042
-``hrdata[19]``     south M5    186.108   0.042
-``hrdata[24]``     south M5    186.204   0.042
-``hrdata[21]``     south M5    186.300   0.042
-``hrdata[25]``     south M5    186.396   0.042
-``hrdata[23]``     south M5    186.492   0.042
+``hrdata[18]``     south M5    180.540   0.042
+``hrdata[31]``     south M5    180.828   0.042
+``hrdata[19]``     south M5    182.172   0.042
+``hrdata[20]``     south M5    183.132   0.042
+``hwdata[19]``     south M5    183.228   0.042
+``hrdata[17]``     south M5    183.324   0.042
+``hwdata[20]``     south M5    183.804   0.042
+``hrdata[29]``     south M5    185.820   0.042
+``hrdata[30]``     south M5    186.492   0.042
+``hwdata[17]``     south M5    187.452   0.042
+``hrdata[23]``     south M5    187.548   0.042
 ``scan_in[13]``    south M5    188.460   0.240
-``hwdata[26]``     south M5    188.988   0.042
-``hwdata[27]``     south M5    189.276   0.042
-``hwdata[17]``     south M5    189.372   0.042
-``hwdata[18]``     south M5    189.756   0.042
-``hwdata[25]``     south M5    190.620   0.042
-``hwdata[19]``     south M5    191.100   0.042
-``hwdata[21]``     south M5    191.868   0.042
-``hwdata[22]``     south M5    192.444   0.042
-``hwdata[20]``     south M5    192.540   0.042
-``hwdata[23]``     south M5    193.212   0.042
-``hwdata[24]``     south M5    193.404   0.042
+``hwdata[21]``     south M5    188.892   0.042
+``hrdata[21]``     south M5    188.988   0.042
+``hwdata[25]``     south M5    189.756   0.042
+``hwdata[28]``     south M5    189.948   0.042
+``hrdata[24]``     south M5    190.044   0.042
+``hrdata[27]``     south M5    190.140   0.042
+``hrdata[25]``     south M5    190.236   0.042
+``hrdata[28]``     south M5    190.332   0.042
+``hrdata[22]``     south M5    190.428   0.042
+``hrdata[26]``     south M5    190.524   0.042
+``hwdata[22]``     south M5    191.484   0.042
+``hwdata[29]``     south M5    192.156   0.042
+``hwdata[23]``     south M5    192.252   0.042
+``hwdata[27]``     south M5    192.348   0.042
+``hwdata[24]``     south M5    192.444   0.042
+``hwdata[30]``     south M5    192.540   0.042
+``hwdata[26]``     south M5    192.732   0.042
 ``scan_out[13]``   south M5    194.124   0.240
 ``scan_in[14]``    south M5    202.620   0.240
 ``scan_out[14]``   south M5    208.284   0.240
