@@ -406,10 +406,10 @@ with extracted parasitics where the record says so.
    * - C18
      - ``d7f76c7``: C17 with whole ungated gates, row L7 (trial)
      - 3
-     - clock tree to global route on F8's placement
-     - -38.2 at global route
-     - -1,079
-     - +0.3 at SS (2,092 hold buffers)
+     - clock tree to detailed route and extraction on F8's placement
+     - -9.0 (extracted, before ECO)
+     - -38.8
+     - -15.5 at FF (before ECO)
      - 0 at global route
      - n/a
      -

@@ -151,6 +151,51 @@ slew in C18 is 195.8 ps at the input of a leaf buffer on the ungated
 branch, whose BUFx16f drives four sinks over 124 by 86 um (four of 1,013
 clock nets above 100 ps; 50.8 ps at worst at flop and macro clock pins).
 
+Detailed route
+--------------
+
+C18 was then routed with the flow at the head of ``main`` (``make eco
+THREADS=4`` in a clone of commit ``fb12296``, reusing F8's synthesis and
+placement, whose inputs are unchanged). Detailed routing ended with 0
+violations. The ECO stage's round 0 extracted and checked the routed
+design; the run was stopped in round 1 to land the session, so no repair
+after routing, final views or sign-off ran. The clock skew check ran on the
+routed database with round 0's SPEF.
+
+.. list-table:: routed and extracted, before any ECO repair
+   :header-rows: 1
+
+   * - Figure
+     - C18
+     - F8 (same stage)
+   * - Setup at SS, WNS / TNS (ps)
+     - -9.0 / -38.8 at 9 endpoints
+     - -29.9 / -185.0 at 19 endpoints
+   * - Hold, worst (ps)
+     - -15.5 at FF, 104 endpoints
+     - -11.2 at FF, 164 endpoints
+   * - Slew misses (pins, func SS / TT / FF)
+     - 185 / 102 / 62
+     - 80 / 62 / 23
+   * - Insertion delay, SS / TT / FF (ps)
+     - 267.5 / 211.8 / 190.2
+     - 313.1 / 248.4 / 216.9 (final)
+   * - Skew among unscheduled flops (ps)
+     - 64.7 / 54.9 / 56.4
+     - 97.2 / 79.2 / 71.4 (final)
+   * - core_clk port registers from the mean (ps)
+     - 22.3 / 18.0 / 17.2
+     - 41.6 / 31.6 / 26.9 (final)
+   * - Scheduled offsets (within 20 ps)
+     - all at SS and TT; window memories -18.8 ps at FF against -40
+       (off by 21.2)
+     - all at SS and TT; decision memories off by 22.2 at FF (final)
+
+The worst setup paths of C18 run from the second pass's Farrow lane into
+the equalizer's products (-9.0 ps) and along ``u_position.pair_index``
+(-7.5 ps). The hold and slew misses are of the kind that F8's ECO rounds
+closed.
+
 Open
 ----
 
@@ -168,4 +213,4 @@ Open
 - Hold at FF is not checked at global route, and the setup repair there
   leaves it at -12.3 ps in C18 and -8.9 ps in F8 (the ECO stage repairs
   it in F8).
-- Not run: detailed routing, extraction, sign-off, idle power.
+- Not run: ECO repair after routing, final views, sign-off, idle power.
