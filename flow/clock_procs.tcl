@@ -8,6 +8,10 @@ proc pin_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
+proc load_iterms {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -84,4 +88,24 @@ proc report_clock_arrivals {clock {skip {}}} {
     puts [format "  gate %7.1f %s" [pin_arrival $pin] [get_full_name $pin]]
   }
   return [mean $values]
+}
+
+# estimated slew at the clock tree's inputs, worst first
+proc report_clock_slew {{count 10}} {
+  set rows {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [load_iterms $net] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend rows [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  set over [llength [lmap row $rows {expr {[lindex $row 0] > 60.0 ? $row : [continue]}}]]
+  puts [format "clock slew: %d of %d clock inputs above 60 ps" $over [llength $rows]]
+  foreach row [lrange $rows 0 [expr {$count - 1}]] {
+    puts [format "clock slew %6.1f ps at %s" {*}$row]
+  }
 }

@@ -92,10 +92,6 @@ proc split_bank_gates {block keep max_sinks max_span sizes} {
   return $whole
 }
 
-proc load_iterms {net} {
-  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
-}
-
 proc is_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
 }
@@ -233,7 +229,8 @@ foreach {name trunk} $trunk_nets {
         $leaf connect $gated
       }
       place_at $gate [center_of $leaves]
-      size_gate $gate [llength $leaves] $::env(CTS_BANK_GATE_SIZES)
+      # a leaf buffer's input loads the gate about as much as two flops
+      size_gate $gate [expr {2 * [llength $leaves]}] $::env(CTS_BANK_GATE_SIZES)
     }
   }
   set leaves {}

@@ -91,4 +91,5 @@ estimate_parasitics -placement
 report_clock_latency -clock core_clk -digits 1 > $::env(REPORTS)/cts_latency.txt
 report_clock_skew -setup -digits 1 >> $::env(REPORTS)/cts_latency.txt
 report_clock_arrivals core_clk [scheduled_sinks]
+report_clock_slew
 write_db $::env(CTS_TREE_DB)

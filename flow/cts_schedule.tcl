@@ -25,6 +25,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_schedule $block
 report_clock_arrivals core_clk [scheduled_sinks]
+report_clock_slew
 report_wns
 report_tns
 report_worst_slack -min

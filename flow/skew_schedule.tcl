@@ -28,7 +28,7 @@ proc tree_nets {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-        || [string match clkschedule_* [$inst getName]] || [string match clkleaf_* [$inst getName]]} {
+        || [regexp {^clk(schedule|leaf|hang)_} [$inst getName]]} {
       continue
     }
     foreach output [$inst getITerms] {
@@ -90,12 +90,85 @@ proc buffer_input {buffer} {
   $buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]
 }
 
+# Hanging by delay alone chose drivers up to 190 um away and nets of
+# eleven loads, whose clock slew reached 200 ps after routing. A hung buffer
+# therefore takes only nets below CTS_HANG_MAX_LOADS loads, and reaches a
+# net further than CTS_HANG_MAX_UM through a chain of repeaters along the
+# wire, one for every CTS_HANG_MAX_UM.
+proc open_tree_nets {nets input} {
+  set open {}
+  foreach net $nets {
+    set loads [lmap iterm [load_iterms $net] {expr {$iterm eq $input ? [continue] : $iterm}}]
+    if {[llength $loads] < $::env(CTS_HANG_MAX_LOADS) || [$input getNet] eq $net} {
+      lappend open $net
+    }
+  }
+  return $open
+}
+
+proc hang_stages {length} {
+  expr {max(1, int(ceil($length / double($::env(CTS_HANG_MAX_UM)))))}
+}
+
+proc hang_repeaters {block buffer} {
+  set repeaters {}
+  set index 1
+  while {[set repeater [$block findInst clkhang_[$buffer getName]_$index]] ne "NULL"} {
+    lappend repeaters $repeater
+    incr index
+  }
+  return $repeaters
+}
+
+# the input that takes the tree net, a repeater's where the buffer has them
+proc hung_input {block buffer} {
+  set repeaters [hang_repeaters $block $buffer]
+  if {[llength $repeaters]} {
+    return [[lindex $repeaters 0] findITerm A]
+  }
+  return [buffer_input $buffer]
+}
+
+proc hung_net {block buffer} {
+  [hung_input $block $buffer] getNet
+}
+
+proc hang_on {block buffer net} {
+  foreach repeater [hang_repeaters $block $buffer] {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
+  set input [buffer_input $buffer]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  set driver [[net_driver $net] getInst]
+  set stages [hang_stages [distance_um $driver $buffer]]
+  set from [$driver getLocation]
+  set to [$buffer getLocation]
+  set master [[ord::get_db] findMaster $::env(CTS_HANG_REPEATER)]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set name clkhang_[$buffer getName]_$stage
+    set repeater [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation {*}[lmap a $from b $to {expr {$a + ($b - $a) * $stage / $stages}}]
+    $repeater setPlacementStatus PLACED
+    set net $output
+  }
+  $input connect $net
+}
+
 # Each hung group's buffer takes its input from the tree net, below the
 # group's root, whose arrival plus the wire and the buffer comes closest to
 # the group's target at every corner of its targets. Later rounds correct
 # the choice by the error that the last one measured, and the round with the
 # smallest worst error is kept, since a correction can overshoot.
 proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
+  set block [ord::get_db_block]
   set base $correction
   set reference [lindex [dict values $buffer_ps] 0]
   set best_worst 1e9
@@ -105,15 +178,16 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
     foreach {iterms buffer targets root} $hung {
       set best ""
       set best_error 1e9
-      foreach candidate [tree_nets $root] {
+      foreach candidate [open_tree_nets [tree_nets $root] [hung_input $block $buffer]] {
         set driver [net_driver $candidate]
         set length [distance_um [$driver getInst] $buffer]
+        set stages [hang_stages $length]
         set error 0.0
         dict for {corner target} $targets {
           set scale [expr {[dict get $buffer_ps $corner] / $reference}]
           set wanted [expr {$target - [dict get $correction $buffer $corner]}]
-          set estimate [expr {[iterm_corner_arrival $driver $corner] + [dict get $buffer_ps $corner] \
-            + 0.002 * $scale * $length * $length}]
+          set estimate [expr {[iterm_corner_arrival $driver $corner] + $stages * [dict get $buffer_ps $corner] \
+            + 0.002 * $scale * $length * $length / $stages}]
           set error [expr {max($error, abs($estimate - $wanted))}]
         }
         set error [expr {$error + 0.1 * $length}]
@@ -122,11 +196,7 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
           set best_error $error
         }
       }
-      set input [buffer_input $buffer]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $best
+      hang_on $block $buffer $best
     }
     estimate_parasitics -placement
     update_arrivals
@@ -145,7 +215,7 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
       lappend errors [expr {abs($worst)}]
       if {[llength $hung] <= 40} {
         puts [format "round %d: %s on %s, %.1f ps from its target" $round [$buffer getName] \
-          [[[buffer_input $buffer] getNet] getName] $worst]
+          [[hung_net $block $buffer] getName] $worst]
       }
     }
     set worst [tcl::mathfunc::max {*}$errors]
@@ -153,17 +223,16 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
       [mean $errors] $worst]
     if {$worst < $best_worst} {
       set best_worst $worst
-      set best_inputs [lmap {iterms buffer targets root} $hung {list $buffer [[buffer_input $buffer] getNet]}]
+      set best_inputs [lmap {iterms buffer targets root} $hung {list $buffer [hung_net $block $buffer]}]
     }
   }
   foreach item $best_inputs {
-    lassign $item buffer net
-    set input [buffer_input $buffer]
-    $input disconnect
-    $input connect $net
+    hang_on $block {*}$item
   }
+  set repeaters [llength [lmap inst [$block getInsts] {expr {[string match clkhang_* [$inst getName]] ? $inst : [continue]}}]]
+  detailed_placement
   estimate_parasitics -placement
-  puts [format "kept the round with the worst error %.1f ps" $best_worst]
+  puts [format "kept the round with the worst error %.1f ps, %d repeaters on long hangs" $best_worst $repeaters]
   return $best_worst
 }
 
