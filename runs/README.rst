@@ -436,6 +436,30 @@ with extracted parasitics where the record says so.
      - n/a
      -
      - `C16 to C20`_
+   * - F9
+     - aa43ffd
+     - 3
+     - ``make signoff`` from a clean clone, stopped in the first ECO round
+       (C18's routed clock slew up to 200 ps at TT)
+     - -8.6 (extracted, before ECO)
+     - -38.5
+     - -15.5 at FF (before ECO)
+     - 0 at global route
+     - 0 router markers
+     -
+     - `F9 and C21`_
+   * - C21
+     - ``551ecc0``: long hangs through repeaters, load cap, shared decision
+       driver (trial)
+     - 3
+     - clock tree on F8's placement
+     - n/a
+     - n/a
+     -
+     - n/a
+     - n/a
+     -
+     - `F9 and C21`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
@@ -454,6 +478,7 @@ with extracted parasitics where the record says so.
 .. _F6: f6_structure_run.rst
 .. _F8: f8_release_run.rst
 .. _C16 to C20: c16_c20_direct_copies.rst
+.. _F9 and C21: c21_hang_repeaters.rst
 
 Project checks seen to fail
 ---------------------------
