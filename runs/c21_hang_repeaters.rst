@@ -87,11 +87,33 @@ the first unit's trunk and tree inputs. The same nets stood at 69.9 to
 63.9 ps in C18's estimate and under 58.2 ps after routing and extraction,
 since the estimate counts the whole clock wire on M5.
 
+The trial went on through setup repair after the tree, hold repair and
+global route (``make groute THREADS=4``):
+
+.. list-table:: after the tree and at global route, estimated parasitics
+   :header-rows: 1
+
+   * - Figure
+     - C18
+     - C21
+   * - Setup at SS after the tree, WNS / TNS (ps)
+     - -21.6 / -122.5
+     - -20.0 / -139.1
+   * - Hold buffers after the tree
+     - 2,089
+     - 1,990
+   * - Setup at SS at global route, WNS / TNS (ps)
+     - -38.2 / -1,079.2
+     - -36.6 / -425.5
+   * - Hold at SS at global route, worst (ps)
+     - +0.3
+     - +6.1
+
 What was not run
 ----------------
 
-C21 was not routed. Its setup and hold after the tree, routing, ECO and
-sign-off come with run F10, a clean run of ``551ecc0``. F9's routed
+C21 was not routed. Its routing, ECO and sign-off come with run F10, a
+clean run of ``551ecc0``. F9's routed
 figures before repair (ECO round 0, commit ``aa43ffd``) were setup -8.6 ps
 at SS at 12 endpoints and hold -15.5 ps at FF at 95 endpoints, close to
 C18's at the same stage.
