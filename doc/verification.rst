@@ -127,22 +127,69 @@ Mutant survivors
 ----------------
 
 The draw of run F8 leaves the same three survivors as the draws on commits
-``c9277a6`` and ``91ee8ff``. Sign-off ran each through all twelve runs and every run
-passed. None of them can change an output that the ports show:
+``c9277a6`` and ``91ee8ff``. Sign-off ran each through all twelve runs and
+every run passed, and its proof that the mutant changes no output did not
+finish in its time. Each mutant was therefore applied to a copy of the RTL,
+and the twelve runs of the bench and the five runs of the reset phase bench
+were simulated on the copy and on the unmodified RTL with every output port
+recorded at every change. The recordings are identical for all three
+mutants, and so are those of the twelve runs on sign-off's own mutated
+netlist with each of the three selected. The stimulus does reach the second
+and third mutants, because the state that they change was also recorded and
+differs. None of the three can change an output, for the reasons below, so
+no test can catch them and they stay listed. The copies, the recordings and
+the formal analyses below are not kept in the repository and are not project
+checks.
 
-- A carry term of the 26-bit adder that sums reader A's products for lane 1 in
-  the second-pass equalizer (``prefix_adder.sv``, line 27, a generate and
-  propagate term stuck at 0). On ``91ee8ff`` this term was at bit 23. Every
-  equalizer product is below 2^18 in magnitude, so both adder inputs are sign
-  extension from bit 20 up, and a carry generated at bit 22 never meets a
-  propagate at bit 23.
-- ``state == LOAD`` stuck at 1 on the sequencer's coefficient load
-  (``sequencer.sv``, line 199). The extra load happens on the write-back
-  read, after the last beat, when the units that use the coefficients are
-  clocked off, and the next start loads them again.
-- ``slopes_done`` stuck at 0 in the smoother (``smoother.sv``, line 250). The
-  mutant computes one slope that is never taken and reads the finished
-  phase history, and everything is cleared at the next sector start.
+Equalizer lane sum carry
+  The mutant drops the term that carries a generate at bit 22 through a
+  propagate at bit 23 in the first prefix level of the 26-bit adder that sums
+  reader A's lane 1 products in the second-pass equalizer (``prefix_adder.sv``,
+  line 27). The sum changes only when bit 22 is set in both carry-save rows and
+  bit 23 differs between them. Every row is a sign-extended product, so this
+  needs a product of at least 2^19 in magnitude at EQ_TAPS = 6, and of 2^21 at
+  EQ_TAPS = 3. A product is a 10-bit tap times a Farrow output of the current
+  or an earlier pair, and the Farrow output stays within 1,023 in magnitude
+  (about 321 from the specification's formulas), so no product exceeds 523,776.
+  Three analyses show this. A Yosys SAT proof over the lane sum's carry-save
+  tree with the original and the mutated adder finds the two sums equal for all
+  products within 2^19 - 1 in magnitude at each EQ_TAPS from 3 to 6, and within
+  2^21 - 1 at EQ_TAPS = 3, and finds a difference for larger products. A second
+  SAT proof, over a combinational copy of the Farrow lane built from the RTL's
+  modules, bounds its output to 1,023 for every sample and phase. An exhaustive
+  simulation of the equalizer's product logic over every tap and every 13-bit
+  sample finds each product exact.
+
+Coefficient load at the write-back
+  With ``state == LOAD`` stuck at 1 (``sequencer.sv``, line 199) the
+  coefficient registers also take the entry that the write-back reads. They
+  then differ from the sector's set when the entry was rewritten during the
+  sector, which the ``registers`` run does. The first and second pass copy the
+  coefficients only while their clock gates are open, which is in ARM, RUN and
+  FLUSH and while the core is in reset. Every sector passes through LOAD, which
+  loads the coefficients again before ARM, and the passes copy them from ARM
+  on. A core reset between sectors clocks the passes, but no pair enters them
+  and the output stage is held in reset. A copy of the bench with one more run
+  (a write-back sector whose entry is rewritten during the sector, an idle core
+  reset and three more sectors) gave identical ports on both designs, as did
+  the reset phase bench's ``writeback`` run, which asserts the core reset at
+  the write-back's read and write. No bounded formal comparison was run,
+  because the mutant acts only after a whole sector.
+
+Smoother end of slopes
+  With ``slopes_done`` stuck at 0 (``smoother.sv``, line 250) the smoother
+  computes one slope past the last point. In a sector of 64 points or more it
+  also moves its oldest point on, which can read one more phase-history word
+  and advance ``phase_release``. The second pass takes a slope only at the end
+  of a point that is not the sector's last, so the extra slope is never taken.
+  The first pass has already written its last phase-history word, which the
+  smoother's last real slope needs, so the later release changes no write. The
+  sector start clears the smoother. A bounded comparison with SymbiYosys of the
+  smoother and the position stage against the same pair with the mutated
+  smoother, from a start of zeros and with free inputs, reached only step 31. A
+  cover search in the same harness found that the extra slope cannot appear
+  before step 52, so the comparison decided nothing, and a PDR proof did not
+  finish in 25 minutes.
 
 Idle power
 ----------
@@ -184,8 +231,9 @@ Not covered
   and looks only for unknown values.
 - The release orders ``hresetn``, ``core_rst_n``, ``adc_rst_n`` and
   ``core_rst_n``, ``hresetn``, ``adc_rst_n``.
-- An abort of any cause in the sequencer's LOAD state, and a core or host
-  reset during the end-of-sector write-back.
+- An abort of any cause in the sequencer's LOAD state, and a host reset
+  during the end-of-sector write-back. A core reset there is run only by the
+  reset phase bench.
 - The beat at which the closing beat comes after an ADC reset, a host reset,
   a capture gap or an overflow. For these the bench checks the beats before
   it and the closing beat itself, wherever it comes. Only the software abort
