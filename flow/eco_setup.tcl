@@ -26,7 +26,7 @@ set cells_before [llength [$block getInsts]]
 
 # Setup is repaired at the slow corner alone, as after the tree, where the
 # repair took over ten times as long with two corners loaded.
-repair_timing -setup -setup_margin 0 -skip_gate_cloning -max_utilization $::env(MAX_UTILIZATION_PCT)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_gate_cloning -max_utilization $::env(MAX_UTILIZATION_PCT)
 detailed_placement
 set cells_after [llength [$block getInsts]]
 set changed [unroute_changed $block $before]
