@@ -308,6 +308,24 @@ against the RTL. Figures are at SS unless a corner is named.
      - The sessions read the SPEF before and after the constraints, as the
        checks do. On F8's round-1 database such a session gives -10.27 ps.
      - Run F8 from its ECO stage on (``6f7d601``).
+   * - L11
+     - The hanging step chose tree nets by arrival alone, up to 190 um from
+       the hung buffer and with up to eleven loads. On C18's routed design
+       19 clock inputs exceed 60 ps of slew at TT, up to 200 ps at the
+       ungated branch's leaves and 94 ps at the decision memories' buffers.
+     - serious
+     - A hung buffer takes only nets below ten loads and reaches a net
+       further than 60 um through a chain of repeaters, whose delay the
+       choice counts. The decision memories share one driver (commit
+       ``551ecc0``).
+     - Trial C21 (worst clock slew 69.9 ps at TT, estimate); run F10.
+   * - L12
+     - The ECO setup session repaired to zero slack on estimates with the
+       changed nets unrouted, and each extraction came out about 2 ps worse,
+       so F10's first two rounds ended at -1.0 and -0.9 ps on one endpoint.
+     - minor
+     - The session repairs to a 5 ps margin (commit ``71b1ff7``).
+     - Run F10 from its ECO stage on.
 
 Results at release 1.0
 ----------------------
