@@ -32,6 +32,15 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# hand-off views kept for integration, written by make handoff-views
+[[rebuilt]]
+committed = "views/limequat_srt.lef"
+built = "build/final/limequat_srt.lef"
+
+[[rebuilt]]
+committed = "views/limequat_srt_*_*.lib"
+built = "build/final/limequat_srt_*_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
