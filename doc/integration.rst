@@ -9,15 +9,18 @@ pair on its M9 straps. The hand-off views are listed in `Hand-off views`_.
 The ports and registers are specified in the interface manual and the
 behaviour behind them in the specification.
 
-These notes describe the release design of run F8, which ran ``make
-signoff THREADS=8 RUN=F8`` in a clean clone with the flow of commit
-``6f7d601``. The stages up to detailed routing ran at commit
-``0668300``, and the ECO stage and everything after it at ``6f7d601``,
-which changes only the ECO scripts. Figures come from F8 unless another run
-is named, and figures that rest on the typical-only views of the memories
-are estimates and are marked so. Later commits change the clock-tree stage,
-so ``make signoff`` at a later commit builds a different tree from the one
-described here.
+These notes describe the design of run F10, which ran ``make signoff
+THREADS=8 RUN=F10`` in a clean clone of commit ``551ecc0``. The stages up
+to detailed routing ran at ``551ecc0``, and the ECO stage and everything
+after it at ``71b1ff7``, which changes only the ECO setup margin.
+Synthesis and placement are byte for byte those of the release run F8, so
+the pins and the scan chains are unchanged, while the clock tree, the
+routing and the ECO repair are new. Figures come from F10 unless another
+run is named, and figures that rest on the typical-only views of the
+memories are estimates and are marked so. The final database holds 62,758
+standard cells of 8,910.5 um2, tap and filler cells not counted, beside the
+ten memories, and hold buffers take 1.85% of that area (``make
+own-targets``), against 64,533 cells and 2.89% in F8.
 
 The design is not signed off. The README lists the open items.
 
@@ -29,8 +32,8 @@ derives from the macro placement (``flow/pins.tcl``). The regions and the
 fixed pins below follow from rules that have not changed since run F3.
 Inside a region the pin placer sets the order and position after a first
 placement of the cells, so these can move between runs, and the chip
-floorplan should reserve the whole region. The positions in F8 are listed in
-`Pin positions`_ at the end of these notes.
+floorplan should reserve the whole region. The positions in F10, the same as
+in F8, are listed in `Pin positions`_ at the end of these notes.
 
 .. list-table:: pin regions, die coordinates in um
    :header-rows: 1
@@ -89,7 +92,7 @@ floorplan should reserve the whole region. The positions in F8 are listed in
      - fixed east of the AHB-Lite region
 
 Pins inside a region are at least two routing tracks apart (0.096 um), so an
-interface takes only a few um of its region. In F8 the sample pins span
+interface takes only a few um of its region. In F10 the sample pins span
 3.2 um (y 77.436 to 80.604) except ``adc_rst_n``, which the placer put at
 y 61.404, and the 132 decision-stream pins span 39.2 um. Every data input
 drives one buffer and every output is driven by one. The clock pins feed
@@ -103,11 +106,14 @@ Clocks
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Each enters at one pin and is distributed inside the
 block. ``core_clk`` enters at the center of the south edge. A root buffer
-beside the pin drives the five unit clock gates and the buffer of the
-ungated branch, and below each of them a trunk, copies of the bank gates
-placed at their flops and leaf buffers reach the flops and the ten
-memories' clock pins. The specification describes the levels. ``adc_clk``
-and ``hclk`` each have a tree of their own.
+beside the pin drives the five unit clock gates and the buffer of the ungated
+branch. Each of these drives a trunk to the middle of its branch, and below
+every trunk the same levels of buffers, grouped by place, reach the copies of
+the bank gates and the leaf buffers. Each gate copy sits at its flops and
+drives up to 16 of them directly, and each leaf buffer drives flops that have
+no bank gate. The ten memories' clock pins hang on this tree at their
+scheduled offsets. The specification describes the levels. ``adc_clk`` and
+``hclk`` each have a tree of their own.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip's clock tree must treat the block's clock pin as a
@@ -116,7 +122,7 @@ hold the same information as clock-to-output and setup and hold times at the
 pins, with the block's tree included, but their output arcs are optimistic
 for hold (see `Liberty models`_).
 
-.. list-table:: clock arrivals in run F8, late edge from the clock pin (``make clock-skew-slow``, ``-typical``, ``-fast``)
+.. list-table:: clock arrivals in run F10, late edge from the clock pin (``make clock-skew-slow``, ``-typical``, ``-fast``)
    :header-rows: 1
    :widths: 12 22 8 14 14 14 16
 
@@ -130,87 +136,84 @@ for hold (see `Liberty models`_).
    * - ``core_clk``
      - south, M5, x 113.340
      - SS
-     - 277.8
-     - 313.1
-     - 97.2
-     - 41.6
+     - 240.5
+     - 266.1
+     - 53.8
+     - 20.6
    * -
      -
      - TT
-     - 217.5
-     - 248.4
-     - 79.2
-     - 31.6
+     - 187.0
+     - 208.4
+     - 44.7
+     - 18.1
    * -
      -
      - FF
-     - 187.4
-     - 216.9
-     - 71.4
-     - 26.9
+     - 159.7
+     - 179.8
+     - 41.1
+     - 17.6
    * - ``adc_clk``
      - west, M4, y 77.436
      - SS
-     - 176.9
-     - 191.9
-     - 27.3
-     - 9.6
+     - 173.5
+     - 186.9
+     - 25.2
+     - 9.0
    * -
      -
      - TT
-     - 134.0
-     - 146.7
-     - 20.5
-     - 7.6
+     - 130.7
+     - 143.3
+     - 19.5
+     - 6.9
    * -
      -
      - FF
-     - 112.8
-     - 124.3
-     - 17.4
-     - 7.4
+     - 109.3
+     - 121.7
+     - 16.9
+     - 8.4
    * - ``hclk``
      - south, M5, x 162.300
      - SS
-     - 147.2
-     - 151.8
-     - 8.6
-     - 4.6
+     - 150.6
+     - 154.4
+     - 10.5
+     - 6.8
    * -
      -
      - TT
-     - 111.4
-     - 115.0
-     - 6.7
-     - 3.6
+     - 114.0
+     - 116.8
+     - 8.4
+     - 5.5
    * -
      -
      - FF
-     - 93.4
-     - 96.6
-     - 5.7
-     - 3.1
+     - 95.3
+     - 97.8
+     - 7.3
+     - 4.8
 
 The latest sink of ``core_clk`` is taken over its 6,457 flops, 15 memory
-clock pins and 412 clock gates, and that of ``adc_clk`` and ``hclk`` over
+clock pins and 469 clock gates, and that of ``adc_clk`` and ``hclk`` over
 their flops. The specification limits ``core_clk`` to 350 ps of insertion
 delay at every sink and 80 ps of skew among unscheduled flops, and every
-clock to 30 ps between a port register and its clock's mean. Against these
-limits F8 gives the results below.
-
-- Insertion delay passes at every corner.
-- Skew passes at TT and FF and misses at SS by 17.2 ps.
-- The ``core_clk`` port registers miss at SS and TT and pass at FF. The
-  register that sets the figure at every corner is
-  ``u_first_pass.equalizer.delay_line[3][4]_reg``, the last flop of scan
-  chain 14, which reaches ``scan_out[14]``.
-- The ``adc_clk`` and ``hclk`` figures pass at every corner.
+clock to 30 ps between a port register and its clock's mean. F10 meets all
+three limits on every clock at every corner. The ``core_clk`` port register
+furthest from the mean is ``u_host_bridge.response_data[50]_reg`` at SS and
+``u_second_pass.u_output.counted_final_reg`` at TT and FF. Against F8, the
+mean arrival of ``core_clk`` is 37 ps earlier at SS and the skew 43 ps
+smaller.
 
 The ``core_clk`` figures at the flops do not rest on the memory views. The
 arrivals at the memories' clock pins do, and they are estimates (see `Memory
-views`_). The skew schedule document lists the memories' achieved offsets,
-which are within the specification's 20 ps except for the decision
-memories at FF.
+views`_). In F10 the memories' achieved offsets lie within the
+specification's 20 ps of their planned -40 ps at every corner, the furthest
+being the decision memories' -22.9 ps at FF. The skew schedule document
+lists each entry.
 
 Shift mode uses the same trees, with every clock at 100 MHz from its own pin.
 
@@ -349,7 +352,7 @@ while the sample side is in reset ends at once with cause 3, so the software
 should wait until all three are released and STATUS.CORE_RESET reads 0
 before it starts a sector. The testbench releases ``adc_rst_n``,
 ``core_rst_n`` and ``hresetn`` in that order at power-up and each one alone
-afterwards. The four-state reset check (``make reset-check``, on F8's final
+afterwards. The four-state reset check (``make reset-check``, on F10's final
 netlist) also releases them in the orders ``hresetn``, ``adc_rst_n``,
 ``core_rst_n``, then ``core_rst_n``, ``adc_rst_n``, ``hresetn``, then
 ``adc_rst_n``, ``hresetn``, ``core_rst_n``, and all together, and found no
@@ -425,17 +428,16 @@ configuration models as five feed points 4 um apart
      - 10.2, 50.2, 90.2, 130.2
      - 24
 
-With these sites, sign-off's ``ir`` check gave 2.47% (17.3 mV) on VDD at
-``u_window_b1`` and 1.37% (9.6 mV) on VSS in run F8, against the
-specification's 3% per rail, so both rails pass. The
-check ran in a trial configuration that gives the two-port memories
-0.001 mW in place of the 0.0 mW of the limits
-(``signoff/limequat_srt.limits.toml``), because sign-off stops on a memory
-power of zero. F8 loaded the block with 79.6 mW at the workload at TT,
-51.1 mW of it in the ten memories. The memories' power is their Liberty
-power at typical plus the addition that the limits give, which brings every
-single-port memory to at least 5 mW and every two-port memory to at least
-3 mW, so these figures are estimates.
+With these sites, sign-off's ``ir`` check gave 2.41% (16.9 mV) on VDD at
+``u_window_b1`` and 1.19% (8.4 mV) on VSS in run F10, against the
+specification's 3% per rail, so both rails pass (F8: 2.47% and 1.37%). The
+check ran in a trial configuration that gives the two-port memories 0.001 mW
+in place of the 0.0 mW of the limits (``signoff/limequat_srt.limits.toml``),
+because sign-off stops on a memory power of zero. F10 loaded the block with
+75.2 mW at the workload at TT, 51.1 mW of it in the ten memories. The
+memories' power is their Liberty power at typical plus the addition that the
+limits give, which brings every single-port memory to at least 5 mW and every
+two-port memory to at least 3 mW, so these figures are estimates.
 
 The block's drop is measured from ideal sources at the bump sites. The drop
 in the chip's bumps and package, and in any chip wiring up to these sites,
@@ -453,7 +455,7 @@ flop and stitches 18 chains by placement. No chain crosses a clock domain or
 ends on a synchronizer's first stage, so the three clocks can shift at any
 phase to each other.
 
-.. list-table:: chains in run F8 (``build/reports/scan_chains.txt``)
+.. list-table:: chains in run F10 (``build/reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 20 16 20 14 30
 
@@ -478,25 +480,26 @@ phase to each other.
      - 353
      -
 
-The chains hold 7,395 flops in F8, every flop of the block except the 12 reset
-synchronizer stages. Shift runs at up to 100 MHz on every clock from its own
-pin, with ``scan_en`` and ``test_mode`` at 1 and the three resets held high.
-``scan_en`` selects the scan input of every flop and opens every clock gate.
-``test_mode`` makes the reset synchronizers pass each reset pin straight to
-its domain. Each flop passes its inverted output to the next, so a chain with
-an odd number of flops returns its input inverted. The order of the flops is
-given by the final netlist, and ``build/reports/scan_chains.txt`` lists each
-chain's clock, length and end flops.
+The chains hold 7,395 flops in F10, as in F8, every flop of the block except
+the 12 reset synchronizer stages. Shift runs at up to 100 MHz on every clock
+from its own pin, with ``scan_en`` and ``test_mode`` at 1 and the three resets
+held high. ``scan_en`` selects the scan input of every flop and opens every
+clock gate. ``test_mode`` makes the reset synchronizers pass each reset pin
+straight to its domain. Each flop passes its inverted output to the next, so a
+chain with an odd number of flops returns its input inverted. The order of the
+flops is given by the final netlist, and ``build/reports/scan_chains.txt``
+lists each chain's clock, length and end flops.
 
-In F8 ``make scan-shift`` shifted a pattern through all 18 chains of the final
-netlist, each with its expected length and polarity (18 passed, 0 failed), and
-the floorplan check traced every chain between its ports. That simulation has
-no delays, so it shows the connections, not the timing. The ECO stage's last
-round met setup and hold in shift at SS, TT and FF on its own extraction, with
-the worst hold slack +2.7 ps at FF and +19.6 ps at SS. The transitions of
-``scan_en`` and ``test_mode`` are not timed in either mode, because each mode
-holds them constant. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
-neither timed nor simulated, and no test patterns have been generated.
+In F10 ``make scan-shift`` shifted a pattern through all 18 chains of the
+final netlist, each with its expected length and polarity (18 passed, 0
+failed), and the floorplan check traced every chain between its ports. That
+simulation has no delays, so it shows the connections, not the timing. The ECO
+stage's last round met setup and hold in shift at SS, TT and FF on its own
+extraction, with the worst hold slack +4.7 ps at FF and +15.1 ps at SS. The
+transitions of ``scan_en`` and ``test_mode`` are not timed in either mode,
+because each mode holds them constant. Capture with ``test_mode`` at 1 and
+``scan_en`` at 0 is neither timed nor simulated, and no test patterns have
+been generated.
 
 Keep-outs and routing
 ---------------------
@@ -505,14 +508,15 @@ The block routes signals on M2 to M7 (M1 for cell pins), its clock trees on M4
 to M7 and its supply on M1, M2 and M5 to M9, with M8 and M9 straps across the
 whole core. The top level must not place cells inside the die outline or route
 over it on M1 to M7, and on M8 and M9 it may only connect to the block's
-supply straps. F8's abstract LEF blocks M1 to M7 over the whole die outline,
-pins aside, and marks each M8 strap as an obstruction, while the M9 straps are
-the supply pins. It leaves M8 between the straps and M9 between the pins open,
-so the chip's router must be kept off the block on M8 and M9 by a blockage of
-its own. Top-level wires reach the signal pins on M4 from the west and east
-and on M5 from the south and north. The band between the die edge and the core
-(3.456 um in x and 2.160 um in y) holds only pins and wiring, and the M9
-straps stop 2.151 um short of the south and north die edges.
+supply straps. F10's abstract LEF, the same file as F8's, blocks M1 to M7 over
+the whole die outline, pins aside, and marks each M8 strap as an obstruction,
+while the M9 straps are the supply pins. It leaves M8 between the straps and
+M9 between the pins open, so the chip's router must be kept off the block on
+M8 and M9 by a blockage of its own. Top-level wires reach the signal pins on
+M4 from the west and east and on M5 from the south and north. The band between
+the die edge and the core (3.456 um in x and 2.160 um in y) holds only pins
+and wiring, and the M9 straps stop 2.151 um short of the south and north die
+edges.
 
 Inside the block the memories stand flush with three core edges. Reader B's
 sample window column is against the west edge, the four decision memories
@@ -527,12 +531,12 @@ Hand-off views
 
 ``make signoff`` writes the hand-off views into ``build/final/`` through
 ``make final`` and ``make gds``, and runs ``make check-abstract`` on the
-abstract. In F8 the abstract check passed 10 of 10 items (pins, supply pins
+abstract. In F10 the abstract check passed 10 of 10 items (pins, supply pins
 and the M1 to M7 obstructions), and every signal port has an arc in at least
 one mode's model at SS, TT and FF, except ``test_mode``, which both modes
 hold, and ``htrans[0]``, which reaches no cell.
 
-.. list-table:: hand-off views of run F8, in ``build/final/``
+.. list-table:: hand-off views of run F10, in ``build/final/``
    :header-rows: 1
    :widths: 24 40 36
 
@@ -580,7 +584,7 @@ and the SPEF loaded, so no corner's model carries another's delays. OpenSTA's
 ``write_timing_model`` writes one delay for each arc, and each output arc
 carries the latest clock-to-output at its corner. The models are therefore
 optimistic for hold at the top, by the difference between the model's delay
-and the block's earliest arrival in the tables below (up to 145.3 ps at SS
+and the block's earliest arrival in the tables below (up to 144.9 ps at SS
 among the compared ports). Hold at the top on the block's outputs must use the
 block's earliest arrival from these tables, or flat timing with the final
 netlist and SPEF.
@@ -594,60 +598,60 @@ output they are its arrival at the pin, and for an input the latest (setup) or
 earliest (hold) arrival that the block accepts. The difference is the model's
 figure minus the block's. The tables list every compared output's earliest
 arrival and the worst difference of each other kind. The input arcs are
-optimistic too, by up to 27.2 ps at SS, since the model accepts a later input
+optimistic too, by up to 25.8 ps at SS, since the model accepts a later input
 for setup and an earlier one for hold than the block does, so timing at the
 top with the models must keep that margin. The other ports have not been
 compared.
 
-.. table:: models against the block's own timing in run F8, SS
+.. table:: models against the block's own timing in run F10, SS
 
    ================ ===== ======================== ======= ======= ==========
    Port             Mode  Arrival                  Block   Model   Difference
    ================ ===== ======================== ======= ======= ==========
-   ``hreadyout``    func  output, earliest         295.3   440.6   +145.3
-   ``det_valid``    func  output, earliest         387.3   500.8   +113.5
-   ``dec_ready``    func  output, earliest         444.5   543.1   +98.6
-   ``irq``          func  output, earliest         274.3   331.5   +57.2
-   ``scan_out[0]``  shift output, earliest         355.5   416.3   +60.8
-   ``scan_out[16]`` shift output, earliest         398.2   454.4   +56.2
-   ``scan_out[17]`` shift output, earliest         242.7   287.7   +45.0
-   ``dec_ready``    func  output, latest           559.6   558.6   -1.0
-   ``det_ready``    func  input, latest accepted   750.5   777.7   +27.2
-   ``dec_valid``    func  input, earliest accepted 110.9   90.1    -20.8
+   ``hreadyout``    func  output, earliest         293.2   438.1   +144.9
+   ``det_valid``    func  output, earliest         380.6   478.8   +98.2
+   ``dec_ready``    func  output, earliest         412.7   503.9   +91.2
+   ``irq``          func  output, earliest         295.9   355.0   +59.1
+   ``scan_out[0]``  shift output, earliest         324.4   381.8   +57.4
+   ``scan_out[16]`` shift output, earliest         398.2   455.0   +56.8
+   ``scan_out[17]`` shift output, earliest         246.0   292.0   +46.0
+   ``dec_ready``    func  output, latest           517.5   518.5   +1.0
+   ``det_ready``    func  input, latest accepted   717.2   743.0   +25.8
+   ``dec_valid``    func  input, earliest accepted 104.3   86.6    -17.7
    ================ ===== ======================== ======= ======= ==========
 
-.. table:: models against the block's own timing in run F8, TT
-
-   ================ ===== ======================== ======= ======= ==========
-   Port             Mode  Arrival                  Block   Model   Difference
-   ================ ===== ======================== ======= ======= ==========
-   ``hreadyout``    func  output, earliest         216.9   311.3   +94.4
-   ``det_valid``    func  output, earliest         297.4   377.3   +79.9
-   ``dec_ready``    func  output, earliest         338.6   408.3   +69.7
-   ``irq``          func  output, earliest         201.2   241.1   +39.9
-   ``scan_out[0]``  shift output, earliest         268.6   312.8   +44.2
-   ``scan_out[16]`` shift output, earliest         296.6   339.2   +42.6
-   ``scan_out[17]`` shift output, earliest         178.5   210.8   +32.3
-   ``dec_ready``    func  output, latest           414.1   411.1   -3.0
-   ``det_ready``    func  input, latest accepted   810.7   831.0   +20.3
-   ``dec_valid``    func  input, earliest accepted 97.9    81.7    -16.2
-   ================ ===== ======================== ======= ======= ==========
-
-.. table:: models against the block's own timing in run F8, FF
+.. table:: models against the block's own timing in run F10, TT
 
    ================ ===== ======================== ======= ======= ==========
    Port             Mode  Arrival                  Block   Model   Difference
    ================ ===== ======================== ======= ======= ==========
-   ``hreadyout``    func  output, earliest         171.3   237.7   +66.4
-   ``det_valid``    func  output, earliest         247.8   309.0   +61.2
-   ``dec_ready``    func  output, earliest         281.1   331.7   +50.6
-   ``irq``          func  output, earliest         158.6   187.8   +29.2
-   ``scan_out[0]``  shift output, earliest         221.8   256.9   +35.1
-   ``scan_out[16]`` shift output, earliest         240.1   272.6   +32.5
-   ``scan_out[17]`` shift output, earliest         142.8   167.6   +24.8
-   ``dec_ready``    func  output, latest           339.3   333.6   -5.7
-   ``det_ready``    func  input, latest accepted   845.6   862.1   +16.5
-   ``dec_valid``    func  input, earliest accepted 95.1    81.4    -13.7
+   ``hreadyout``    func  output, earliest         215.7   310.2   +94.5
+   ``det_valid``    func  output, earliest         290.4   363.7   +73.3
+   ``dec_ready``    func  output, earliest         316.7   379.7   +63.0
+   ``irq``          func  output, earliest         216.4   258.2   +41.8
+   ``scan_out[0]``  shift output, earliest         243.5   284.8   +41.3
+   ``scan_out[16]`` shift output, earliest         296.8   339.5   +42.7
+   ``scan_out[17]`` shift output, earliest         181.4   214.2   +32.8
+   ``dec_ready``    func  output, latest           384.2   382.6   -1.6
+   ``det_ready``    func  input, latest accepted   781.3   800.1   +18.8
+   ``dec_valid``    func  input, earliest accepted 87.2    73.3    -13.9
+   ================ ===== ======================== ======= ======= ==========
+
+.. table:: models against the block's own timing in run F10, FF
+
+   ================ ===== ======================== ======= ======= ==========
+   Port             Mode  Arrival                  Block   Model   Difference
+   ================ ===== ======================== ======= ======= ==========
+   ``hreadyout``    func  output, earliest         170.4   237.2   +66.8
+   ``det_valid``    func  output, earliest         240.4   300.0   +59.6
+   ``dec_ready``    func  output, earliest         264.3   309.2   +44.9
+   ``irq``          func  output, earliest         169.2   199.2   +30.0
+   ``scan_out[0]``  shift output, earliest         199.1   231.4   +32.3
+   ``scan_out[16]`` shift output, earliest         240.3   272.9   +32.6
+   ``scan_out[17]`` shift output, earliest         145.4   170.7   +25.3
+   ``dec_ready``    func  output, latest           315.6   311.0   -4.6
+   ``det_ready``    func  input, latest accepted   816.1   831.3   +15.2
+   ``dec_valid``    func  input, earliest accepted 83.9    72.1    -11.8
    ================ ===== ======================== ======= ======= ==========
 
 Arcs whose paths start or end at a memory pin rest on the memories'
@@ -677,8 +681,8 @@ Pin positions
 -------------
 
 This section is generated by ``make integration-pins``
-(``scripts/integration_pins.tcl``) from the final database of run F8 (commit
-``6f7d601``). Positions are pin centers in um from the lower left corner of
+(``scripts/integration_pins.tcl``) from the final database of run F10 (commit
+``551ecc0``). Positions are pin centers in um from the lower left corner of
 the die (226.692 x 140.400 um), and the extent of a group is measured along
 its edge. The abstract LEF of the hand-off views gives the pin shapes.
 

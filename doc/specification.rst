@@ -733,46 +733,61 @@ between sectors (sequencer, synchronizers, handshakes, gate enables) stay
 on the ungated branch. Synthesis adds gates for register banks with their
 own enable. Every clock gate opens when ``scan_en`` is high.
 
-The tree below the entry is built in four levels, each with its own rule.
+Each of the six cells at the entry starts a branch, and the clock-tree
+script builds every branch to the same rules, so that the flops of all
+branches arrive together. The tree builder builds only the ``adc_clk`` and
+``hclk`` trees. The last column counts the cells of run F10.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Built by
+     - Cells
      - Rule
+     - F10
    * - Trunk
-     - the clock-tree script
+     - BUFx16f
      - One wire from the entry cell to a trunk buffer at the middle of the
-       branch's loads, with repeaters spaced evenly along it. Branches whose
-       trees are shallow take more repeaters than their length needs, so
-       that their flops arrive with those of the first and second pass.
+       branch's loads, with a repeater for every 150 um. A branch whose
+       gated flops arrive early gets one more buffer on its trunk wire for
+       each 20 ps, so the latest branch sets the arrival.
+     - 6 trunk buffers, no repeaters, 12 added buffers (6 on the tap
+       branch)
+   * - Tree
+     - BUFx16f
+     - Three levels of buffers over the gate copies and leaf buffers, each
+       buffer driving at most 8 loads grouped within 40, 80 and 160 um. The
+       ungated branch has the first two levels only.
+     - 172
    * - Bank gates
-     - the clock-tree script
-     - Each bank gate is copied once for each group of at most 24 nearby
-       flops within 40 um, and each copy is placed at its flops. The copies
-       share the gate's enable and test enable.
-   * - Distribution
-     - the tree builder
-     - Below each trunk buffer and each gate copy, with leaf clusters of at
-       most 20 sinks within 40 um. The builder is given exactly these nets,
-       so it neither buffers a trunk again nor balances one branch against
-       another, and adds no delay cells.
+     - ICGx2 to ICGx5
+     - On the unit branches each bank gate is copied once for each group
+       of at most 16 flops within 40 um. Each copy is placed at its flops,
+       drives them directly and is sized by their count, and the copies
+       share the gate's enable and test enable. The bank gates of the
+       ungated branch stay whole and drive leaf buffers of their own,
+       because copies there would add clock power between sectors.
+     - 59 bank gates as 459 copies, 5 whole
    * - Leaves
-     - the clock-tree script
-     - Flops that hang on a trunk without a bank gate get a leaf buffer at
-       their flops, hung on the branch's tree net whose arrival comes
-       closest to the mean of the gated flops. A gate copy that drives its
-       flops directly gets a leaf buffer below it as well. Macro clock pins
-       hang the same way at their scheduled offset, each with a buffer
-       beside its pin, and the four window memories share one driver.
+     - BUFx4f up to 10 flops, BUFx8 up to 20
+     - Flops without a bank gate get a leaf buffer at their flops, within
+       40 um. Each leaf buffer hangs on the branch's tree net whose arrival
+       comes closest to the mean of the gated flops. It takes only a net
+       with fewer than 10 loads, and reaches a net further than 60 um
+       through BUFx12f repeaters, one for every 60 um.
+     - 138 leaf buffers, 27 repeaters
+   * - Memory clock pins
+     - BUFx12f
+     - Each pin gets a buffer beside it, hung the same way at its scheduled
+       offset. The four window memories share one driver, and so do the
+       four decision memories. The offsets are scored at SS and FF
+       together, and the best of five rounds is kept.
+     - 13
 
 The budget follows from the structure's stages. The figures below are the
-arrivals of run F8's tree at SS, TT and FF with parasitics estimated from
-placement, after the schedule stage and before timing repair (``make
-clock-budget`` on F8's clock-tree database). Arrivals at the memories rest on
-their typical-only views, so the figures are estimates. Routing adds the wire
-that the estimate leaves out.
+arrivals in run F10's final database with its extracted parasitics, from
+``make clock-budget`` at SS, TT and FF. The table holds flops only, so no
+figure in it rests on the memories' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -782,38 +797,40 @@ that the estimate leaves out.
      - TT (ps)
      - FF (ps)
    * - Root buffer output
-     - 30
+     - 29
      - 21
      - 17
-   * - Unit gate output
-     - 51 to 64
-     - 39 to 46
-     - 33 to 37
+   * - Unit gate and ungated buffer output
+     - 51 to 58
+     - 38 to 42
+     - 32 to 34
    * - Trunk buffer output
-     - 95 to 208
-     - 71 to 162
-     - 59 to 139
-   * - Gate copy clock pin (mean by branch)
-     - 196 to 238
-     - 154 to 187
-     - 133 to 162
+     - 103 to 149, tap 188
+     - 80 to 116, tap 146
+     - 68 to 99, tap 126
+   * - Bank gate clock pin (mean by branch)
+     - 166 to 227
+     - 130 to 177
+     - 113 to 153
    * - Gated flops (mean by branch)
-     - 256 to 297
-     - 199 to 233
-     - 171 to 200
+     - 234 to 259
+     - 183 to 201
+     - 157 to 172
    * - Direct flops (mean by branch)
-     - 258 to 282
-     - 201 to 224
-     - 173 to 194
+     - 234 to 260
+     - 182 to 204
+     - 157 to 176
    * - All flops (min, mean, max)
-     - 234, 289, 325
-     - 184, 226, 257
-     - 154, 194, 224
+     - 212, 241, 266
+     - 164, 187, 208
+     - 139, 160, 180
 
-The gated flops of the first and second pass spread over 78 to 84 ps at SS,
-because their gate copies sit at different depths below the trunk buffer
-(211 to 259 ps at SS). That spread, not the direct flops, now sets the
-skew among unscheduled flops.
+The window branch arrives about 20 ps after the first and second pass, and
+the gate copies within each pass spread over 31 to 33 ps at SS. Together
+they set the skew among unscheduled flops, 53.8 ps at SS from a first-pass
+flop at 212 ps to a window writer flop at 266 ps. The tap branch, with
+two flops, reaches the others' arrival only through its six added trunk
+buffers.
 
 Insertion delay is at most 350 ps at every sink. The tree to unscheduled
 flops, root gate included, is budgeted at 300 ps on average, which leaves
