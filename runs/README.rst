@@ -460,6 +460,18 @@ with extracted parasitics where the record says so.
      - n/a
      -
      - `F9 and C21`_
+   * - F10
+     - 551ecc0, from the ECO stage 71b1ff7
+     - 3
+     - ``make signoff`` from a clean clone; slack, clocks and every own check
+       met, power and ir open on the locked limit (``tool:``)
+     - +2.9 (sign-off)
+     - 0
+     - +5.0
+     - 0 at global route
+     - 0 router markers; deck passes
+     - 8,911 (58.8% of the core)
+     - `F10`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
@@ -479,6 +491,7 @@ with extracted parasitics where the record says so.
 .. _F8: f8_release_run.rst
 .. _C16 to C20: c16_c20_direct_copies.rst
 .. _F9 and C21: c21_hang_repeaters.rst
+.. _F10: f10_run.rst
 
 Project checks seen to fail
 ---------------------------
