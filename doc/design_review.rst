@@ -264,8 +264,7 @@ against the RTL. Figures are at SS unless a corner is named.
      - Trials C17 and C18 on F8's placement: skew 57.8 / 47.4 / 42.7 ps and
        port registers within 24.2 ps at SS / TT / FF, every offset within
        20 ps, setup -21.6 ps after the tree and -38.2 ps at global route,
-       against F8's -72.2 and -67.3 ps (estimates). Not yet through
-       detailed routing or sign-off.
+       against F8's -72.2 and -67.3 ps (estimates). Run F10 (with row L11).
    * - L6
      - The clean-up after hanging removed every buffer without a load,
        including the tree builder's dummy loads and one signal buffer.
@@ -279,8 +278,8 @@ against the RTL. Figures are at SS unless a corner is named.
      - Gates on the ungated, adc_clk and hclk branches are no longer
        copied (commit ``d7f76c7``, after release 1.0).
      - Trial C18: between sectors 17 buffers and 5 gates of the ungated
-       branch keep toggling, against 32 and 35 in F8. The idle power
-       simulation on a final netlist with this tree has not run.
+       branch keep toggling, against 32 and 35 in F8. Run F10: idle power
+       4.1% of full load from simulation of the final netlist.
    * - L8
      - A schedule miss at the clock-tree stage passes silently.
      - minor
@@ -381,3 +380,52 @@ covering test or run gave this on it.
      - Met: the ECO's hold session inserted 463 hold buffers in its first
        round, and hold closed at every corner (+2.7 ps at FF).
 
+
+Results at release 1.1
+----------------------
+
+Release 1.1 is the design of run F10 (flow of commit ``71b1ff7``). Each
+row's covering test or run gave this on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rows
+     - Result in F10
+   * - R1 to R8, S1, S3 to S6
+     - Sign-off's bench passed 15 of 15 runs and gate-level simulation 24
+       of 24; coverage and mutants passed with the same three survivors,
+       each shown unable to reach a port (verification manual).
+   * - S2
+     - Sign-off's crossings check passed 16 of 16 items.
+   * - R9
+     - Met: insertion delay 266.1, 208.4 and 179.8 ps at SS, TT and FF.
+   * - R10
+     - Met: core_clk port registers 20.6, 18.1 and 17.6 ps from the mean,
+       skew among unscheduled flops 53.8, 44.7 and 41.1 ps.
+   * - R11
+     - Met in a trial configuration: VDD 2.41%, VSS 1.19%. The project's
+       own configuration stops on the locked limits (``tool:`` rows).
+   * - R12, R13
+     - The floorplan check passed 79 of 79 rules; sign-off's placement
+       and macros checks passed.
+   * - R14
+     - Met: hold +5.0 ps at FF in both modes, hold buffers 1.85% of cell
+       area.
+   * - L1
+     - Sign-off's rtl, equiv and gatesim checks passed on F10.
+   * - L2, L3, L6, L8, L9, L10
+     - In F10's flow. The macro schedule kept its best round (15.7 ps).
+   * - L4
+     - Met: the window memories reach -46.3, -37.0 and -32.6 ps against
+       -40 ps at SS, TT and FF.
+   * - L5, L7
+     - Met: skew as in R10, and every scheduled offset within 17.1 ps of
+       plan at every corner. Idle power 4.1% of full load.
+   * - L11
+     - Met: clock slew 43.6 ps at TT at the worst register clock pin, 0 of
+       7,407 over 60 ps. The worst clock input of all, a trunk buffer's, is
+       62.6 ps before the ECO (a listed weakness).
+   * - L12
+     - Met: setup +2.9 ps at SS after the second ECO round.
