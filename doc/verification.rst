@@ -76,15 +76,15 @@ Results
    * - ``sector_cycles``, one 37,000-sample sector
      - at most 22,500
      - 21,389
-     - run F8, sign-off's bench
+     - runs F8 and F10, sign-off's bench
    * - ``burst_rate``, beats per 1,000 cycles
      - at least 990
      - 1,000
-     - run F8, sign-off's bench
+     - runs F8 and F10, sign-off's bench
    * - line coverage
      - at least 90%
      - 99.8% (1,196 of 1,198)
-     - run F8, sign-off's coverage and mutants
+     - runs F8 and F10, sign-off's coverage and mutants
    * - branch coverage
      - at least 90%
      - 99.1% (533 of 538)
@@ -98,10 +98,10 @@ Results
      - 18 of 20
      - same run
 
-The RTL of run F8 (release 1.0, commit ``6f7d601``) is that of commit
+The RTL of runs F8 (release 1.0) and F10 (release 1.1) is that of commit
 ``5383833``, the frozen RTL of ``0bb05f6`` with the later core reset of
-design review row L1. In F8 sign-off's gate-level simulation passed every
-run on the synthesized and the final netlist, the scan shift simulation
+design review row L1. In both runs sign-off's gate-level simulation passed
+every run on the synthesized and the final netlist, the scan shift simulation
 (``make scan-shift``) shifted a pattern through all 18 chains of the final
 netlist, and the four-state reset simulation (``make reset-check``) found no
 control output unknown over 3,824 samples and 133 register reads. All three
@@ -126,7 +126,7 @@ The lines and branches that no run reaches are these:
 Mutant survivors
 ----------------
 
-The draw of run F8 leaves the same three survivors as the draws on commits
+The draws of runs F8 and F10 leave the same three survivors as the draws on commits
 ``c9277a6`` and ``91ee8ff``. Sign-off ran each through all twelve runs and
 every run passed, and its proof that the mutant changes no output did not
 finish in its time. Each mutant was therefore applied to a copy of the RTL,
