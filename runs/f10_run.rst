@@ -123,6 +123,24 @@ decision memory 2.66 mW from Liberty plus 2.5 mW, the tap memory 0.13 plus
 5.0 mW, each two-port memory 5.05 to 5.07 mW) and VDD 2.41% (16.9 mV at
 ``u_window_b1.u_macro``), VSS 1.19% (8.4 mV).
 
+Sign-off again
+--------------
+
+``signoff/pending`` then kept only the power and ir rows (commit
+``2455f8e``), and the abstract and the models were committed under
+``views/`` with ``[[rebuilt]]`` entries. Sign-off ran again in the same
+clone on the same build at commit ``02156f0`` (``signoff run
+signoff/limequat_srt.toml --record -j 8``), which wrote the figures in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       22 of 22 items passed
+   SIGNOFF OPEN limequat_srt (not signed off): 26 passed; open: power, ir;
+   not applicable: lock, frozen, antenna, levels, faults, record
+
 Own checks
 ----------
 
