@@ -1,5 +1,5 @@
 Run F10: the clock tree of trials C18 and C21 through sign-off
-=============================================================
+==============================================================
 
 F10 is ``make signoff THREADS=8 RUN=F10`` with an empty HOME in a fresh
 clone of commit ``551ecc0`` and an empty build folder. It ran through
