@@ -14,14 +14,14 @@ top_supply_layer = "M9"
 
 # macro power for static IR: 5 mW per single-port and 3 mW per two-port macro.
 # Sign-off adds macro_mw to each macro's Liberty power at the workload's
-# activity, which in run F3 was 2.66 mW per decision memory, 0.16 mW for the
-# tap memory and 5.06 mW per two-port memory. The additions bring every
-# single-port macro to at least 5 mW; the two-port macros already exceed 3 mW.
+# activity, which in runs F3 and F10 was 2.66 mW per decision memory, 0.13 to
+# 0.16 mW for the tap memory and 5.05 to 5.07 mW per two-port memory. The
+# additions bring every single-port macro to at least 5 mW. The two-port
+# macros already exceed 3 mW on their Liberty power, and sign-off takes no
+# entry of zero, so they have none.
 [power]
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_64x256 = 5.0
-macro_mw.fakeregfile_128x64 = 0.0
-macro_mw.fakeregfile_64x64 = 0.0
 
 # clocks: setup uncertainty 3% of the period, hold 10 ps
 [[timing.clock]]
