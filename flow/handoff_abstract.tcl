@@ -8,7 +8,8 @@ proc microns {value} {
 }
 
 proc rect {box} {
-  return "     RECT  [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] ;"
+  lassign $box x1 y1 x2 y2
+  return "     RECT  [microns $x1] [microns $y1] [microns $x2] [microns $y2] ;"
 }
 
 # The tool's abstract gives the pins. Its bloated obstructions also cover
@@ -26,59 +27,96 @@ if {$obs < 0} {
 
 # signal layers, one obstruction over the die each
 set top_signal [[[ord::get_db_tech] findLayer $::env(TOP_SIGNAL_LAYER)] getRoutingLevel]
-set signal_layers {}
-set supply_layers {}
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set lines {}
 foreach layer [[ord::get_db_tech] getLayers] {
   set level [$layer getRoutingLevel]
   if {$level >= 1 && $level <= $top_signal} {
-    lappend signal_layers [$layer getName]
-  } elseif {$level > $top_signal} {
-    lappend supply_layers [$layer getName]
+    lappend lines "    LAYER [$layer getName] ;" [rect $die_box]
   }
-}
-set lines {}
-foreach layer $signal_layers {
-  lappend lines "    LAYER $layer ;" [rect $die]
 }
 
-# Above the signal layers the supply straps are obstructions where they are
-# not a supply pin, so the chip's grid can land on the pins.
-set straps {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
+# supply pins by layer
+set pin_boxes [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
     continue
   }
-  set pin_boxes {}
-  foreach bterm [$net getBTerms] {
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        lappend pin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ni $supply_layers} {
-        continue
-      }
-      set layer [[$box getTechLayer] getName]
-      set in_pin 0
-      foreach pin_box $pin_boxes {
-        lassign $pin_box pin_layer x1 y1 x2 y2
-        if {$pin_layer eq $layer && [$box xMin] >= $x1 && [$box yMin] >= $y1 && [$box xMax] <= $x2 && [$box yMax] <= $y2} {
-          set in_pin 1
-          break
-        }
-      }
-      if {!$in_pin} {
-        dict lappend straps $layer [rect $box]
-      }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 }
-foreach layer $supply_layers {
-  if {[dict exists $straps $layer]} {
-    lappend lines "    LAYER $layer ;" {*}[lsort -unique [dict get $straps $layer]]
+set top_supply 0
+foreach layer [dict keys $pin_boxes] {
+  set top_supply [expr {max($top_supply, [[[ord::get_db_tech] findLayer $layer] getRoutingLevel])}]
+}
+if {$top_supply <= $top_signal} {
+  utl::error FLW 303 "No supply pin lies above $::env(TOP_SIGNAL_LAYER)."
+}
+
+# the area less the given boxes, as rectangles in columns
+proc uncovered {area boxes} {
+  lassign $area left_edge bottom_edge right_edge top_edge
+  set xs [list $left_edge $right_edge]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x1 < $right_edge && $x2 > $left_edge} {
+      lappend xs [expr {max($x1, $left_edge)}] [expr {min($x2, $right_edge)}]
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set columns {}
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    set spans {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x1 <= $left && $x2 >= $right} {
+        lappend spans [list [expr {max($y1, $bottom_edge)}] [expr {min($y2, $top_edge)}]]
+      }
+    }
+    set free {}
+    set bottom $bottom_edge
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y1 y2
+      if {$y1 > $bottom} {
+        lappend free [list $bottom $y1]
+      }
+      set bottom [expr {max($bottom, $y2)}]
+    }
+    if {$bottom < $top_edge} {
+      lappend free [list $bottom $top_edge]
+    }
+    if {[llength $columns] && [lindex $columns end 2] eq $free} {
+      lset columns end 1 $right
+    } else {
+      lappend columns [list $left $right $free]
+    }
+  }
+  set rects {}
+  foreach column $columns {
+    lassign $column left right free
+    foreach span $free {
+      lappend rects [list $left [lindex $span 0] $right [lindex $span 1]]
+    }
+  }
+  return $rects
+}
+
+# Every layer above the signal layers up to the supply pins is obstructed
+# outside those pins, so a chip router keeps its signals off the block's
+# mesh and the chip's grid can still land on the pins from above.
+foreach layer [[ord::get_db_tech] getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level <= $top_signal || $level > $top_supply} {
+    continue
+  }
+  set name [$layer getName]
+  set boxes [expr {[dict exists $pin_boxes $name] ? [dict get $pin_boxes $name] : {}}]
+  lappend lines "    LAYER $name ;"
+  foreach box [uncovered $die_box $boxes] {
+    lappend lines [rect $box]
   }
 }
 
