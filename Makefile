@@ -206,7 +206,8 @@ check-abstract: $(FINAL_DB)
 
 # Each bad case edits a copy of the abstract or of the models and must fail
 # with the lines of its expected.txt.
-ABSTRACT_BAD_CASES = abstract_pin_wrong_edge abstract_obstruction_missing abstract_supply_on_m8
+ABSTRACT_BAD_CASES = abstract_pin_wrong_edge abstract_obstruction_missing abstract_supply_on_m8 abstract_m8_open abstract_m9_gap \
+  abstract_supply_obstructed
 MODEL_BAD_CASES = abstract_timing_pin_renamed
 check-abstract-bad: $(addprefix check-abstract-bad-,$(ABSTRACT_BAD_CASES)) $(addprefix check-models-bad-,$(MODEL_BAD_CASES))
 check-abstract-bad-%: $(FINAL_DB)

@@ -60,6 +60,7 @@ set side_layers [dict create west $::env(PIN_LAYER_HORIZONTAL) east $::env(PIN_L
   north $::env(PIN_LAYER_VERTICAL) south $::env(PIN_LAYER_VERTICAL)]
 set supply_layer M9
 set obstructed_layers {M1 M2 M3 M4 M5 M6 M7}
+set power_layers {M8 M9}
 
 # pin names and directions against the block's ports
 set ports [dict create]
@@ -166,14 +167,11 @@ proc outside {box area} {
   return $parts
 }
 
-proc covered {layer box} {
-  if {![dict exists $::obstructions $layer]} {
-    return 0
-  }
-  set areas [dict get $::obstructions $layer]
+# the parts of box under none of the areas
+proc clear_of {box areas} {
   foreach area $areas {
     if {[inside $box $area]} {
-      return 1
+      return {}
     }
   }
   set left [list $box]
@@ -184,7 +182,18 @@ proc covered {layer box} {
     }
     set left $next
   }
-  return [expr {![llength $left]}]
+  return $left
+}
+
+proc layer_obstructions {layer} {
+  if {![dict exists $::obstructions $layer]} {
+    return {}
+  }
+  return [dict get $::obstructions $layer]
+}
+
+proc covered {layer box} {
+  return [expr {![llength [clear_of $box [layer_obstructions $layer]]]}]
 }
 
 # supply pins on the supply layer, with no obstruction over them
@@ -294,6 +303,47 @@ foreach layer $obstructed_layers {
       : "$areas obstructions"}]
 }
 puts "$shapes wire shapes on [join $obstructed_layers {, }] read in [expr {[clock seconds] - $start}] s"
+
+# M8 and M9 carry power only, so the outline must be obstructed there
+# everywhere but on the supply pins
+proc square_microns {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [expr {$area + double($x2 - $x1) * ($y2 - $y1) / $::dbu / $::dbu}]
+  }
+  return [format %.1f $area]
+}
+
+foreach layer $power_layers {
+  set supply_boxes {}
+  foreach name {VDD VSS} {
+    if {[dict exists $pins $name]} {
+      foreach box [lindex [dict get $pins $name] 2] {
+        if {[lindex $box 0] eq $layer} {
+          lappend supply_boxes [lrange $box 1 4]
+        }
+      }
+    }
+  }
+  set outside_pins [clear_of [list 0 0 $width $height] $supply_boxes]
+  set open {}
+  foreach part $outside_pins {
+    lappend open {*}[clear_of $part [layer_obstructions $layer]]
+  }
+  set areas [llength [layer_obstructions $layer]]
+  if {[llength $open]} {
+    set parts [expr {[llength $open] == 1 ? "1 part" : "[llength $open] parts"}]
+    result 0 obstructions/$layer "[square_microns $open] um2 of the outline outside the supply pins open in\
+      $parts, [listed [lmap box $open {shown $box}]]"
+  } else {
+    set detail "$areas obstructions cover the [square_microns $outside_pins] um2 of the outline"
+    if {[llength $supply_boxes]} {
+      append detail " outside [llength $supply_boxes] supply pin shapes"
+    }
+    result 1 obstructions/$layer $detail
+  }
+}
 
 puts "$passed passed, $failed failed"
 if {$failed} {
