@@ -507,16 +507,20 @@ Keep-outs and routing
 The block routes signals on M2 to M7 (M1 for cell pins), its clock trees on M4
 to M7 and its supply on M1, M2 and M5 to M9, with M8 and M9 straps across the
 whole core. The top level must not place cells inside the die outline or route
-over it on M1 to M7, and on M8 and M9 it may only connect to the block's
-supply straps. F10's abstract LEF, the same file as F8's, blocks M1 to M7 over
-the whole die outline, pins aside, and marks each M8 strap as an obstruction,
-while the M9 straps are the supply pins. It leaves M8 between the straps and
-M9 between the pins open, so the chip's router must be kept off the block on
-M8 and M9 by a blockage of its own. Top-level wires reach the signal pins on
-M4 from the west and east and on M5 from the south and north. The band between
-the die edge and the core (3.456 um in x and 2.160 um in y) holds only pins
-and wiring, and the M9 straps stop 2.151 um short of the south and north die
-edges.
+over it on M1 to M8, and on M9 it may only connect to the block's supply pins.
+The abstract LEF blocks M1 to M8 over the whole die outline, pins aside, and
+M9 everywhere but on the eleven supply pins, so the chip's router is kept off
+the block's power mesh without a blockage of its own. The M9 obstructions
+abut each pin along both sides and also fill the 2.151 um between each pin's
+ends and the south and north die edges. The chip's grid must therefore land
+on the pins from the Pad layer through V9, inside the pin outline, and cannot
+continue an M9 strap across the die edge onto a pin. Pad is not obstructed.
+A chip-level M9 wire laid exactly on a pin touches the obstructions at its
+sides, and whether the chip's router accepts that has not been tried.
+Top-level wires reach the signal pins on M4 from the west and east and on M5
+from the south and north. The band between the die edge and the core (3.456
+um in x and 2.160 um in y) holds only pins and wiring, and the M9 straps stop
+2.151 um short of the south and north die edges.
 
 Inside the block the memories stand flush with three core edges. Reader B's
 sample window column is against the west edge, the four decision memories
@@ -531,9 +535,21 @@ Hand-off views
 
 ``make signoff`` writes the hand-off views into ``build/final/`` through
 ``make final`` and ``make gds``, and runs ``make check-abstract`` on the
-abstract. In F10 the abstract check passed 10 of 10 items (pins, supply pins
-and the M1 to M7 obstructions), and every signal port has an arc in at least
-one mode's model at SS, TT and FF, except ``test_mode``, which both modes
+abstract. The abstract check holds the signal pins to their edges and
+layers, the supply pins to M9 with no obstruction over them, every wire of the
+block on M1 to M7 to the obstructions of its layer, and the whole outline on
+M8, and on M9 outside the supply pins, to obstructions. F10 wrote its abstract
+before the M8 and M9 obstructions were added, and that file passes 10 of the
+12 items and fails M8 (26,977.0 um2 of the outline open) and M9 (29,432.2
+um2 open). The abstract that ``flow/handoff_abstract.tcl`` now writes from
+F10's final database passes 12 of 12, with one M8 obstruction over the
+31,827.6 um2 outline and 34 M9 obstructions over the 29,432.2 um2 outside the
+11 supply pin shapes. ``views/limequat_srt.lef`` still holds F10's own
+abstract until the next ``make handoff-views``. ``make check-abstract-bad``
+makes the check fail on six edited copies of the abstract, one for each of
+the signal pin edges, the M5, M8 and M9 obstructions, a supply pin on M8 and
+an obstruction over the supply pins. In F10 every signal port has an arc in
+at least one mode's model at SS, TT and FF, except ``test_mode``, which both modes
 hold, and ``htrans[0]``, which reaches no cell.
 
 .. list-table:: hand-off views of run F10, in ``build/final/``
