@@ -29,6 +29,7 @@ report_worst_slack -min
 source flow/eco_nets.tcl
 set before [net_snapshot $block]
 remove_fillers
+set kept [keep_in_place $block [split $::env(ECO_KEEP)] [ord::microns_to_dbu $::env(ECO_KEEP_MARGIN_UM)]]
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 
@@ -64,7 +65,9 @@ if {$shift_hold} {
 
 # The setup session reads this database, so the changed nets get their
 # global routes here and their detailed routes there.
+restore_kept_masters $kept
 detailed_placement
+release_kept $kept
 set cells_after [llength [$block getInsts]]
 set changed [unroute_changed $block $before]
 global_route -end_incremental
@@ -77,5 +80,6 @@ puts $out [join [list output $::env(ECO_HOLD_DB)] \t]
 puts $out [join [list cells $cells_before $cells_after] \t]
 puts $out [join [list shift_hold $shift_hold] \t]
 puts $out [join [list changed $changed] \t]
+puts $out [join [list kept [dict size [lindex $kept 0]]] \t]
 puts $out end
 close $out

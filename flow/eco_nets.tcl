@@ -31,3 +31,57 @@ proc unroute_changed {block before} {
   }
   return $changed
 }
+
+# Cells named in ECO_KEEP, with their row neighbours within the margin,
+# keep their places through the session, and a placement blockage over them
+# keeps new cells away. A round is repeated with the cells kept when the
+# router found no access point at one of their pins after the legalizer had
+# moved them, so that their rows stay as they were routed. They are not
+# marked dont_touch, because the hold repair then stops on a net whose only
+# load is kept (RSZ-3009); a kept cell that the repair resized gets its
+# master back before the legalizer runs.
+proc keep_in_place {block names margin} {
+  set kept [dict create]
+  set blockages {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 161 "ECO_KEEP names $name, which is not in the design."
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other getPlacementStatus] eq "PLACED" && [$other_box xMax] > $x1 && [$other_box xMin] < $x2
+          && [$other_box yMax] > $y1 && [$other_box yMin] < $y2} {
+        dict set kept $other [$other getMaster]
+      }
+    }
+  }
+  dict for {inst master} $kept {
+    $inst setPlacementStatus LOCKED
+  }
+  return [list $kept $blockages]
+}
+
+proc restore_kept_masters {kept} {
+  dict for {inst master} [lindex $kept 0] {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+    }
+  }
+}
+
+proc release_kept {kept} {
+  lassign $kept insts blockages
+  dict for {inst master} $insts {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}

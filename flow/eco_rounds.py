@@ -2,6 +2,7 @@
 import argparse
 import glob
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -12,8 +13,9 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 ELECTRICAL = ("slew", "capacitance", "fanout")
-HOLD_COUNTS = {"shift_hold": 1, "changed": 1}
-SETUP_COUNTS = {"changed": 1, "routed": 1, "markers": 1}
+HOLD_COUNTS = {"shift_hold": 1, "changed": 1, "kept": 1}
+SETUP_COUNTS = {"changed": 1, "routed": 1, "markers": 1, "kept": 1}
+NO_ACCESS = re.compile(r"^\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point", re.M)
 
 
 class ReportError(Exception):
@@ -136,7 +138,8 @@ def read_repair(rounds_dir, index):
     return {"input": hold["input"], "parasitics": hold["parasitics"], "output": setup["output"],
             "cells_before": hold["cells"][0], "cells_hold": hold["cells"][1], "cells_after": setup["cells"][1],
             "shift_hold": hold["shift_hold"] == 1, "hold_changed": hold["changed"],
-            "setup_changed": setup["changed"], "routed": setup["routed"], "markers": setup["markers"]}
+            "setup_changed": setup["changed"], "routed": setup["routed"], "markers": setup["markers"],
+            "kept": setup["kept"]}
 
 
 def check_path(rounds_dir, index, mode, corner):
@@ -220,6 +223,7 @@ def round_report(figures, limit):
             f"({repair['cells_before']} to {repair['cells_after']}, without fill)",
             f"nets routed again   {repair['routed']}",
             f"router markers      {repair['markers']}",
+            f"cells kept in place {repair['kept']} (after a pin without access)",
         ]
         if unchanged(repair):
             lines += ["", "The repair changed no cell and no net, so no checks were run; those of round "
@@ -338,6 +342,36 @@ def run(command, log, environment):
         raise ReportError(f"{' '.join(command)} ended with status {status}, see {log}")
 
 
+# The router stops when the legalizer has moved a cell to where one of its
+# pins has no access point beside its new neighbours. The round's repair is
+# then run again from its input with that cell and its row neighbours kept
+# where they were routed.
+def repair_round(openroad, index, database, spef, held, repaired, shift_hold, rounds_dir, logs):
+    kept = []
+    retries = int(os.environ["ECO_ACCESS_RETRIES"])
+    for attempt in range(retries + 1):
+        environment = dict(os.environ, ECO_INPUT_DB=database, ECO_INPUT_SPEF=spef, ECO_HOLD_DB=held,
+                           ECO_SHIFT_HOLD=str(int(shift_hold)), ECO_FIGURES=hold_path(rounds_dir, index),
+                           ECO_KEEP=" ".join(kept))
+        run(openroad + ["flow/eco.tcl"], os.path.join(logs, f"eco_round_{index}_hold.log"), environment)
+        read_session(hold_path(rounds_dir, index), "hold", HOLD_COUNTS)
+        environment = dict(os.environ, ECO_HOLD_DB=held, ECO_INPUT_SPEF=spef, ECO_OUTPUT_DB=repaired,
+                           ECO_FIGURES=setup_path(rounds_dir, index), ECO_KEEP=" ".join(kept))
+        log = os.path.join(logs, f"eco_round_{index}_setup.log")
+        try:
+            run(openroad + ["flow/eco_setup.tcl"], log, environment)
+            return
+        except ReportError:
+            with open(log) as handle:
+                blocked = [name for name in NO_ACCESS.findall(handle.read()) if name not in kept]
+            if not blocked or attempt == retries:
+                raise
+        shutil.copyfile(log, os.path.join(logs, f"eco_round_{index}_setup_no_access_{attempt}.log"))
+        print(f"round {index}: no access point at {' '.join(blocked)}, repeating the repair with "
+              "these cells and their row neighbours kept in place", flush=True)
+        kept += blocked
+
+
 def loop():
     openroad = shlex.split(os.environ["OPENROAD"])
     limit = int(os.environ["ECO_ROUNDS"])
@@ -385,13 +419,7 @@ def loop():
         held = os.path.join(work, f"round_{index}_hold.odb")
         repaired = os.path.join(work, f"round_{index}.odb")
         os.makedirs(os.path.join(rounds_dir, f"round_{index}"), exist_ok=True)
-        environment = dict(os.environ, ECO_INPUT_DB=database, ECO_INPUT_SPEF=spef, ECO_HOLD_DB=held,
-                           ECO_SHIFT_HOLD=str(int(shift_hold)), ECO_FIGURES=hold_path(rounds_dir, index))
-        run(openroad + ["flow/eco.tcl"], os.path.join(logs, f"eco_round_{index}_hold.log"), environment)
-        read_session(hold_path(rounds_dir, index), "hold", HOLD_COUNTS)
-        environment = dict(os.environ, ECO_HOLD_DB=held, ECO_INPUT_SPEF=spef, ECO_OUTPUT_DB=repaired,
-                           ECO_FIGURES=setup_path(rounds_dir, index))
-        run(openroad + ["flow/eco_setup.tcl"], os.path.join(logs, f"eco_round_{index}_setup.log"), environment)
+        repair_round(openroad, index, database, spef, held, repaired, shift_hold, rounds_dir, logs)
         repair = read_repair(rounds_dir, index)
         if unchanged(repair):
             break

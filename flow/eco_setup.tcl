@@ -21,13 +21,16 @@ report_worst_slack -max
 
 source flow/eco_nets.tcl
 set before [net_snapshot $block]
+set kept [keep_in_place $block [split $::env(ECO_KEEP)] [ord::microns_to_dbu $::env(ECO_KEEP_MARGIN_UM)]]
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 
 # Setup is repaired at the slow corner alone, as after the tree, where the
 # repair took over ten times as long with two corners loaded.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_gate_cloning -max_utilization $::env(MAX_UTILIZATION_PCT)
+restore_kept_masters $kept
 detailed_placement
+release_kept $kept
 set cells_after [llength [$block getInsts]]
 set changed [unroute_changed $block $before]
 global_route -end_incremental
@@ -69,5 +72,6 @@ puts $out [join [list cells $cells_before $cells_after] \t]
 puts $out [join [list changed $changed] \t]
 puts $out [join [list routed $unrouted] \t]
 puts $out [join [list markers $markers] \t]
+puts $out [join [list kept [dict size [lindex $kept 0]]] \t]
 puts $out end
 close $out
