@@ -125,7 +125,10 @@ export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_
 
 # eco: repair rounds on the routed design, each checked on its own extraction.
 # A round with its six checks took about 30 minutes at 8 threads in run F6.
-export ECO_ROUNDS = 2
+# Run F10 met its checks only after its second round, and a clean build on
+# another machine started that stage further from them, so a third round
+# is allowed. The rounds stop as soon as every check is met.
+export ECO_ROUNDS = 3
 # The setup session estimates its slack on the round's SPEF with the changed
 # nets unrouted. In run F10 it saw +0.9 and +0.5 ps after a pin swap, and
 # the next extraction gave -1.0 and -0.9 ps, so it repairs to a margin.
