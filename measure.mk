@@ -63,7 +63,7 @@ idle-power-sim-final: $(FINAL_DB)
 
 # Each bad case must fail and print every line of its expected.txt, so that
 # a crash or a missing database does not count as the expected failure.
-SKEW_BAD_CASES = skew_offset_unreachable skew_missing_sink skew_unparsed
+SKEW_BAD_CASES = skew_offset_unreachable skew_missing_sink skew_unparsed skew_clock_slew
 IDLE_BAD_CASES = idle_gate_open
 
 define expect_measure_failure
@@ -78,10 +78,12 @@ define expect_measure_failure
 	@echo "$(1): failed as expected"
 endef
 
+# A case brings its own schedule, or settings that override the caller's.
 clock-skew-bad: $(addprefix clock-skew-bad-,$(SKEW_BAD_CASES))
 clock-skew-bad-%:
-	$(call expect_measure_failure,$*,CORNER=$(CORNER) DB=$(DB) SPEF=$(SPEF) SCHEDULE=tests/cases/$*/skew_schedule.tcl \
-	  CHECKS_DIR=$(CHECKS)/bad/$* $(OPENROAD) scripts/clock_skew.tcl)
+	$(call expect_measure_failure,$*,env CORNER=$(CORNER) DB=$(DB) SPEF=$(SPEF) \
+	  SCHEDULE=$(firstword $(wildcard tests/cases/$*/skew_schedule.tcl) $(SCHEDULE)) \
+	  $$(cat tests/cases/$*/settings.txt 2>/dev/null) CHECKS_DIR=$(CHECKS)/bad/$* $(OPENROAD) scripts/clock_skew.tcl)
 
 SKEW_SCHEDULE_BAD_CASES = skew_schedule_missing_corner skew_schedule_unparsed
 skew-schedule-bad: $(addprefix skew-schedule-bad-,$(SKEW_SCHEDULE_BAD_CASES))

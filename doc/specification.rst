@@ -850,7 +850,9 @@ registers, is listed in the skew schedule document
 (``doc/skew_schedule.rst``). ``make skew-schedule`` generates it from the
 final database and its extracted parasitics, and it names the run and
 commit that the figures come from. ``make clock-budget`` prints the
-arrivals by branch and stage at one corner.
+arrivals by branch and stage at one corner. ``make clock-skew`` also lists
+the worst clock slew of each kind of input at its corner and fails at TT
+when any input exceeds the limit.
 
 Floorplan sizes
 ---------------

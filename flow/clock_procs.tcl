@@ -90,22 +90,99 @@ proc report_clock_arrivals {clock {skip {}}} {
   return [mean $values]
 }
 
-# estimated slew at the clock tree's inputs, worst first
-proc report_clock_slew {{count 10}} {
-  set rows {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
+# Every input pin on a clock network, found from the clocks' sources
+# through buffers, inverters and gates. The timer's own clock network is not
+# used, because it misses pins connected after the constraints were read.
+proc clock_input_pins {} {
+  set found {}
+  set queue {}
+  foreach clock [all_clocks] {
+    lappend queue {*}[get_property $clock sources]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue source]
+    # the timer gives no net for a port, so the database names it
+    set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+    if {$port ne "NULL"} {
+      set nets [get_nets [[$port getNet] getName]]
+    } else {
+      set nets [get_nets -of_objects $source]
     }
-    foreach iterm [load_iterms $net] {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lappend rows [list [get_property $pin slew_max] [get_full_name $pin]]
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name $pin]
+        if {[dict exists $found $name]} {
+          continue
+        }
+        dict set found $name $pin
+        set cell [$pin instance]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]
+            || [string match ICG* [get_property $cell ref_name]]} {
+          lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
     }
   }
-  set rows [lsort -real -decreasing -index 0 $rows]
-  set over [llength [lmap row $rows {expr {[lindex $row 0] > 60.0 ? $row : [continue]}}]]
-  puts [format "clock slew: %d of %d clock inputs above 60 ps" $over [llength $rows]]
-  foreach row [lrange $rows 0 [expr {$count - 1}]] {
-    puts [format "clock slew %6.1f ps at %s" {*}$row]
+  return [dict values $found]
+}
+
+# Slew in ps at every input on a clock network at one corner, each as
+# {slew pin kind} with the kind buffer, gate, register or macro, worst first.
+# The corner is a scene name, the session's only one by default.
+proc clock_input_slews {{corner ""}} {
+  if {$corner eq ""} {
+    set corner [lindex [sta::scenes] 0]
+  }
+  set scene [sta::find_scene $corner]
+  set rows {}
+  foreach pin [clock_input_pins] {
+    set cell [$pin instance]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set kind gate
+    } elseif {[get_property $cell is_memory]} {
+      set kind macro
+    } elseif {[get_property $pin is_register_clock]} {
+      set kind register
+    } else {
+      set kind buffer
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [tcl::mathfunc::max {*}[lmap edge {rise fall} {$vertex slew_scenes_string $edge [list $scene] max 0 3}]]
+    lappend rows [list $slew [get_full_name $pin] $kind]
+  }
+  if {![llength $rows]} {
+    error "no clock inputs at the $corner corner"
+  }
+  return [lsort -real -decreasing -index 0 $rows]
+}
+
+# worst slew of each kind of clock input, as {kind slew pin ...}
+proc worst_by_kind {rows} {
+  set worst {}
+  foreach row $rows {
+    lassign $row slew pin kind
+    if {![dict exists $worst $kind]} {
+      dict set worst $kind [list $slew $pin]
+    }
+  }
+  return $worst
+}
+
+# estimated slew at every clock input, by corner, worst first
+proc report_clock_slew {{count 10}} {
+  foreach corner [sta::scenes] {
+    set rows [clock_input_slews $corner]
+    # a session of one corner has read the slow libraries
+    if {$corner eq "default"} {
+      set corner slow
+    }
+    set over [llength [lmap row $rows {expr {[lindex $row 0] > $::env(CLOCK_SLEW_PS) ? $row : [continue]}}]]
+    puts [format "clock slew at %s: %d of %d clock inputs above %s ps" $corner $over [llength $rows] $::env(CLOCK_SLEW_PS)]
+    dict for {kind worst} [worst_by_kind $rows] {
+      puts [format "clock slew at %s, worst %s %6.1f ps at %s" $corner $kind {*}$worst]
+    }
+    foreach row [lrange $rows 0 [expr {$count - 1}]] {
+      puts [format "clock slew at %s %6.1f ps at %s" $corner {*}[lrange $row 0 1]]
+    }
   }
 }

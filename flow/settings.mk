@@ -112,6 +112,8 @@ export CTS_SCHEDULE_BUFFER_PS = 30
 export CTS_SCHEDULE_ROUNDS = 5
 export CTS_SCHEDULE_MAX_ERROR_PS = 20
 export CTS_SHARED_MACRO_DRIVERS = window_macros decision_macros
+# the specification's clock transition limit, at TT
+export CLOCK_SLEW_PS = 60
 export HOLD_MARGIN_PS = 5
 export HOLD_MAX_BUFFER_PCT = 20
 

@@ -1,4 +1,5 @@
 source scripts/check_procs.tcl
+source flow/clock_procs.tcl
 
 set corner [setting CORNER slow]
 set corner_libs [dict create slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS]
@@ -9,6 +10,10 @@ set database [setting DB]
 set spef [setting SPEF]
 set schedule_file [setting SCHEDULE constraints/skew_schedule.tcl]
 set checks [setting CHECKS_DIR $::env(BUILD_DIR)/checks]
+set slew_limit [setting CLOCK_SLEW_PS]
+if {![string is double -strict $slew_limit]} {
+  error "clock slew limit (CLOCK_SLEW_PS) '$slew_limit' is not a number of ps"
+}
 
 # A summary left by an earlier run must not stand in for this one, so it
 # goes before anything can fail and is written again only at the end.
@@ -338,13 +343,37 @@ dict for {name options} $schedule {
   summary_line entry $name $planned [format %.1f $offset] [llength $members] [expr {$passed ? "PASS" : "FAIL"}]
 }
 
+# clock slew
+
+# Every input on a clock network counts, tree buffers and gates as well as
+# the register and macro clock pins. The limit applies at TT, and the other
+# corners report their figure.
+set slews [clock_input_slews]
+set over [llength [lmap row $slews {expr {[lindex $row 0] > $slew_limit ? $row : [continue]}}]]
+set line [format "clock slew %.1f ps at %s, at most %g at TT (%d of %d clock inputs above)" \
+  {*}[lrange [lindex $slews 0] 0 1] $slew_limit $over [llength $slews]]
+set notes {}
+if {$corner eq "typical"} {
+  result [expr {!$over}] $line
+} else {
+  lappend notes "NOTE $line, judged at the typical corner only"
+}
+dict for {kind worst} [worst_by_kind $slews] {
+  lappend notes [format "NOTE clock slew of %s inputs %.1f ps at %s" $kind {*}$worst]
+}
+foreach row [lrange $slews 0 9] {
+  if {[lindex $row 0] > $slew_limit} {
+    lappend notes [format "NOTE clock slew %.1f ps at %s, %s input" {*}$row]
+  }
+}
+
 # report
 file mkdir $checks
 set report_file $checks/clock_skew_$corner.txt
 set out [open $report_file w]
 puts $out "clock skew, corner $corner, $database, $parasitics"
 puts $out "late arrival of the rising edge from the clock port, offsets from the mean of unscheduled core_clk flops"
-puts $out [join $results \n]
+puts $out [join [concat $results $notes] \n]
 puts $out "[expr {[llength $results] - $failures}] passed, $failures failed"
 close $out
 puts [exec cat $report_file]
