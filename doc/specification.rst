@@ -844,6 +844,13 @@ Macro clock pins take early or zero offsets, because each macro input
 already needs about 20 ps of hold delay at FF and a late macro clock adds
 to it. No port register and no synchronizer stage has an offset.
 
+The specification's clock slew limit of 60 ps at TT applies to every input
+on a clock network, which includes the tree's buffers and gates as well as
+the register and macro clock pins. Most of a trunk's slew comes from the RC
+of its wire, so an unrepeated trunk of 94 um behind an ICGx4 unit gate
+reached 62.6 ps at TT in run F10, and the structure does not meet the limit
+yet (see the run record of trials C22 and C23).
+
 The achieved offset of every entry at SS, TT and FF, with the mean and
 spread of the arrivals at each clock's unscheduled flops and port
 registers, is listed in the skew schedule document

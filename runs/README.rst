@@ -472,6 +472,31 @@ with extracted parasitics where the record says so.
      - 0 router markers; deck passes
      - 8,911 (58.8% of the core)
      - `F10`_
+   * - C22
+     - ``8da43a9`` with ICGx8DC unit gates and a trunk repeater every 80 um
+       (trial)
+     - 3
+     - clock tree on a clean build's placement, stopped in the macro
+       schedule (decision memories 22.9 ps off)
+     - n/a
+     - n/a
+     -
+     - n/a
+     - n/a
+     -
+     - `C22 and C23`_
+   * - C23
+     - ``8da43a9`` with ICGx8DC unit gates (trial, not taken)
+     - 3
+     - clock tree on a clean build's placement; first trunk 53.2 ps at TT,
+       worst clock input 69.9 ps at TT elsewhere
+     - n/a
+     - n/a
+     -
+     - n/a
+     - n/a
+     -
+     - `C22 and C23`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
@@ -492,6 +517,7 @@ with extracted parasitics where the record says so.
 .. _C16 to C20: c16_c20_direct_copies.rst
 .. _F9 and C21: c21_hang_repeaters.rst
 .. _F10: f10_run.rst
+.. _C22 and C23: c22_c23_trunk_slew.rst
 
 Project checks seen to fail
 ---------------------------
@@ -538,6 +564,12 @@ Each of the project's own checks has been seen to fail on a bad input.
      - ``FAIL offset tap_macro_late -55.9 ps against 450 planned``,
        ``no pin u_tap_store.u_tap_ram.u_macro/clock`` and
        ``unknown option -ofset``, each with a nonzero exit status
+   * - ``scripts/clock_skew.tcl``, clock slew (``make clock-skew-bad-skew_clock_slew``)
+     - ``tests/cases/skew_clock_slew``, the check at TT against a clock slew
+       limit of 20 ps, on the clock-tree database of trial C22's baseline
+     - ``FAIL clock slew 69.9 ps at u_capture_control.valid_q_reg/CLK, at
+       most 20 at TT (3019 of 8462 clock inputs above)``, then ``failed as
+       expected``
    * - ``scripts/idle_power.tcl`` (``make idle-power-bad``)
      - ``tests/cases/idle_gate_open``, which leaves ``u_gate_second`` open
        between sectors
