@@ -117,14 +117,16 @@ $(SCANHOLD_DB): $(STAMPS)/postcts
 
 # global route, with repair on its estimates and antenna diodes
 export GROUTE_DB = $(BUILD_DIR)/groute/$(TOP).odb
+export GROUTE_REPAIRED_DB = $(BUILD_DIR)/groute/$(TOP)_repaired.odb
 GROUTE_SETTINGS = $(REPAIR_SETTINGS) ROUTE_LAYER_ADJUSTMENT GROUTE_REPAIR
 $(STAMPS)/groute: $(SCANHOLD_DB) FORCE
-	$(call stamp,$(SCANHOLD_DB) $(SDC_FUNC) flow/load_corners.tcl flow/groute.tcl,$(GROUTE_SETTINGS))
+	$(call stamp,$(SCANHOLD_DB) $(SDC_FUNC) flow/load_corners.tcl flow/groute.tcl flow/groute_final.tcl,$(GROUTE_SETTINGS))
 
 groute: $(GROUTE_DB)
 $(GROUTE_DB): $(STAMPS)/groute
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/groute.tcl > $(LOGS)/groute.log
+	$(OPENROAD) flow/groute_final.tcl > $(LOGS)/groute_final.log
 
 # detailed route, antennas and fill
 export DROUTE_DB = $(BUILD_DIR)/droute/$(TOP).odb

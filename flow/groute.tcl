@@ -11,25 +11,17 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJ
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
 
-# Setup again on routed estimates at the slow corner, then the whole global
-# route again: the incremental router stopped with GRT-0229 (an edge usage
-# of 65535) during repair.
+# Setup again on routed estimates at the slow corner. The whole global
+# route is then made again in a session of its own (groute_final.tcl): the
+# incremental router stopped with GRT-0229 (an edge usage of 65535) during
+# repair, and a second route in this session, after the repair's
+# incremental routes, gave one via more in one of two clean builds of the
+# same placement.
 estimate_parasitics -global_routing
 if {$::env(GROUTE_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION_PCT)
   detailed_placement
-  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS)/groute_congestion_repair.rpt -verbose
-  estimate_parasitics -global_routing
 }
-
-# The kit has no antenna rules and no diode cell, so check_antennas after
-# detailed routing is the only antenna step.
 check_placement -verbose
+write_db $::env(GROUTE_REPAIRED_DB)
 
-estimate_parasitics -global_routing
-report_wns
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(REPORTS)/groute_setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(REPORTS)/groute_hold.txt
-write_db $::env(GROUTE_DB)
