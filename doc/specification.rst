@@ -848,8 +848,9 @@ The specification's clock slew limit of 60 ps at TT applies to every input
 on a clock network, which includes the tree's buffers and gates as well as
 the register and macro clock pins. Most of a trunk's slew comes from the RC
 of its wire, so an unrepeated trunk of 94 um behind an ICGx4 unit gate
-reached 62.6 ps at TT in run F10, and the structure does not meet the limit
-yet (see the run record of trials C22 and C23).
+reached 62.6 ps at TT in run F10. The unit gates are therefore ICGx8DC, the
+library's strongest, which brings that input to an estimated 53.2 ps (run
+record of trials C22 to C24).
 
 The achieved offset of every entry at SS, TT and FF, with the mean and
 spread of the arrivals at each clock's unscheduled flops and port

@@ -81,7 +81,8 @@ export PLACED_UTILIZATION_MAX_PCT = 70
 export CLOCK_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_UNIT_GATE = ICGx4_ASAP7_75t_SL
+# the library's strongest gate, since each unit gate drives a trunk wire
+export CTS_UNIT_GATE = ICGx8DC_ASAP7_75t_SL
 export CTS_BANK_GATE = ICGx2_ASAP7_75t_SL
 export CTS_GATE_Y = 4.0
 export CTS_GATE_PITCH = 3.0

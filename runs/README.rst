@@ -486,10 +486,22 @@ with extracted parasitics where the record says so.
      -
      - `C22 and C23`_
    * - C23
-     - ``8da43a9`` with ICGx8DC unit gates (trial, not taken)
+     - ``8da43a9`` with ICGx8DC unit gates (trial, taken)
      - 3
      - clock tree on a clean build's placement; first trunk 53.2 ps at TT,
-       worst clock input 69.9 ps at TT elsewhere
+       worst clock input 69.9 ps at TT elsewhere (estimate)
+     - n/a
+     - n/a
+     -
+     - n/a
+     - n/a
+     -
+     - `C22 and C23`_
+   * - C24
+     - ``8da43a9`` with ICGx8DC for the first unit gate alone (trial)
+     - 3
+     - clock tree on a clean build's placement, stopped in the macro
+       schedule (a macro group 29.6 ps off)
      - n/a
      - n/a
      -

@@ -1,5 +1,5 @@
-Trials C22 and C23: clock slew on the first unit's trunk
-========================================================
+Trials C22 to C24: clock slew on the first unit's trunk
+======================================================
 
 Each unit gate (ICGx4) sits at the ``core_clk`` entry and drives its
 branch's trunk wire to the trunk buffer directly. In run F10 before ECO the
@@ -114,12 +114,38 @@ wire of the same level. After routing in F10 the first trunk's 62.6 ps was
 the worst clock input and ``valid_q_reg`` had 43.6 ps, so the estimate
 overstates these nets, but the estimate was the measure of this trial.
 
+C24 took ICGx8DC for the first unit gate alone, the only trunk input above
+60 ps after routing in F10, and kept ICGx4 for the other four. The first
+branch then arrived early against the others, and the schedule session
+stopped:
+
+.. code-block:: text
+
+   kept the round with the worst error 29.6 ps, 23 repeaters on long hangs
+   [ERROR FLW-0420] A macro clock group lies 29.6 ps from its scheduled arrival.
+
 Result
 ------
 
-The structure stays as it is. C23 meets insertion, skew, port registers and
-every offset at the three corners, but the worst clock-net slew at TT stays
-at 69.9 ps on the nets above. C23 is kept as ``c23_unit_gate.patch``.
+C23 is taken (``CTS_UNIT_GATE`` is ICGx8DC in ``flow/settings.mk``). It
+keeps insertion, skew among unscheduled flops, port registers and every
+offset within their limits at SS, TT and FF, and it brings the first trunk
+input under 60 ps at every corner. The worst clock-net slew estimated at TT
+stays at 69.9 ps, but on nets whose routed slew in F10 stayed under
+55 ps: ``make clock-skew`` at TT on F10's final database and SPEF found one
+clock input above 60 ps, the first trunk's:
+
+.. code-block:: text
+
+   FAIL clock slew 62.6 ps at clktrunk_u_gate_first/A, at most 60 at TT (1 of 8462 clock inputs above)
+   NOTE clock slew of gate inputs 54.6 ps at u_capture_control.clock_gate_0/CLK
+   NOTE clock slew of register inputs 43.6 ps at u_capture_control.valid_q_reg/CLK
+
+C23 costs margin. Its estimate puts the decision memories 16.8 ps from
+their offset at FF (15.3 ps in the baseline), and F10's routed offset there
+was 1.8 ps above its estimate, so about 2 ps are left to the 20 ps limit.
+The skew among unscheduled flops grows by 3.2 ps at SS, to 57.3 ps against
+the limit of 80 ps. The release run gives the routed figures.
 
 ``make clock-skew`` now reports the worst clock slew of buffer, gate,
 register and macro inputs at its corner and the inputs above 60 ps, and at
@@ -138,7 +164,7 @@ clock-tree stage has run with it.
 Not run
 -------
 
-Neither trial went on to setup and hold repair, global route or routing,
+No trial went on to setup and hold repair, global route or routing,
 so no figure here comes from extracted parasitics. C22 was not measured
 with ``make clock-skew``, since its stage stopped. The other three bad
 cases of ``make clock-skew-bad`` ran again on the baseline after their make
