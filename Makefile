@@ -184,22 +184,26 @@ $(FINAL_DB): $(STAMPS)/final
 	$(MAKE) --no-print-directory handoff-models
 
 # The models are written from each mode's constraints without the port
-# drivers, which write_timing_model would count into every arc.
+# drivers, which write_timing_model would count into every arc. Every
+# model is compared before the target fails on any of them.
 handoff-models:
 	for mode in $(VIEW_MODES); do \
 	  VIEW_MODE=$$mode $(OPENROAD) flow/sdc_view.tcl > $(LOGS)/sdc_view_$$mode.log || exit 1; \
 	  sed '/^set_driving_cell /d' constraints/$$mode.sdc > $(FINAL_DIR)/model_$$mode.sdc; \
 	  ! grep -n set_driving_cell $(FINAL_DIR)/model_$$mode.sdc || exit 1; \
 	done
+	status=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  for mode in $(VIEW_MODES); do \
 	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/views_$${mode}_$$corner.log || exit 1; \
-	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/handoff_compare.tcl > $(LOGS)/compare_$${mode}_$$corner.log || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/handoff_compare.tcl > $(LOGS)/compare_$${mode}_$$corner.log \
+	      || { grep FAIL $(LOGS)/compare_$${mode}_$$corner.log || tail -5 $(LOGS)/compare_$${mode}_$$corner.log; status=1; }; \
 	  done; \
-	done
-	$(OPENROAD) flow/handoff_arcs.tcl > $(LOGS)/handoff_arcs.log
-	cat $(foreach mode,$(VIEW_MODES),$(foreach corner,ss tt ff,$(REPORTS)/handoff_$(TOP)_$(mode)_$(corner).txt)) \
-	  $(REPORTS)/handoff_arcs.txt > $(REPORTS)/handoff_models.txt
+	done; \
+	$(OPENROAD) flow/handoff_arcs.tcl > $(LOGS)/handoff_arcs.log || { tail -5 $(LOGS)/handoff_arcs.log; status=1; }; \
+	cat $(foreach mode,$(VIEW_MODES),$(foreach corner,ss tt ff,$(foreach model,late early,$(REPORTS)/handoff_$(TOP)_$(mode)_$(corner)_$(model).txt))) \
+	  $(REPORTS)/handoff_arcs.txt > $(REPORTS)/handoff_models.txt || status=1; \
+	exit $$status
 
 # the abstract held to the pin plan, its obstructions and supply pins
 check-abstract: $(FINAL_DB)
@@ -207,10 +211,15 @@ check-abstract: $(FINAL_DB)
 	  | tee $(LOGS)/check_abstract.log
 
 # Each bad case edits a copy of the abstract or of the models and must fail
-# with the lines of its expected.txt.
+# with the lines of its expected.txt. A models case runs both checks of the
+# models, the comparison on func at SS.
 ABSTRACT_BAD_CASES = abstract_pin_wrong_edge abstract_obstruction_missing abstract_supply_on_m8 abstract_m8_open abstract_m9_gap \
   abstract_supply_obstructed
-MODEL_BAD_CASES = abstract_timing_pin_renamed
+MODEL_BAD_CASES = abstract_timing_pin_renamed models_early_output_late
+MODEL_CHECKS = status=0; \
+  VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) flow/handoff_compare.tcl || status=1; \
+  $(OPENROAD) flow/handoff_arcs.tcl || status=1; \
+  exit $$status
 check-abstract-bad: $(addprefix check-abstract-bad-,$(ABSTRACT_BAD_CASES)) $(addprefix check-models-bad-,$(MODEL_BAD_CASES))
 check-abstract-bad-%: $(FINAL_DB)
 	@mkdir -p $(CHECKS)/bad/$*
@@ -220,9 +229,12 @@ check-abstract-bad-%: $(FINAL_DB)
 	  $(OPENROAD) scripts/check_abstract.tcl)
 check-models-bad-%: $(FINAL_DB)
 	@mkdir -p $(CHECKS)/bad/$*
-	cp $(FINAL_DIR)/$(TOP)_func_ss.block $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/$(TOP).$(mode).sdc) $(CHECKS)/bad/$*/
-	for lib in $(FINAL_DIR)/$(TOP)_*_*.lib; do sed -f tests/cases/$*/edit.sed $$lib > $(CHECKS)/bad/$*/$$(basename $$lib); done
-	$(call expect_measure_failure,$*,FINAL_DIR=$(CHECKS)/bad/$* REPORTS=$(CHECKS)/bad/$* $(OPENROAD) flow/handoff_arcs.tcl)
+	cp $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/model_top.v $(FINAL_DIR)/$(TOP)_*.block \
+	  $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/$(TOP).$(mode).sdc) $(CHECKS)/bad/$*/
+	for lib in $(FINAL_DIR)/$(TOP)_*_*_late.lib $(FINAL_DIR)/$(TOP)_*_*_early.lib; do \
+	  sed -f tests/cases/$*/edit.sed $$lib > $(CHECKS)/bad/$*/$$(basename $$lib); \
+	done
+	$(call expect_measure_failure,$*,FINAL_DIR=$(CHECKS)/bad/$* REPORTS=$(CHECKS)/bad/$* bash -c '$(MODEL_CHECKS)')
 
 # everything that goes to integration
 handoff: gds check-abstract
@@ -232,7 +244,7 @@ handoff: gds check-abstract
 # with a fresh build.
 handoff-views: handoff
 	@mkdir -p views
-	cp $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_*_*.lib views/
+	cp $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_*_*_late.lib $(FINAL_DIR)/$(TOP)_*_*_early.lib views/
 
 # stream out, with the cells' layouts and the macros' abstracts, which have
 # no layout in the platform

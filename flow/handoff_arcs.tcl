@@ -30,52 +30,54 @@ foreach mode $modes {
   close $file
 }
 
-# Every signal port needs an arc in at least one mode's model at each
-# corner, unless both modes hold it or it reaches no cell.
+# Every signal port needs an arc in at least one mode's late and early
+# model at each corner, unless both modes hold it or it reaches no cell.
 set failures {}
 foreach corner $corners {
-  set with_arc [dict create]
-  foreach mode $modes {
-    set lib $::env(FINAL_DIR)/$::env(TOP)_${mode}_$corner.lib
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set starts [regexp -all -indices -inline {\mpin\("([^"]+)"\)} $text]
-    if {![llength $starts]} {
-      error "$lib has no pins"
-    }
-    set without {}
-    foreach {whole name} $starts {next -} [concat [lrange $starts 2 end] {{-1 -1} {-1 -1}}] {
-      set pin [string range $text {*}$name]
-      set end [expr {[lindex $next 0] < 0 ? [string length $text] : [lindex $next 0]}]
-      if {![dict exists $with_arc $pin]} {
-        dict set with_arc $pin {}
+  foreach model {late early} {
+    set with_arc [dict create]
+    foreach mode $modes {
+      set lib $::env(FINAL_DIR)/$::env(TOP)_${mode}_${corner}_$model.lib
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      set starts [regexp -all -indices -inline {\mpin\("([^"]+)"\)} $text]
+      if {![llength $starts]} {
+        error "$lib has no pins"
       }
-      if {[regexp {timing\s*\(} [string range $text [lindex $whole 1] $end]]} {
-        dict lappend with_arc $pin $mode
+      set without {}
+      foreach {whole name} $starts {next -} [concat [lrange $starts 2 end] {{-1 -1} {-1 -1}}] {
+        set pin [string range $text {*}$name]
+        set end [expr {[lindex $next 0] < 0 ? [string length $text] : [lindex $next 0]}]
+        if {![dict exists $with_arc $pin]} {
+          dict set with_arc $pin {}
+        }
+        if {[regexp {timing\s*\(} [string range $text [lindex $whole 1] $end]]} {
+          dict lappend with_arc $pin $mode
+        } else {
+          lappend without $pin
+        }
+      }
+      puts $report "[file tail $lib]: [expr {[llength $starts] / 2 - [llength $without]}] of [expr {[llength $starts] / 2}] pins\
+        with arcs[expr {[llength $without] ? ", none on [join $without {, }]" : ""}]"
+    }
+    foreach pin [dict keys $with_arc] {
+      if {$pin ni $signals} {
+        lappend failures "$corner $model: FAIL $pin is no port of $::env(TOP)"
+      }
+    }
+    foreach pin $signals {
+      if {[dict exists $with_arc $pin] && [llength [dict get $with_arc $pin]]} {
+        continue
+      }
+      set modes_held [expr {[dict exists $held $pin] ? [lsort -unique [dict get $held $pin]] : {}}]
+      if {$modes_held eq [lsort $modes]} {
+        puts $report "$corner $model: $pin has no arc, held by case analysis in every mode"
+      } elseif {$pin in $unread} {
+        puts $report "$corner $model: $pin has no arc, it reaches no cell"
       } else {
-        lappend without $pin
+        lappend failures "$corner $model: FAIL $pin has no arc in any mode"
       }
-    }
-    puts $report "[file tail $lib]: [expr {[llength $starts] / 2 - [llength $without]}] of [expr {[llength $starts] / 2}] pins\
-      with arcs[expr {[llength $without] ? ", none on [join $without {, }]" : ""}]"
-  }
-  foreach pin [dict keys $with_arc] {
-    if {$pin ni $signals} {
-      lappend failures "$corner: FAIL $pin is no port of $::env(TOP)"
-    }
-  }
-  foreach pin $signals {
-    if {[dict exists $with_arc $pin] && [llength [dict get $with_arc $pin]]} {
-      continue
-    }
-    set modes_held [expr {[dict exists $held $pin] ? [lsort -unique [dict get $held $pin]] : {}}]
-    if {$modes_held eq [lsort $modes]} {
-      puts $report "$corner: $pin has no arc, held by case analysis in every mode"
-    } elseif {$pin in $unread} {
-      puts $report "$corner: $pin has no arc, it reaches no cell"
-    } else {
-      lappend failures "$corner: FAIL $pin has no arc in any mode"
     }
   }
 }
