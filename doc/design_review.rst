@@ -325,6 +325,49 @@ against the RTL. Figures are at SS unless a corner is named.
      - minor
      - The session repairs to a 5 ps margin (commit ``71b1ff7``).
      - Run F10 from its ECO stage on.
+   * - L13
+     - A clean rebuild of release 1.1 on another machine stopped in its
+       first ECO round: the detailed router found no access point for a
+       pin (DRT-1231) on a net the round had not touched.
+     - serious
+     - A round that stops so is run again from its start with the named
+       cells and their neighbours within 2 um kept in place, up to three
+       times (commit ``16938d1``), and a third round is allowed (commit
+       ``dab2225``).
+     - The retry against a stub router; a round on F10's database with 18
+       cells kept (none moved); run R12.
+   * - L14
+     - Two clean builds of one commit at one thread count part at the
+       second global route of the global-route stage (3 vias of 519,742),
+       so a recorded run is not rebuilt exactly.
+     - minor
+     - The second route runs in a session of its own (commit ``239d818``).
+     - Two builds of the split stage, byte-identical (``runs/l2_rebuild.rst``).
+   * - L15
+     - The Liberty models carry the latest clock-to-output alone, so a top
+       is optimistic for hold by up to 144.9 ps at SS, and the input arcs
+       ignore the block's derates (25.8 ps optimistic at SS).
+     - serious
+     - A late and an early model for each corner and mode, with every arc
+       measured from the block's derated timing, and a comparison of every
+       signal port that fails beyond 1.0 ps optimistic.
+     - ``make final`` on run R12; the bad case
+       ``models_early_output_late``.
+   * - L16
+     - The abstract leaves M8 and M9 open between the supply shapes, so a
+       chip router could run signals over the block's power mesh.
+     - serious
+     - M8 is obstructed over the whole outline and M9 outside the supply
+       pins, and the abstract check holds both (commits ``b7303c4`` and
+       ``d10d1ca``).
+     - ``make check-abstract`` on run R12; three bad cases.
+   * - L17
+     - The first unit gate drives 94 um of trunk wire, and the trunk
+       buffer's input sees 62.6 ps of clock slew at TT, over 60.
+     - minor
+     - ICGx8DC unit gates (trial C23, commit ``fb64d8d``); the clock check
+       reads every clock input, not only the sinks.
+     - Trial C23 (53.2 ps, estimate); ``make clock-skew-typical`` on run R12.
 
 Results at release 1.0
 ----------------------

@@ -119,8 +119,8 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip's clock tree must treat the block's clock pin as a
 sink whose insertion delay is that mean arrival. The hand-off Liberty models
 hold the same information as clock-to-output and setup and hold times at the
-pins, with the block's tree included, but their output arcs are optimistic
-for hold (see `Liberty models`_).
+pins, with the block's tree included, in a late model for the top's max
+analysis and an early one for its min analysis (see `Liberty models`_).
 
 .. list-table:: clock arrivals in run F10, late edge from the clock pin (``make clock-skew-slow``, ``-typical``, ``-fast``)
    :header-rows: 1
@@ -595,80 +595,73 @@ and are not hand-off views.
 Liberty models
 ~~~~~~~~~~~~~~
 
-Each model is written in a session of its own with only its corner's libraries
-and the SPEF loaded, so no corner's model carries another's delays. OpenSTA's
-``write_timing_model`` writes one delay for each arc, and each output arc
-carries the latest clock-to-output at its corner. The models are therefore
-optimistic for hold at the top, by the difference between the model's delay
-and the block's earliest arrival in the tables below (up to 144.9 ps at SS
-among the compared ports). Hold at the top on the block's outputs must use the
-block's earliest arrival from these tables, or flat timing with the final
-netlist and SPEF.
+Each corner and mode has two models: ``limequat_srt_MODE_CORNER_late.lib``
+for the top's max analysis (``read_liberty -max``) and
+``limequat_srt_MODE_CORNER_early.lib`` for its min analysis
+(``read_liberty -min``). A top that reads only the late model for both
+analyses is optimistic for hold: the late model's clock-to-output is the
+block's latest, up to 640.7 ps later than its earliest at SS in models
+written from F10's final database (``hrdata[2]``). Each model is written in a session of its own with
+only its corner's libraries and the SPEF loaded, so no corner's model
+carries another's delays (``flow/views.tcl``).
 
-``make final`` compares the models with the block's own timing at eight ports
-in ``func`` and six in ``shift`` (``build/reports/handoff_models.txt``). The
+OpenSTA's ``write_timing_model`` gives the models' structure (pins, clock
+tree paths, transition tables) but ignores ``set_timing_derate`` and keeps
+only the latest clock-to-output. That was the cause of F10's input arcs
+accepting up to 25.8 ps later than the block (``det_ready`` at SS: the
+block's derated setup at 717.2 ps, the tool's 743.0 ps). The scripts
+therefore measure every arc again from the block's own derated timing with
+the final database and SPEF loaded:
+
+- Inputs: per transition at the port, the latest (max) and earliest (min)
+  arrival that the block accepts over every path from the port, written as
+  setup and hold constraints to the port's clock. Exceptions and the
+  block's clock uncertainties inside the block count in them.
+- Outputs: per transition, the latest (late model) and earliest (early
+  model) arrival at the pin, at each load of the tool's table template and
+  at the constraints' load, which becomes one more point of the table, so
+  the top meets the block exactly there.
+
+``make final`` (and ``make handoff``) compares every signal port of both
+modes at SS, TT and FF with the block's own timing, per transition, the
+late model in a max analysis and the early model in a min analysis
+(``flow/handoff_compare.tcl``, ``build/reports/handoff_models.txt``). The
 block's figures come from the final database and SPEF with the mode's
-constraints, and the model's from the model alone with the same clocks and
-loads. Times are in ps from the clock edge at the block's clock pin. For an
-output they are its arrival at the pin, and for an input the latest (setup) or
-earliest (hold) arrival that the block accepts. The difference is the model's
-figure minus the block's. The tables list every compared output's earliest
-arrival and the worst difference of each other kind. The input arcs are
-optimistic too, by up to 25.8 ps at SS, since the model accepts a later input
-for setup and an earlier one for hold than the block does, so timing at the
-top with the models must keep that margin. The other ports have not been
-compared.
+constraints, the model's from the model alone with the same clocks and
+loads. A model is optimistic where it accepts a later input or gives an
+earlier output in the max analysis, or the reverse in the min analysis. The
+comparison fails on more than 1.0 ps optimistic or 5.0 ps pessimistic. The
+optimistic tolerance covers only the rounding of the tables (5 decimals in
+ns) and the timer's interpolation between the two clock arrivals that it
+averages; any larger optimism would let a top pass a path that the block
+fails. The pessimistic tolerance of 5.0 ps is what a top can give away at a
+port without losing closure: it is a tenth of the smallest port budget of
+the specification's 5% port skew (44.45 ps at ``core_clk``). Every signal
+port must also have an arc in at least one mode's late and early model at
+each corner, unless both modes hold it or it reaches no cell
+(``flow/handoff_arcs.tcl``). ``make check-abstract-bad`` shows the
+comparison failing on an early model whose ``hreadyout`` clock-to-output
+was moved to 450 ps (``tests/cases/models_early_output_late``).
 
-.. table:: models against the block's own timing in run F10, SS
+@@MODEL_TABLE@@
 
-   ================ ===== ======================== ======= ======= ==========
-   Port             Mode  Arrival                  Block   Model   Difference
-   ================ ===== ======================== ======= ======= ==========
-   ``hreadyout``    func  output, earliest         293.2   438.1   +144.9
-   ``det_valid``    func  output, earliest         380.6   478.8   +98.2
-   ``dec_ready``    func  output, earliest         412.7   503.9   +91.2
-   ``irq``          func  output, earliest         295.9   355.0   +59.1
-   ``scan_out[0]``  shift output, earliest         324.4   381.8   +57.4
-   ``scan_out[16]`` shift output, earliest         398.2   455.0   +56.8
-   ``scan_out[17]`` shift output, earliest         246.0   292.0   +46.0
-   ``dec_ready``    func  output, latest           517.5   518.5   +1.0
-   ``det_ready``    func  input, latest accepted   717.2   743.0   +25.8
-   ``dec_valid``    func  input, earliest accepted 104.3   86.6    -17.7
-   ================ ===== ======================== ======= ======= ==========
+Weaknesses of the models, found by reasoning and by the sweep in
+``flow/views.tcl``, and not yet removed:
 
-.. table:: models against the block's own timing in run F10, TT
-
-   ================ ===== ======================== ======= ======= ==========
-   Port             Mode  Arrival                  Block   Model   Difference
-   ================ ===== ======================== ======= ======= ==========
-   ``hreadyout``    func  output, earliest         215.7   310.2   +94.5
-   ``det_valid``    func  output, earliest         290.4   363.7   +73.3
-   ``dec_ready``    func  output, earliest         316.7   379.7   +63.0
-   ``irq``          func  output, earliest         216.4   258.2   +41.8
-   ``scan_out[0]``  shift output, earliest         243.5   284.8   +41.3
-   ``scan_out[16]`` shift output, earliest         296.8   339.5   +42.7
-   ``scan_out[17]`` shift output, earliest         181.4   214.2   +32.8
-   ``dec_ready``    func  output, latest           384.2   382.6   -1.6
-   ``det_ready``    func  input, latest accepted   781.3   800.1   +18.8
-   ``dec_valid``    func  input, earliest accepted 87.2    73.3    -13.9
-   ================ ===== ======================== ======= ======= ==========
-
-.. table:: models against the block's own timing in run F10, FF
-
-   ================ ===== ======================== ======= ======= ==========
-   Port             Mode  Arrival                  Block   Model   Difference
-   ================ ===== ======================== ======= ======= ==========
-   ``hreadyout``    func  output, earliest         170.4   237.2   +66.8
-   ``det_valid``    func  output, earliest         240.4   300.0   +59.6
-   ``dec_ready``    func  output, earliest         264.3   309.2   +44.9
-   ``irq``          func  output, earliest         169.2   199.2   +30.0
-   ``scan_out[0]``  shift output, earliest         199.1   231.4   +32.3
-   ``scan_out[16]`` shift output, earliest         240.3   272.9   +32.6
-   ``scan_out[17]`` shift output, earliest         145.4   170.7   +25.3
-   ``dec_ready``    func  output, latest           315.6   311.0   -4.6
-   ``det_ready``    func  input, latest accepted   816.1   831.3   +15.2
-   ``dec_valid``    func  input, earliest accepted 83.9    72.1    -11.8
-   ================ ===== ======================== ======= ======= ==========
+- The output tables are exact at the constraints' load and at the
+  template's loads. Between them a timer interpolates linearly, and the
+  sweep at the midpoints finds how far that strays from the block (the
+  ``output tables between their loads`` lines of the report, up to
+  @@INTERP@@). That figure is reported, not held to a limit.
+- The comparison reads the block's figures from the same timing that
+  writes the arcs, so it shows that the arcs were written as measured, and
+  is no independent proof of the measurement.
+- Arcs from the resets are compared where a reset path ends at a register
+  with a check at the port's clock, not otherwise. The reset-to-output arc
+  of the early ``shift`` models is 0, and ``scan_en`` has no arc in the
+  ``shift`` models, which hold it.
+- The transition tables and the clock tree paths come from the tool, which
+  does not derate them.
 
 Arcs whose paths start or end at a memory pin rest on the memories'
 typical-only views, in the models as in the block, and are estimates.
