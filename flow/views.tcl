@@ -129,14 +129,19 @@ proc output_arrivals {} {
         set arrival [get_property [lindex [get_property $end points] end] arrival]
         set start [get_full_name [get_property $end startpoint]]
         set clock [clock_name [get_property $end startpoint_clock]]
-        set keys [list [list $name $check $rf *]]
+        set entries [list [list $name $check $rf *] $arrival]
         if {$clock ne "" && [string first / $start] >= 0} {
-          lappend keys [list $name $check $rf $clock]
+          lappend entries [list $name $check $rf $clock] $arrival
+        } elseif {[string first / $start] < 0 && $start ne $name} {
+          # from an input port, such as a reset through a register's clear:
+          # the delay from the port, as the tool's arc from that pin holds it
+          lappend entries [list $name $check $rf $start] \
+            [expr {$arrival - [get_property [lindex [get_property $end points] 0] arrival]}]
         }
-        foreach key $keys {
-          if {![dict exists $arrivals $key] || ($check eq "max" ? $arrival > [lindex [dict get $arrivals $key] 1] \
-            : $arrival < [lindex [dict get $arrivals $key] 1])} {
-            dict set arrivals $key [list $clock $arrival $start]
+        foreach {key value} $entries {
+          if {![dict exists $arrivals $key] || ($check eq "max" ? $value > [lindex [dict get $arrivals $key] 1] \
+            : $value < [lindex [dict get $arrivals $key] 1])} {
+            dict set arrivals $key [list $clock $value $start]
           }
         }
       }
@@ -370,10 +375,18 @@ proc output_pin {name lines check} {
       set values {}
       foreach load $loads {
         set key [list $name $check $rf $clock]
-        if {![dict exists $tables $load $key]} {
+        if {[dict exists $tables $load $key]} {
+          lappend values [format %.5f [lindex [dict get $tables $load $key] 1]]
+        } elseif {$clock in $::clock_ports} {
           utl::error FLW 320 "$name has no $check $rf path from a $clock register at $load fF."
         }
-        lappend values [format %.5f [lindex [dict get $tables $load $key] 1]]
+      }
+      # An arc from an input port that the block's timing does not reach
+      # at this transition (a reset that the mode holds, say) keeps the
+      # tool's own table, which is not derated.
+      if {[llength $values] != [llength $loads]} {
+        utl::warn FLW 323 "$name keeps the tool's $check cell_$rf table from $clock: no path in the block at every load."
+        continue
       }
       set pattern [string map [list RF $rf] {(cell_RF\(template_1\) \{\s*index_1\(")[^"]*("\);\s*values\(")[^"]*}]
       if {![regsub $pattern $group "\\1[join [lmap load $loads {format %.5f $load}] {, }]\\2[join $values ,]" group]} {
