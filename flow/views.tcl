@@ -25,6 +25,9 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 $scan_enables
 }
+# ports whose case analysis moved to the pins behind them: the block has no
+# path from them, and the tool's arcs from them are left out of the models
+set moved_case_ports [expr {$mode eq "shift" ? {scan_en} : {}}]
 set library $::env(TOP)_${mode}_[dict get {slow ss typical tt fast ff} $corner]
 
 # register clock arrival, midway between early and late
@@ -349,6 +352,10 @@ proc input_pin {name lines} {
         lappend body {*}[constraint_group $indent $clock [expr {$check eq "max" ? "setup_rising" : "hold_rising"}] $values]
       }
     }
+  }
+  if {$name in $::moved_case_ports} {
+    utl::info FLW 324 "$name: the mode holds it at the pins behind it, so its model pin has no arc."
+    return [concat $header [lrange $lines end end]]
   }
   if {![llength $body] && [llength $header] < [llength $lines] - 1} {
     utl::error FLW 319 "$name has arcs in the tool's model but no path in the block."
