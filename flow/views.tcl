@@ -115,8 +115,9 @@ dict for {key values} $relations {
   dict set relations $key [lindex $values 0]
 }
 
-# an output's earliest and latest arrival per transition, over paths
-# from registers by launching clock and over every path
+# an output's earliest and latest arrival per transition, over paths from
+# registers by launching clock and over all of them, and the delay from
+# each input port that reaches it
 proc output_arrivals {} {
   set arrivals [dict create]
   foreach port [all_outputs] {
@@ -132,9 +133,12 @@ proc output_arrivals {} {
         set arrival [get_property [lindex [get_property $end points] end] arrival]
         set start [get_full_name [get_property $end startpoint]]
         set clock [clock_name [get_property $end startpoint_clock]]
-        set entries [list [list $name $check $rf *] $arrival]
+        # The port's clock-to-output counts paths from registers only; a
+        # path from an input port carries that port's input delay, which a
+        # top sets itself.
+        set entries {}
         if {$clock ne "" && [string first / $start] >= 0} {
-          lappend entries [list $name $check $rf $clock] $arrival
+          lappend entries [list $name $check $rf *] $arrival [list $name $check $rf $clock] $arrival
         } elseif {[string first / $start] < 0 && $start ne $name} {
           # from an input port, such as a reset through a register's clear:
           # the delay from the port, as the tool's arc from that pin holds it
