@@ -538,14 +538,10 @@ Hand-off views
 abstract. The abstract check holds the signal pins to their edges and
 layers, the supply pins to M9 with no obstruction over them, every wire of the
 block on M1 to M7 to the obstructions of its layer, and the whole outline on
-M8, and on M9 outside the supply pins, to obstructions. F10 wrote its abstract
-before the M8 and M9 obstructions were added, and that file passes 10 of the
-12 items and fails M8 (26,977.0 um2 of the outline open) and M9 (29,432.2
-um2 open). The abstract that ``flow/handoff_abstract.tcl`` now writes from
-F10's final database passes 12 of 12, with one M8 obstruction over the
-31,827.6 um2 outline and 34 M9 obstructions over the 29,432.2 um2 outside the
-11 supply pin shapes. ``views/limequat_srt.lef`` still holds F10's own
-abstract until the next ``make handoff-views``. ``make check-abstract-bad``
+M8, and on M9 outside the supply pins, to obstructions: one M8 obstruction
+over the whole outline, and M9 obstructions over everything outside the
+supply pin shapes. F10's abstract, written before these obstructions, left
+26,977.0 um2 of M8 and 29,432.2 um2 of M9 open. ``make check-abstract-bad``
 makes the check fail on six edited copies of the abstract, one for each of
 the signal pin edges, the M5, M8 and M9 obstructions, a supply pin on M8 and
 an obstruction over the supply pins. In F10 every signal port has an arc in
@@ -583,9 +579,10 @@ hold, and ``htrans[0]``, which reaches no cell.
        each port delay referred to the clock pin of a register near its
        clock's mean arrival
    * - Timing models
-     - ``limequat_srt_MODE_CORNER.lib``, MODE ``func`` or ``shift``, CORNER
-       ``ss``, ``tt`` or ``ff``
-     - Liberty models with the block's clock tree, one corner and mode a
+     - ``limequat_srt_MODE_CORNER_late.lib`` and ``_early.lib``, MODE
+       ``func`` or ``shift``, CORNER ``ss``, ``tt`` or ``ff``
+     - Liberty models with the block's clock tree, late for the top's max
+       analysis and early for its min analysis, one corner and mode a
        session (``flow/views.tcl``)
 
 The other files in ``build/final/`` (``model_*.sdc``, ``model_top.v``,
@@ -643,7 +640,15 @@ each corner, unless both modes hold it or it reaches no cell
 comparison failing on an early model whose ``hreadyout`` clock-to-output
 was moved to 450 ps (``tests/cases/models_early_output_late``).
 
-@@MODEL_TABLE@@
+In run R12 the ``func`` models passed this comparison at SS, TT and FF
+(at SS 618 late and 612 early port transitions compared, worst difference
+0.0 ps either way). The ``shift`` models did not: the tool's arcs from the
+resets and the reset's 3,000 ps input delay are not yet handled alike in
+the views and the comparison, so ``make final`` fails there (see run R12's
+record). Release 1.2's models are therefore not made; ``views/`` still
+holds release 1.1's single models, which are optimistic for hold at the top
+by up to 144.9 ps at SS (``hreadyout``) and whose input arcs are optimistic
+by up to 25.8 ps at SS.
 
 Weaknesses of the models, found by reasoning and by the sweep in
 ``flow/views.tcl``, and not yet removed:
@@ -652,7 +657,8 @@ Weaknesses of the models, found by reasoning and by the sweep in
   template's loads. Between them a timer interpolates linearly, and the
   sweep at the midpoints finds how far that strays from the block (the
   ``output tables between their loads`` lines of the report, up to
-  @@INTERP@@). That figure is reported, not held to a limit.
+  10.4 ps optimistic at ``dec_ready`` in the early ``func`` model at SS, at
+17.28 fF, and 5.0 ps at ``det_last`` in the late one, run R12). That figure is reported, not held to a limit.
 - The comparison reads the block's figures from the same timing that
   writes the arcs, so it shows that the arcs were written as measured, and
   is no independent proof of the measurement.
