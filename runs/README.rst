@@ -509,6 +509,42 @@ with extracted parasitics where the record says so.
      - n/a
      -
      - `C22 and C23`_
+   * - L2
+     - ``8da43a9``
+     - 3
+     - ``make signoff`` from a clean clone, stopped in detailed routing;
+       identical to F10 up to the second global route (3 vias apart)
+     - -36.6 (global route)
+     - n/a
+     -
+     - 0 at global route
+     - n/a
+     -
+     - `L2`_
+   * - F10 power
+     - F10's files at ``d7692fd``
+     - 3
+     - sign-off's power and ir at the corrected limits: both pass, 75.2
+       mW, VDD 2.41%, VSS 1.19% (estimates)
+     - n/a
+     - n/a
+     -
+     - n/a
+     - n/a
+     -
+     - `F10 power and IR`_
+   * - R12
+     - ``87ba2a6``, from the final stage ``a57937b``
+     - 3
+     - ``make signoff`` from a clean clone, 12 threads; ECO met, stopped in
+       the ``shift`` models' comparison; no sign-off
+     - +1.7 (ECO round 2, SS)
+     - 0
+     - +5.0
+     - 0 at global route
+     - 0 router markers
+     -
+     - `R12`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
@@ -530,6 +566,9 @@ with extracted parasitics where the record says so.
 .. _F9 and C21: c21_hang_repeaters.rst
 .. _F10: f10_run.rst
 .. _C22 and C23: c22_c23_trunk_slew.rst
+.. _L2: l2_rebuild.rst
+.. _F10 power and IR: f10_power_ir.rst
+.. _R12: r12_release.rst
 
 Project checks seen to fail
 ---------------------------
@@ -603,8 +642,12 @@ Each of the project's own checks has been seen to fail on a bad input.
      - an unparsed-line and a no-end-line error, each with a nonzero exit
        status
    * - ``scripts/check_abstract.tcl`` (``make check-abstract-bad``)
-     - four edits of a written abstract: a pin on the wrong edge, an
-       obstruction removed, a supply pin on M8 and a renamed timing pin
+     - six edits of a written abstract (a pin on the wrong edge, an
+       obstruction removed, a supply pin on M8, M8 open, an M9 gap, an
+       obstruction over a supply pin) and two of the models (a renamed
+       timing pin, a late early clock-to-output); the models case
+       ``models_early_output_late`` has not been run on a build of the
+       current scripts
      - each ``failed as expected``
    * - ``tb/reset_phase_tb.sv`` (``make reset-phase-bad``)
      - ``reset_phase_async_units``, the RTL with the core reset taken
