@@ -181,12 +181,14 @@ final: $(FINAL_DB)
 $(FINAL_DB): $(STAMPS)/final
 	@mkdir -p $(@D) $(REPORTS)
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log
-	$(MAKE) --no-print-directory handoff-models
 
 # The models are written from each mode's constraints without the port
 # drivers, which write_timing_model would count into every arc. Every
-# model is compared before the target fails on any of them.
-handoff-models:
+# model is compared before the target fails on any of them. They are a
+# target of their own, so that a failed comparison keeps the database.
+MODELS = $(REPORTS)/handoff_models.txt
+handoff-models: $(MODELS)
+$(MODELS): $(FINAL_DB)
 	for mode in $(VIEW_MODES); do \
 	  VIEW_MODE=$$mode $(OPENROAD) flow/sdc_view.tcl > $(LOGS)/sdc_view_$$mode.log || exit 1; \
 	  sed '/^set_driving_cell /d' constraints/$$mode.sdc > $(FINAL_DIR)/model_$$mode.sdc; \
@@ -202,7 +204,7 @@ handoff-models:
 	done; \
 	$(OPENROAD) flow/handoff_arcs.tcl > $(LOGS)/handoff_arcs.log || { tail -5 $(LOGS)/handoff_arcs.log; status=1; }; \
 	cat $(foreach mode,$(VIEW_MODES),$(foreach corner,ss tt ff,$(foreach model,late early,$(REPORTS)/handoff_$(TOP)_$(mode)_$(corner)_$(model).txt))) \
-	  $(REPORTS)/handoff_arcs.txt > $(REPORTS)/handoff_models.txt || status=1; \
+	  $(REPORTS)/handoff_arcs.txt > $@ || status=1; \
 	exit $$status
 
 # the abstract held to the pin plan, its obstructions and supply pins
@@ -227,7 +229,7 @@ check-abstract-bad-%: $(FINAL_DB)
 	@! cmp -s $(FINAL_DIR)/$(TOP).lef $(CHECKS)/bad/$*/$(TOP).lef || { echo "$*: the edit changed nothing"; exit 1; }
 	$(call expect_measure_failure,$*,ABSTRACT_LEF=$(CHECKS)/bad/$*/$(TOP).lef ABSTRACT_DB=$(FINAL_DB) \
 	  $(OPENROAD) scripts/check_abstract.tcl)
-check-models-bad-%: $(FINAL_DB)
+check-models-bad-%: $(MODELS)
 	@mkdir -p $(CHECKS)/bad/$*
 	cp $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/model_top.v $(FINAL_DIR)/$(TOP)_*.block \
 	  $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/$(TOP).$(mode).sdc) $(CHECKS)/bad/$*/
@@ -237,7 +239,7 @@ check-models-bad-%: $(FINAL_DB)
 	$(call expect_measure_failure,$*,FINAL_DIR=$(CHECKS)/bad/$* REPORTS=$(CHECKS)/bad/$* bash -c '$(MODEL_CHECKS)')
 
 # everything that goes to integration
-handoff: gds check-abstract
+handoff: gds check-abstract $(MODELS)
 
 # The abstract and the models kept in views/ for integration come from the
 # last hand-off, copied only on request, so that sign-off can compare them
@@ -289,12 +291,15 @@ idle-power-final: $(FINAL_DB)
 # project's own checks and the sign-off command, whose figures go to
 # runs/signoff.csv. A failed own check does not stop the others.
 # The own checks run one after another beside the sign-off command, with
-# threads of their own.
+# threads of their own. The hand-off models come first, since sign-off
+# compares them with views/; a failed comparison is listed with the own
+# checks and sign-off still runs.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
 OWN_CHECK_THREADS = 4
 signoff: $(GDS)
+	models=""; $(MAKE) --no-print-directory handoff-models || models=" handoff-models"; \
 	rm -f $(LOGS)/own_checks.failed; \
-	{ failed=""; \
+	{ failed="$$models"; \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check THREADS=$(OWN_CHECK_THREADS) RESET_NETLIST=$(FINAL_DIR)/$(TOP).v \
 	      || failed="$$failed $$check"; \

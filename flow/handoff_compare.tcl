@@ -26,6 +26,27 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# An output's arrival in the model counts the paths that the clock launches
+# inside the block, as the block's figure does: paths from the model's own
+# pins or from a clock port. A path from another input port carries the
+# input delay that this comparison sets on that port, a reset's, say.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+proc clock_launched {ends} {
+  set kept {}
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    if {[string first / $start] >= 0 || $start in $::clock_ports} {
+      lappend kept $end
+    }
+  }
+  return $kept
+}
+
 set file [open $::env(FINAL_DIR)/$library.block]
 set block_figures [split [string trim [read $file]] \n]
 close $file
@@ -88,7 +109,8 @@ foreach line $block_figures {
     if {[get_property $port direction] eq "input"} {
       set ends [find_timing_paths -${rf}_from $port -path_delay $check]
     } else {
-      set ends [find_timing_paths -${rf}_to $port -path_delay $check]
+      set ends [clock_launched [find_timing_paths -${rf}_to $port -path_delay $check -group_path_count 200 \
+        -endpoint_path_count 200 -unique_paths_to_endpoint]]
     }
     if {[llength $ends]} {
       lappend failures "$model: FAIL $name $check $rf is timed in the model but not in the block"
@@ -112,7 +134,8 @@ foreach line $block_figures {
     }
   } else {
     set_output_delay -clock $clock -$check 0 $port
-    foreach end [find_timing_paths -${rf}_to $port -path_delay $check -endpoint_path_count 20] {
+    foreach end [clock_launched [find_timing_paths -${rf}_to $port -path_delay $check -group_path_count 200 \
+      -endpoint_path_count 200 -unique_paths_to_endpoint]] {
       lappend values [get_property [lindex [get_property $end points] end] arrival]
     }
   }
