@@ -367,7 +367,20 @@ against the RTL. Figures are at SS unless a corner is named.
      - minor
      - ICGx8DC unit gates (trial C23, commit ``fb64d8d``); the clock check
        reads every clock input, not only the sinks.
-     - Trial C23 (53.2 ps, estimate); ``make clock-skew-typical`` on run R12.
+     - Trial C23 (53.2 ps, estimate); ``make clock-skew-typical`` on run R13
+       (59.3 ps at TT, 0 of 8,456 clock inputs over 60).
+   * - L18
+     - The decision memories hang on their unit gate's trunk net, the
+       earliest point that the schedule may take, and still arrive 17.2 ps
+       late at FF in the clock-tree stage's estimate. Routing and the ECO
+       add 5.0 ps, so the routed offset misses the specification's 20 ps at
+       FF (-17.8 ps against -40 ps). The schedule's bound equals that
+       tolerance and leaves nothing for routing.
+     - serious
+     - Open. The decision group must be fed nearer the root or through one
+       stage fewer, and the schedule's bound set below 20 ps. Listed in
+       ``signoff/pending``.
+     - ``make clock-skew-fast`` on run R13, which fails.
 
 Results at release 1.0
 ----------------------
@@ -472,3 +485,62 @@ row's covering test or run gave this on it.
        62.6 ps before the ECO (a listed weakness).
    * - L12
      - Met: setup +2.9 ps at SS after the second ECO round.
+
+
+Results at release 1.2
+----------------------
+
+Release 1.2 is built from the scripts of run R13 (commit ``0099f5b``), and
+its release run is R14. The figures here are R13's. Each row's covering
+test or run gave this on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rows
+     - Result in R13
+   * - R1 to R8, S1, S3 to S6
+     - Sign-off's bench passed 15 of 15 runs and gate-level simulation 24
+       of 24; coverage and mutants passed with the same three survivors.
+   * - S2
+     - Sign-off's crossings check passed 16 of 16 items.
+   * - R9
+     - Met: insertion delay 262.4, 206.4 and 178.8 ps at SS, TT and FF.
+   * - R10
+     - Met: core_clk port registers 19.0, 16.4 and 15.7 ps from the mean,
+       skew among unscheduled flops 58.8, 46.8 and 41.5 ps.
+   * - R11
+     - Met in the project's own configuration: VDD 2.41%, VSS 1.19%
+       (estimates).
+   * - R12, R13
+     - The floorplan check passed 79 of 79 rules; sign-off's placement
+       and macros checks passed.
+   * - R14
+     - Met: hold +5.0 ps at FF in both modes, hold buffers 1.95% of cell
+       area.
+   * - L1
+     - Sign-off's rtl, equiv and gatesim checks passed on R13.
+   * - L2, L3, L6, L8, L9, L10
+     - In R13's flow. The macro schedule kept its best round (17.2 ps).
+   * - L4
+     - Met: the window memories reach -48.1, -38.6 and -34.0 ps against
+       -40 ps at SS, TT and FF.
+   * - L5, L7
+     - Met for skew, as in R10. Not met for the offsets: see L18.
+   * - L11, L17
+     - Met: clock slew 50.6 ps at TT at the worst register clock pin, and
+       59.3 ps at the worst clock input of all.
+   * - L12
+     - Met: setup +1.7 ps at SS after the second ECO round.
+   * - L13, L14
+     - R13 ran from a clean clone without a stop and repeated run R12's
+       figures at every stage up to the ECO. No round needed the pin access
+       retry.
+   * - L15
+     - Met: all twelve models passed the comparison, worst difference
+       0.0 ps on each (``make handoff-models``).
+   * - L16
+     - Met: the abstract check passed 12 of 12 items.
+   * - L18
+     - Not met: -17.8 ps at FF against -40 ps planned, off by 22.2 ps.

@@ -545,6 +545,19 @@ with extracted parasitics where the record says so.
      - 0 router markers
      -
      - `R12`_
+   * - R13
+     - ``0099f5b``
+     - 3
+     - ``make signoff`` from a clean clone, 12 threads; models passed;
+       SIGNOFF FAIL on ``rebuilt`` alone (release 1.1's views); own checks
+       failed on the decision memories' offset at FF (22.2 ps off)
+     - +1.7
+     - 0
+     - +5.0
+     - 0 at global route
+     - 0
+     - 8,941.6 (58.9%)
+     - `R13 and R14`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
@@ -569,6 +582,7 @@ with extracted parasitics where the record says so.
 .. _L2: l2_rebuild.rst
 .. _F10 power and IR: f10_power_ir.rst
 .. _R12: r12_release.rst
+.. _R13 and R14: r14_release.rst
 
 Project checks seen to fail
 ---------------------------
@@ -645,10 +659,11 @@ Each of the project's own checks has been seen to fail on a bad input.
      - six edits of a written abstract (a pin on the wrong edge, an
        obstruction removed, a supply pin on M8, M8 open, an M9 gap, an
        obstruction over a supply pin) and two of the models (a renamed
-       timing pin, a late early clock-to-output); the models case
-       ``models_early_output_late`` has not been run on a build of the
-       current scripts
-     - each ``failed as expected``
+       timing pin, a late early clock-to-output), on run R13's final
+       database and models
+     - each ``failed as expected``; ``models_early_output_late`` printed
+       ``hreadyout min rise optimistic by 145.5 ps (block 304.5, model
+       450.0)``
    * - ``tb/reset_phase_tb.sv`` (``make reset-phase-bad``)
      - ``reset_phase_async_units``, the RTL with the core reset taken
        straight from the synchronizer again
