@@ -9,20 +9,34 @@ pair on its M9 straps. The hand-off views are listed in `Hand-off views`_.
 The ports and registers are specified in the interface manual and the
 behaviour behind them in the specification.
 
-These notes describe the design of run F10, which ran ``make signoff
-THREADS=8 RUN=F10`` in a clean clone of commit ``551ecc0``. The stages up
-to detailed routing ran at ``551ecc0``, and the ECO stage and everything
-after it at ``71b1ff7``, which changes only the ECO setup margin.
-Synthesis and placement are byte for byte those of the release run F8, so
-the pins and the scan chains are unchanged, while the clock tree, the
-routing and the ECO repair are new. Figures come from F10 unless another
-run is named, and figures that rest on the typical-only views of the
-memories are estimates and are marked so. The final database holds 62,758
-standard cells of 8,910.5 um2, tap and filler cells not counted, beside the
-ten memories, and hold buffers take 1.85% of that area (``make
-own-targets``), against 64,533 cells and 2.89% in F8.
+These notes describe release 1.2. Its figures come from run R13, which ran
+``make signoff THREADS=12`` with an empty HOME in a fresh clone of commit
+``0099f5b`` with an empty build folder. Release 1.2's run R14 builds the
+scripts of R13 at commit ``f05fca6``, which adds R13's abstract and Liberty
+models to ``views/``. Release 1.2 changes the scripts of release 1.1 (run
+F10, commit ``8da43a9``) and not the RTL. The pins are at the positions of
+F8 and F10, and the scan chains have the same lengths. The changes that
+concern integration are these:
 
-The design is not signed off. The README lists the open items.
+- A late and an early Liberty model for each corner and mode, measured from
+  the block's derated timing (see `Liberty models`_). The models are a make
+  target of their own after the final database.
+- An abstract that obstructs M8 over the whole outline and M9 outside the
+  supply pins (see `Keep-outs and routing`_).
+- ICGx8DC cells as the unit clock gates, and a clock check that reads the
+  slew at every clock input (see `Clocks`_).
+
+The ECO stage can also repeat a round whose routing stops on a pin without
+an access point (DRT-1231), with that cell and its row neighbours kept in
+place. R13 did not need this.
+
+Figures come from R13 unless another run is named, and figures that rest on
+the typical-only views of the memories are estimates and are marked so. The
+final database holds 62,963 standard cells of 8,926.8 um2, tap and filler
+cells not counted, beside the ten memories, and hold buffers take 1.95% of
+that area (``make own-targets``), against 62,758 cells and 1.85% in F10.
+
+Release 1.2's state is given in the README.
 
 Pins
 ----
@@ -32,8 +46,8 @@ derives from the macro placement (``flow/pins.tcl``). The regions and the
 fixed pins below follow from rules that have not changed since run F3.
 Inside a region the pin placer sets the order and position after a first
 placement of the cells, so these can move between runs, and the chip
-floorplan should reserve the whole region. The positions in F10, the same as
-in F8, are listed in `Pin positions`_ at the end of these notes.
+floorplan should reserve the whole region. The positions in R13, the same as
+in F8 and F10, are listed in `Pin positions`_ at the end of these notes.
 
 .. list-table:: pin regions, die coordinates in um
    :header-rows: 1
@@ -92,7 +106,7 @@ in F8, are listed in `Pin positions`_ at the end of these notes.
      - fixed east of the AHB-Lite region
 
 Pins inside a region are at least two routing tracks apart (0.096 um), so an
-interface takes only a few um of its region. In F10 the sample pins span
+interface takes only a few um of its region. In R13 the sample pins span
 3.2 um (y 77.436 to 80.604) except ``adc_rst_n``, which the placer put at
 y 61.404, and the 132 decision-stream pins span 39.2 um. Every data input
 drives one buffer and every output is driven by one. The clock pins feed
@@ -106,8 +120,8 @@ Clocks
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Each enters at one pin and is distributed inside the
 block. ``core_clk`` enters at the center of the south edge. A root buffer
-beside the pin drives the five unit clock gates and the buffer of the ungated
-branch. Each of these drives a trunk to the middle of its branch, and below
+beside the pin drives the five unit clock gates (ICGx8DC) and the buffer of
+the ungated branch. Each of these drives a trunk to the middle of its branch, and below
 every trunk the same levels of buffers, grouped by place, reach the copies of
 the bank gates and the leaf buffers. Each gate copy sits at its flops and
 drives up to 16 of them directly, and each leaf buffer drives flops that have
@@ -122,7 +136,7 @@ hold the same information as clock-to-output and setup and hold times at the
 pins, with the block's tree included, in a late model for the top's max
 analysis and an early one for its min analysis (see `Liberty models`_).
 
-.. list-table:: clock arrivals in run F10, late edge from the clock pin (``make clock-skew-slow``, ``-typical``, ``-fast``)
+.. list-table:: clock arrivals in run R13, late edge from the clock pin (``make clock-skew-slow``, ``-typical``, ``-fast``)
    :header-rows: 1
    :widths: 12 22 8 14 14 14 16
 
@@ -136,84 +150,96 @@ analysis and an early one for its min analysis (see `Liberty models`_).
    * - ``core_clk``
      - south, M5, x 113.340
      - SS
-     - 240.5
-     - 266.1
-     - 53.8
-     - 20.6
+     - 237.8
+     - 262.4
+     - 58.8
+     - 19.0
    * -
      -
      - TT
-     - 187.0
-     - 208.4
-     - 44.7
-     - 18.1
+     - 186.3
+     - 206.4
+     - 46.8
+     - 16.4
    * -
      -
      - FF
-     - 159.7
-     - 179.8
-     - 41.1
-     - 17.6
+     - 160.2
+     - 178.8
+     - 41.5
+     - 15.7
    * - ``adc_clk``
      - west, M4, y 77.436
      - SS
-     - 173.5
-     - 186.9
-     - 25.2
-     - 9.0
+     - 171.2
+     - 182.8
+     - 24.3
+     - 11.6
    * -
      -
      - TT
-     - 130.7
-     - 143.3
-     - 19.5
-     - 6.9
+     - 129.2
+     - 143.5
+     - 22.3
+     - 14.4
    * -
      -
      - FF
-     - 109.3
-     - 121.7
-     - 16.9
-     - 8.4
+     - 108.1
+     - 123.8
+     - 21.3
+     - 15.7
    * - ``hclk``
      - south, M5, x 162.300
      - SS
-     - 150.6
+     - 150.8
      - 154.4
-     - 10.5
-     - 6.8
+     - 10.1
+     - 6.6
    * -
      -
      - TT
-     - 114.0
-     - 116.8
-     - 8.4
-     - 5.5
+     - 114.1
+     - 116.9
+     - 8.0
+     - 5.3
    * -
      -
      - FF
-     - 95.3
+     - 95.4
      - 97.8
-     - 7.3
-     - 4.8
+     - 7.0
+     - 4.6
 
 The latest sink of ``core_clk`` is taken over its 6,457 flops, 15 memory
 clock pins and 469 clock gates, and that of ``adc_clk`` and ``hclk`` over
 their flops. The specification limits ``core_clk`` to 350 ps of insertion
 delay at every sink and 80 ps of skew among unscheduled flops, and every
-clock to 30 ps between a port register and its clock's mean. F10 meets all
+clock to 30 ps between a port register and its clock's mean. R13 meets all
 three limits on every clock at every corner. The ``core_clk`` port register
 furthest from the mean is ``u_host_bridge.response_data[50]_reg`` at SS and
-``u_second_pass.u_output.counted_final_reg`` at TT and FF. Against F8, the
-mean arrival of ``core_clk`` is 37 ps earlier at SS and the skew 43 ps
-smaller.
+``u_second_pass.u_equalizer.sums[70]_reg`` at TT and FF. Against F10, the
+mean arrival of ``core_clk`` at SS is 2.7 ps earlier and the skew 5.0 ps
+larger.
+
+The same check reads the slew at every clock input, tree buffers and gates
+included (8,456 in R13). The specification's limit of 60 ps applies at TT,
+where the worst input is ``clktree_u_gate_first_2_6/A`` at 59.3 ps and none
+is over.
+At SS the inputs of the leaf buffers ``clkleaf__053075__*`` reach 77.3 ps
+(20 inputs over 60 ps), and at FF the worst is 59.3 ps. Those two corners
+are reported and not held to the limit.
 
 The ``core_clk`` figures at the flops do not rest on the memory views. The
 arrivals at the memories' clock pins do, and they are estimates (see `Memory
-views`_). In F10 the memories' achieved offsets lie within the
-specification's 20 ps of their planned -40 ps at every corner, the furthest
-being the decision memories' -22.9 ps at FF. The skew schedule document
-lists each entry.
+views`_). Every scheduled offset is planned at -40 ps and must lie within
+the specification's 20 ps of it. In R13 every entry does so at every corner
+except the decision memories at FF, which reach -17.8 ps, 22.2 ps from the
+plan (-30.2 ps at SS and -22.1 ps at TT). The other entries lie within
+16.6 ps of the plan, the furthest being the tap memory's -23.4 ps at FF.
+Sign-off times the clock arrivals as
+built and met setup and hold with them at SS, TT and FF. The skew schedule
+document lists each entry.
 
 Shift mode uses the same trees, with every clock at 100 MHz from its own pin.
 
@@ -352,7 +378,7 @@ while the sample side is in reset ends at once with cause 3, so the software
 should wait until all three are released and STATUS.CORE_RESET reads 0
 before it starts a sector. The testbench releases ``adc_rst_n``,
 ``core_rst_n`` and ``hresetn`` in that order at power-up and each one alone
-afterwards. The four-state reset check (``make reset-check``, on F10's final
+afterwards. The four-state reset check (``make reset-check``, on R13's final
 netlist) also releases them in the orders ``hresetn``, ``adc_rst_n``,
 ``core_rst_n``, then ``core_rst_n``, ``adc_rst_n``, ``hresetn``, then
 ``adc_rst_n``, ``hresetn``, ``core_rst_n``, and all together, and found no
@@ -429,15 +455,19 @@ configuration models as five feed points 4 um apart
      - 24
 
 With these sites, sign-off's ``ir`` check gave 2.41% (16.9 mV) on VDD at
-``u_window_b1`` and 1.19% (8.4 mV) on VSS in run F10, against the
-specification's 3% per rail, so both rails pass (F8: 2.47% and 1.37%). The
-check ran in a trial configuration that gives the two-port memories 0.001 mW
-in place of the 0.0 mW of the limits (``signoff/limequat_srt.limits.toml``),
-because sign-off stops on a memory power of zero. F10 loaded the block with
-75.2 mW at the workload at TT, 51.1 mW of it in the ten memories. The
-memories' power is their Liberty power at typical plus the addition that the
-limits give, which brings every single-port memory to at least 5 mW and every
-two-port memory to at least 3 mW, so these figures are estimates.
+``u_window_b1.u_macro`` and 1.19% (8.31 mV) on VSS at
+``clktree_u_gate_second_1_21`` in run R13, against the specification's 3%
+per rail, so both rails pass (F10: 2.41% and 1.19%). R13 loaded the block
+with 75.2 mW at the workload at TT (internal 49.3 mW, switching 9.4 mW,
+leakage 1.50 mW, and the additions below), 51.1 mW of it in the ten
+memories. A memory's power is its Liberty power at typical plus the addition
+that the sign-off limits give its type (``signoff/limequat_srt.limits.toml``).
+The additions bring each decision memory to 5.16 mW and the tap memory to
+5.13 mW, so every single-port memory draws at least the specification's
+5 mW. The two-port memories get no addition, because their Liberty power at
+the workload (5.05 to 5.07 mW each) already exceeds the specification's
+3 mW. These figures rest on the memories' typical-only views and are
+estimates.
 
 The block's drop is measured from ideal sources at the bump sites. The drop
 in the chip's bumps and package, and in any chip wiring up to these sites,
@@ -455,7 +485,7 @@ flop and stitches 18 chains by placement. No chain crosses a clock domain or
 ends on a synchronizer's first stage, so the three clocks can shift at any
 phase to each other.
 
-.. list-table:: chains in run F10 (``build/reports/scan_chains.txt``)
+.. list-table:: chains in run R13 (``build/reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 20 16 20 14 30
 
@@ -480,7 +510,7 @@ phase to each other.
      - 353
      -
 
-The chains hold 7,395 flops in F10, as in F8, every flop of the block except
+The chains hold 7,395 flops in R13, as in F8 and F10, every flop of the block except
 the 12 reset synchronizer stages. Shift runs at up to 100 MHz on every clock
 from its own pin, with ``scan_en`` and ``test_mode`` at 1 and the three resets
 held high. ``scan_en`` selects the scan input of every flop and opens every
@@ -490,12 +520,12 @@ chain with an odd number of flops returns its input inverted. The order of the
 flops is given by the final netlist, and ``build/reports/scan_chains.txt``
 lists each chain's clock, length and end flops.
 
-In F10 ``make scan-shift`` shifted a pattern through all 18 chains of the
+In R13 ``make scan-shift`` shifted a pattern through all 18 chains of the
 final netlist, each with its expected length and polarity (18 passed, 0
 failed), and the floorplan check traced every chain between its ports. That
-simulation has no delays, so it shows the connections, not the timing. The ECO
-stage's last round met setup and hold in shift at SS, TT and FF on its own
-extraction, with the worst hold slack +4.7 ps at FF and +15.1 ps at SS. The
+simulation has no delays, so it shows the connections, not the timing.
+Sign-off met setup and hold in shift at SS, TT and FF in R13, with the worst
+hold slack +5.0 ps at FF and +16.8 ps at SS. The
 transitions of ``scan_en`` and ``test_mode`` are not timed in either mode,
 because each mode holds them constant. Capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is neither timed nor simulated, and no test patterns have
@@ -534,21 +564,29 @@ Hand-off views
 --------------
 
 ``make signoff`` writes the hand-off views into ``build/final/`` through
-``make final`` and ``make gds``, and runs ``make check-abstract`` on the
-abstract. The abstract check holds the signal pins to their edges and
-layers, the supply pins to M9 with no obstruction over them, every wire of the
-block on M1 to M7 to the obstructions of its layer, and the whole outline on
-M8, and on M9 outside the supply pins, to obstructions: one M8 obstruction
-over the whole outline, and M9 obstructions over everything outside the
-supply pin shapes. F10's abstract, written before these obstructions, left
-26,977.0 um2 of M8 and 29,432.2 um2 of M9 open. ``make check-abstract-bad``
-makes the check fail on six edited copies of the abstract, one for each of
-the signal pin edges, the M5, M8 and M9 obstructions, a supply pin on M8 and
-an obstruction over the supply pins. In F10 every signal port has an arc in
-at least one mode's model at SS, TT and FF, except ``test_mode``, which both modes
-hold, and ``htrans[0]``, which reaches no cell.
+``make final``, ``make gds`` and ``make handoff-models``, and runs ``make
+check-abstract`` on the abstract. ``make handoff`` makes the same views and
+checks without sign-off. ``make handoff-views`` copies the abstract and the
+Liberty models into ``views/``, which holds those of R13, and sign-off
+compares them with each new build.
 
-.. list-table:: hand-off views of run F10, in ``build/final/``
+The abstract check holds the signal pins to their edges and layers, the
+supply pins to M9 with no obstruction over them, and every wire of the block
+on M1 to M7 to the obstructions of its layer. It also requires one M8
+obstruction over the whole outline and M9 obstructions over everything
+outside the supply pin shapes. R13's abstract passed all 12 of its checks,
+with one M8 obstruction over the 31,827.6 um2 of the outline and 34 M9
+obstructions over the 29,432.2 um2 outside the 11 supply pins. ``make
+check-abstract-bad`` makes the check fail on six edited copies of the
+abstract, one for each of the signal pin edges, the M5, M8 and M9
+obstructions, a supply pin on M8 and an obstruction over the supply pins.
+
+In R13 each of the twelve models has arcs on 312 of the 315 signal ports
+(``build/reports/handoff_arcs.txt``). ``scan_en`` and ``test_mode`` have
+none, because both modes hold them, and ``htrans[0]`` has none, because it
+reaches no cell.
+
+.. list-table:: hand-off views of run R13, in ``build/final/``
    :header-rows: 1
    :widths: 24 40 36
 
@@ -592,63 +630,65 @@ and are not hand-off views.
 Liberty models
 ~~~~~~~~~~~~~~
 
-Each corner and mode has two models: ``limequat_srt_MODE_CORNER_late.lib``
+Each corner and mode has two models, ``limequat_srt_MODE_CORNER_late.lib``
 for the top's max analysis (``read_liberty -max``) and
 ``limequat_srt_MODE_CORNER_early.lib`` for its min analysis
 (``read_liberty -min``). A top that reads only the late model for both
-analyses is optimistic for hold: the late model's clock-to-output is the
-block's latest, up to 640.7 ps later than its earliest at SS in models
-written from F10's final database (``hrdata[2]``). Each model is written in a session of its own with
-only its corner's libraries and the SPEF loaded, so no corner's model
-carries another's delays (``flow/views.tcl``).
+analyses is optimistic for hold, because the late model's clock-to-output is
+the block's latest. In R13's models at SS and at the constraints' load it
+lies up to 635.9 ps after the early model's (``hrdata[14]``, falling). Each model
+is written in a session of its own with only its corner's libraries and the
+SPEF loaded, so no corner's model carries another's delays
+(``flow/views.tcl``).
 
 OpenSTA's ``write_timing_model`` gives the models' structure (pins, clock
 tree paths, transition tables) but ignores ``set_timing_derate`` and keeps
 only the latest clock-to-output. That was the cause of F10's input arcs
-accepting up to 25.8 ps later than the block (``det_ready`` at SS: the
-block's derated setup at 717.2 ps, the tool's 743.0 ps). The scripts
-therefore measure every arc again from the block's own derated timing with
-the final database and SPEF loaded:
+accepting up to 25.8 ps later than the block (``det_ready`` at SS, where the
+block's derated setup is at 717.2 ps and the tool's at 743.0 ps). The
+scripts therefore measure every arc again from the block's own derated
+timing with the final database and SPEF loaded:
 
 - Inputs: per transition at the port, the latest (max) and earliest (min)
   arrival that the block accepts over every path from the port, written as
   setup and hold constraints to the port's clock. Exceptions and the
   block's clock uncertainties inside the block count in them.
 - Outputs: per transition, the latest (late model) and earliest (early
-  model) arrival at the pin, at each load of the tool's table template and
-  at the constraints' load, which becomes one more point of the table, so
-  the top meets the block exactly there.
+  model) arrival at the pin over the paths from the block's registers, at
+  each load of the tool's table template and at the constraints' load,
+  which becomes one more point of the table, so the top meets the block
+  exactly there.
 
-``make final`` (and ``make handoff``) compares every signal port of both
-modes at SS, TT and FF with the block's own timing, per transition, the
+``make handoff-models`` (and ``make handoff``) compares every signal port of
+both modes at SS, TT and FF with the block's own timing, per transition, the
 late model in a max analysis and the early model in a min analysis
 (``flow/handoff_compare.tcl``, ``build/reports/handoff_models.txt``). The
 block's figures come from the final database and SPEF with the mode's
 constraints, the model's from the model alone with the same clocks and
-loads. A model is optimistic where it accepts a later input or gives an
-earlier output in the max analysis, or the reverse in the min analysis. The
-comparison fails on more than 1.0 ps optimistic or 5.0 ps pessimistic. The
-optimistic tolerance covers only the rounding of the tables (5 decimals in
-ns) and the timer's interpolation between the two clock arrivals that it
-averages; any larger optimism would let a top pass a path that the block
-fails. The pessimistic tolerance of 5.0 ps is what a top can give away at a
-port without losing closure: it is a tenth of the smallest port budget of
-the specification's 5% port skew (44.45 ps at ``core_clk``). Every signal
-port must also have an arc in at least one mode's late and early model at
-each corner, unless both modes hold it or it reaches no cell
-(``flow/handoff_arcs.tcl``). ``make check-abstract-bad`` shows the
-comparison failing on an early model whose ``hreadyout`` clock-to-output
-was moved to 450 ps (``tests/cases/models_early_output_late``).
+loads. For an output both sides count only the paths that a clock launches
+inside the block, so a path from a reset port, with the reset's input delay,
+does not set the figure. A model is optimistic where it accepts a later
+input or gives an earlier output in the max analysis, or the reverse in the
+min analysis. The comparison fails on more than 1.0 ps optimistic or 5.0 ps
+pessimistic. The optimistic tolerance covers only the rounding of the tables
+(5 decimals in ns) and the timer's interpolation between the two clock
+arrivals that it averages, because any larger optimism would let a top pass
+a path that the block fails. The pessimistic tolerance of 5.0 ps is what a
+top can give away at a port without losing closure. It is a tenth of the
+smallest port budget of the specification's 5% port skew (44.45 ps at
+``core_clk``). Every signal port must also have an arc in at least one
+mode's late and early model at each corner, unless both modes hold it or it
+reaches no cell (``flow/handoff_arcs.tcl``). ``make check-abstract-bad``
+also edits the models, and the comparison must then fail on an early model
+whose ``hreadyout`` clock-to-output was moved to 450 ps
+(``tests/cases/models_early_output_late``). On run R13's models it failed
+as expected, optimistic by 145.5 ps at ``hreadyout`` (min rise, block
+304.5 ps, model 450.0 ps, func at SS).
 
-In run R12 the ``func`` models passed this comparison at SS, TT and FF
-(at SS 618 late and 612 early port transitions compared, worst difference
-0.0 ps either way). The ``shift`` models did not: the tool's arcs from the
-resets and the reset's 3,000 ps input delay are not yet handled alike in
-the views and the comparison, so ``make final`` fails there (see run R12's
-record). Release 1.2's models are therefore not made; ``views/`` still
-holds release 1.1's single models, which are optimistic for hold at the top
-by up to 144.9 ps at SS (``hreadyout``) and whose input arcs are optimistic
-by up to 25.8 ps at SS.
+In run R13 every one of the twelve models passed this comparison. Each late
+model compared 618 port transitions and each early model 612, and the worst
+difference was 0.0 ps in both directions on every model. These are the
+models in ``views/``.
 
 Weaknesses of the models, found by reasoning and by the sweep in
 ``flow/views.tcl``, and not yet removed:
@@ -656,16 +696,21 @@ Weaknesses of the models, found by reasoning and by the sweep in
 - The output tables are exact at the constraints' load and at the
   template's loads. Between them a timer interpolates linearly, and the
   sweep at the midpoints finds how far that strays from the block (the
-  ``output tables between their loads`` lines of the report, up to
-  10.4 ps optimistic at ``dec_ready`` in the early ``func`` model at SS, at
-17.28 fF, and 5.0 ps at ``det_last`` in the late one, run R12). That figure is reported, not held to a limit.
+  ``output tables between their loads`` lines of the report). In R13 this
+  is up to 10.4 ps optimistic at ``dec_ready`` in the early models at SS, at
+  17.28 fF, and 5.0 ps at ``det_last`` in the late models at SS. That
+  figure is reported, not held to a limit.
 - The comparison reads the block's figures from the same timing that
   writes the arcs, so it shows that the arcs were written as measured, and
   is no independent proof of the measurement.
 - Arcs from the resets are compared where a reset path ends at a register
-  with a check at the port's clock, not otherwise. The reset-to-output arc
-  of the early ``shift`` models is 0, and ``scan_en`` has no arc in the
-  ``shift`` models, which hold it.
+  with a check at the port's clock, not otherwise, so no reset-to-output arc
+  is compared. The early ``shift`` models keep the tool's min tables, which
+  are not derated, from ``core_rst_n`` to ``dec_ready`` and ``det_valid``
+  and from ``hresetn`` to ``hreadyout`` and ``hresp``, because the block
+  has no such min path (warning FLW-0323, eight per ``shift`` view in R13).
+- ``scan_en`` has no arc in any model, because both modes hold it (note
+  FLW-0324 in the ``shift`` views).
 - The transition tables and the clock tree paths come from the tool, which
   does not derate them.
 

@@ -76,15 +76,15 @@ Results
    * - ``sector_cycles``, one 37,000-sample sector
      - at most 22,500
      - 21,389
-     - runs F8 and F10, sign-off's bench
+     - runs F8, F10 and R13, sign-off's bench
    * - ``burst_rate``, beats per 1,000 cycles
      - at least 990
      - 1,000
-     - runs F8 and F10, sign-off's bench
+     - runs F8, F10 and R13, sign-off's bench
    * - line coverage
      - at least 90%
      - 99.8% (1,196 of 1,198)
-     - runs F8 and F10, sign-off's coverage and mutants
+     - runs F8, F10 and R13, sign-off's coverage and mutants
    * - branch coverage
      - at least 90%
      - 99.1% (533 of 538)
@@ -98,15 +98,17 @@ Results
      - 18 of 20
      - same run
 
-The RTL of runs F8 (release 1.0) and F10 (release 1.1) is that of commit
-``5383833``, the frozen RTL of ``0bb05f6`` with the later core reset of
-design review row L1. In both runs sign-off's gate-level simulation passed
-every run on the synthesized and the final netlist, the scan shift simulation
-(``make scan-shift``) shifted a pattern through all 18 chains of the final
-netlist, and the four-state reset simulation (``make reset-check``) found no
-control output unknown over 3,824 samples and 133 register reads. All three
-simulate the netlist without delays. The reset phase bench passed its five
-runs on the same RTL.
+The RTL of runs F8 (release 1.0), F10 (release 1.1) and R13 (release 1.2)
+is that of commit ``5383833``, the frozen RTL of ``0bb05f6`` with the later
+core reset of design review row L1. Release 1.2 changes only scripts, and
+R13 is the run whose scripts release 1.2's run R14 builds. In all three
+runs sign-off's gate-level simulation passed every run on the synthesized
+and the final netlist, the scan shift simulation (``make scan-shift``)
+shifted a pattern through all 18 chains of the final netlist, and the
+four-state reset simulation (``make reset-check``) found no control output
+unknown over 3,824 samples and 133 register reads. All three simulate the
+netlist without delays. The reset phase bench passed its five runs on the
+same RTL. ``make signoff`` does not run it, so R13 did not.
 
 The lines and branches that no run reaches are these:
 
@@ -126,10 +128,10 @@ The lines and branches that no run reaches are these:
 Mutant survivors
 ----------------
 
-The draws of runs F8 and F10 leave the same three survivors as the draws on commits
-``c9277a6`` and ``91ee8ff``. Sign-off ran each through all twelve runs and
-every run passed, and its proof that the mutant changes no output did not
-finish in its time. Each mutant was therefore applied to a copy of the RTL,
+The draws of runs F8, F10 and R13 leave the same three survivors as the
+draws on commits ``c9277a6`` and ``91ee8ff``. Sign-off ran each through all
+twelve runs and every run passed, and its proof that the mutant changes no
+output did not finish in its time. Each mutant was therefore applied to a copy of the RTL,
 and the twelve runs of the bench and the five runs of the reset phase bench
 were simulated on the copy and on the unmodified RTL with every output port
 recorded at every change. The recordings are identical for all three
