@@ -558,6 +558,18 @@ with extracted parasitics where the record says so.
      - 0
      - 8,941.6 (58.9%)
      - `R13 and R14`_
+   * - C24
+     - ``cd33209``, ``CTS_SHARED_MACRO_DRIVERS=window_macros``
+     - 3
+     - clock tree on R13's placement, 4 threads; one buffer per decision
+       memory pin; stopped on FLW-0420, worst group 22.3 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     -
+     - `R13 and R14`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst

@@ -176,9 +176,18 @@ kept round of five), and routing and the ECO added 5.0 ps. F10 kept a
 round of 15.7 ps and reached 17.1 ps routed. The schedule's bound
 (``CTS_SCHEDULE_MAX_ERROR_PS``, 20 ps) equals the specification's
 tolerance, so it leaves nothing for routing. The miss stands in
-``signoff/pending`` under ``skew_schedule``. Moving the decision group
-earlier needs a change to the clock structure (the decision unit gate fed
-nearer the root, or its memories' shared driver removed), tried at the
+``signoff/pending`` under ``skew_schedule``.
+
+Trial C24 took the decision memories out of the shared drivers
+(``CTS_SHARED_MACRO_DRIVERS=window_macros``), so that each memory pin gets
+a buffer of its own, and ran the clock-tree stage on R13's placement at 4
+threads. The four pins still hang on the unit gate's trunk net, 13.6 to
+19.2 ps late at FF in the first round, and the schedule's worst group came
+to 22.3 ps, so the stage stopped on FLW-0420. One stage fewer buys nothing,
+because each pin then needs a long wire of its own. The floor is the
+decision unit gate's own arrival, so the fix must feed that gate earlier in
+the tree, or plan the decision memories' offset nearer what their branch
+reaches, with the hold that it costs at FF checked. Either is tried at the
 clock-tree stage and judged on a routed build, with a schedule bound below
 20 ps.
 
