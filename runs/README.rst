@@ -559,7 +559,7 @@ with extracted parasitics where the record says so.
      - 8,941.6 (58.9%)
      - `R13 and R14`_
    * - C24
-     - ``cd33209``, ``CTS_SHARED_MACRO_DRIVERS=window_macros``
+     - ``17a5234``, ``CTS_SHARED_MACRO_DRIVERS=window_macros``
      - 3
      - clock tree on R13's placement, 4 threads; one buffer per decision
        memory pin; stopped on FLW-0420, worst group 22.3 ps
