@@ -570,6 +570,18 @@ with extracted parasitics where the record says so.
      - n/a
      -
      - `R13 and R14`_
+   * - C25
+     - ``17a5234``, decision memories planned at -30 ps
+     - 3
+     - clock tree on R13's placement, 4 threads; the same tree as R13,
+       decision memories 7.2 ps from target, worst group 12.9 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     -
+     - `R13 and R14`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst

@@ -191,6 +191,17 @@ reaches, with the hold that it costs at FF checked. Either is tried at the
 clock-tree stage and judged on a routed build, with a schedule bound below
 20 ps.
 
+Trial C25 planned the decision memories at -30 ps in place of -40 ps
+(``constraints/skew_schedule.tcl``) and ran the clock-tree stage the same
+way. The schedule kept its third round with every group on the same net as
+R13's kept round, the decision memories 7.2 ps from their target and the
+worst group, the tap memory, 12.9 ps, so the tree is R13's. Against a plan
+of -30 ps, R13's routed offsets of -30.2, -22.1 and -17.8 ps would be off
+by 0.2, 7.9 and 12.2 ps. Because the tree is unchanged, sign-off's hold at
+FF (+5.0 ps) is the same. This is the candidate fix, but the plan's reason
+(hold taken off the memories' inputs at FF) must be restated for -30 ps, and
+only a clean routed build at the new plan can show it.
+
 Result of R14
 -------------
 
