@@ -491,7 +491,8 @@ Results at release 1.2
 ----------------------
 
 Release 1.2 is built from the scripts of run R13 (commit ``0099f5b``), and
-its release run is R14. The figures here are R13's. Each row's covering
+its release run is R14 (commit ``f05fca6``), whose databases equal R13's.
+The figures here are R13's and R14's alike. Each row's covering
 test or run gave this on it.
 
 .. list-table::

@@ -101,7 +101,8 @@ Results
 The RTL of runs F8 (release 1.0), F10 (release 1.1) and R13 (release 1.2)
 is that of commit ``5383833``, the frozen RTL of ``0bb05f6`` with the later
 core reset of design review row L1. Release 1.2 changes only scripts, and
-R13 is the run whose scripts release 1.2's run R14 builds. In all three
+R13 is the run whose scripts release 1.2's run R14 rebuilt, with the same
+results. In all three
 runs sign-off's gate-level simulation passed every run on the synthesized
 and the final netlist, the scan shift simulation (``make scan-shift``)
 shifted a pattern through all 18 chains of the final netlist, and the

@@ -558,6 +558,19 @@ with extracted parasitics where the record says so.
      - 0
      - 8,941.6 (58.9%)
      - `R13 and R14`_
+   * - R14
+     - ``f05fca6``
+     - 3
+     - release 1.2: ``make signoff`` from a clean clone, 12 threads; the
+       same databases as R13; SIGNOFF PASS, ``--release`` PASS; own checks
+       failed on the decision memories' offset at FF (22.2 ps off)
+     - +1.7
+     - 0
+     - +5.0
+     - 0 at global route
+     - 0
+     - 8,941.6 (58.9%)
+     - `R13 and R14`_
    * - C24
      - ``17a5234``, ``CTS_SHARED_MACRO_DRIVERS=window_macros``
      - 3

@@ -205,4 +205,35 @@ only a clean routed build at the new plan can show it.
 Result of R14
 -------------
 
-R14 is running at ``f05fca6``; its result is added here when it ends.
+R14 started from a fresh clone of ``f05fca6`` with an empty build folder and
+ran from synthesis to the own checks without a stop, in about 3 hours,
+with trials and R13's checks running beside it for part of the time. Its detailed-route, ECO and final databases, DEF, netlist, hand-off
+models and abstract are byte for byte R13's. The SPEF differs only in its
+date line and the GDS only in its structures' dates (9,331,497 records
+compared). Sign-off's figures equal R13's, except the RTL simulation's
+wall time.
+
+Sign-off gave SIGNOFF PASS: 28 checks passed, and ``lock``, ``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record`` were not applicable
+(``rebuilt`` passed 13 of 13 against the committed views). The own checks
+failed on ``clock-skew-fast`` alone, with R13's line above, so ``make
+signoff`` exited with an error. ``signoff run signoff/limequat_srt.toml
+--release -j 8`` then ran in the project's checkout on R14's build, where
+the lock folder is present, and gave SIGNOFF PASS with 30 checks passed
+(``lock`` 2 of 2, ``record`` 22 of 22). It ran beside R14's own sign-off
+run, not after it, to save time. The checkout then differed from
+``f05fca6`` only in documents, records and the ``skew_schedule`` row of
+``signoff/pending``.
+
+Release 1.2 is therefore made from R14 with one target open, the decision
+memories' offset at FF, and the block is not signed off.
+
+.. code-block:: text
+
+   SIGNOFF PASS limequat_srt: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   own checks failed:  clock-skew-fast
+   SIGNOFF PASS limequat_srt: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
+
+Not checked in R14: the bad cases of the abstract and models check (run on
+R13's identical files), CI (run on ``0099f5b``), the reset phase bench and
+the EQ_TAPS comparison, which ``make signoff`` does not run.
