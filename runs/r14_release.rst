@@ -225,6 +225,16 @@ run, not after it, to save time. The checkout then differed from
 ``f05fca6`` only in documents, records and the ``skew_schedule`` row of
 ``signoff/pending``.
 
+Each memory's power in R14's power report (Liberty power at the workload,
+estimates) is 2.658, 2.655, 2.656 and 2.655 mW for the decision memories
+(5.16 mW each with the specification's 2.5 mW), 0.132 mW for the tap store
+(5.13 mW with its 5.0 mW), 5.051 mW for the phase store and 5.065, 5.072,
+5.057 and 5.057 mW for the sample windows, so every single-port memory is at
+least 5 mW and every two-port memory at least 3 mW. The block takes
+75.17 mW at TT, 51.06 mW of it in the memories. The static drop is 2.4074%
+(16.9 mV) on VDD at ``u_window_b1.u_macro`` (7.636, 51.504) and 1.1876%
+(8.31 mV) on VSS at ``clktree_u_gate_second_1_21`` (33.102, 72.9).
+
 Release 1.2 is therefore made from R14 with one target open, the decision
 memories' offset at FF, and the block is not signed off.
 
