@@ -14,8 +14,8 @@ schedule_entry decision_macros \
   -sinks {u_decision_store.u_neighbor0.u_macro/clk u_decision_store.u_neighbor1.u_macro/clk
           u_decision_store.u_previous0.u_macro/clk u_decision_store.u_previous1.u_macro/clk} \
   -path {decision loader and readers to the decision memories' inputs} \
-  -offset -40 \
-  -reason {An early macro clock takes hold delay off every macro input at FF.}
+  -offset -30 \
+  -reason {An early macro clock takes hold delay off every macro input at FF. The group hangs on the decision unit gate's trunk net, the earliest point that the tree offers it, which at FF reaches these pins 17 to 22 ps later than a -40 ps plan asks (runs R13 and R14); -30 ps lies within 20 ps of what that point gives at SS, TT and FF.}
 
 schedule_entry phase_macro \
   -sinks {u_phase.u_macro/wclk u_phase.u_macro/rclk} \
