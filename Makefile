@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: handoff handoff-models handoff-views check-abstract check-abstract-bad eco signoff power-sources own-floorplan own-targets idle-power-final tcl all synth die floorplan place cts postcts groute droute final gds timing check-floorplan early ci-place clean FORCE
+.PHONY: handoff handoff-models handoff-views check-abstract check-abstract-bad eco signoff signoff-design power-sources own-floorplan own-targets idle-power-final tcl all synth die floorplan place cts postcts groute droute final gds timing check-floorplan early ci-place clean FORCE
 all: place timing
 
 # synthesis
@@ -245,8 +245,8 @@ handoff: gds check-abstract $(MODELS)
 # last hand-off, copied only on request, so that sign-off can compare them
 # with a fresh build.
 handoff-views: handoff
-	@mkdir -p views
-	cp $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_*_*_late.lib $(FINAL_DIR)/$(TOP)_*_*_early.lib views/
+	@mkdir -p views/release_1.2
+	cp $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_*_*_late.lib $(FINAL_DIR)/$(TOP)_*_*_early.lib views/release_1.2/
 
 # stream out, with the cells' layouts and the macros' abstracts, which have
 # no layout in the platform
@@ -287,16 +287,25 @@ clock-skew-%: $(FINAL_DB)
 idle-power-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory idle-power DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$(TOP).spef
 
-# Everything from a clean checkout: the flow to GDS, the hand-off views, the
-# project's own checks and the sign-off command, whose figures go to
-# runs/signoff.csv. A failed own check does not stop the others.
+# Everything from a clean checkout: release 1.2 and the ECO of release 1.3,
+# each with its flow to GDS, hand-off views, own checks and sign-off, whose
+# figures go to runs/signoff.csv. A failure in one does not stop the other.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-design || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "make signoff: release 1.2 and release 1.3 $$(test $$status -eq 0 && echo passed || echo 'did not both pass')"; \
+	exit $$status
+
+# One design: the flow to GDS, the hand-off views, the project's own checks
+# and the sign-off command. A failed own check does not stop the others.
 # The own checks run one after another beside the sign-off command, with
 # threads of their own. The hand-off models come first, since sign-off
 # compares them with views/; a failed comparison is listed with the own
 # checks and sign-off still runs.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
 OWN_CHECK_THREADS = 4
-signoff: $(GDS)
+signoff-design: $(GDS)
 	models=""; $(MAKE) --no-print-directory handoff-models || models=" handoff-models"; \
 	rm -f $(LOGS)/own_checks.failed; \
 	{ failed="$$models"; \
@@ -351,3 +360,4 @@ include tb/reset_phase.mk
 include ci.mk
 include sim_checks.mk
 include measure.mk
+include eco.mk

@@ -1,7 +1,8 @@
 Limequat-SRT interface manual
 =============================
 
-This manual gives what is seen at the ports and registers of ``limequat_srt``.
+This manual gives what is seen at the ports and registers of ``limequat_srt``
+in release 1.3.
 The arithmetic behind the detector samples, the sequencer's states and the
 effect of each reset are in the specification.
 
@@ -126,7 +127,8 @@ asserted, holds with its data until ready.
      - out
      - 1
      - hclk
-     - done interrupt, level, high while IRQ_STATUS.DONE and IRQ_ENABLE.DONE
+     - interrupt, level, high while DONE or FAULT is set in both IRQ_STATUS
+       and IRQ_ENABLE
    * - ``test_mode``
      - in
      - 1
@@ -164,8 +166,6 @@ Writes to CMD and TAPCMD are held in at least one wait state (``hreadyout``
 low) until the core has acted on them. A CMD write with neither command bit
 set is held for one wait state and has no effect. Every other transfer
 completes with no wait state. Bits not named in the register table read as 0.
-``irq`` is the AND of the two DONE register bits, so it follows them at the
-same ``hclk`` edge.
 
 Registers
 ---------
@@ -209,11 +209,15 @@ Registers
      - RW1C
      - 0
      - [0] DONE, set when a sector ends
+
+       [1] FAULT (release 1.3), set when a front-end fault ends a sector
    * - 0x018
      - IRQ_ENABLE
      - RW
      - 0
      - [0] DONE
+
+       [1] FAULT (release 1.3)
    * - 0x020
      - BEATS
      - RO
@@ -254,6 +258,25 @@ WRITE = 0 reads the entry into them. The write is held until the access has
 completed. START, ABORT and TAPCMD get ERROR while the core is in reset
 (STATUS.CORE_RESET high), and a command waiting for the core when the core
 reset asserts is answered with ERROR.
+
+Interrupts
+~~~~~~~~~~
+
+IRQ_STATUS.DONE is set at the end of every sector. IRQ_STATUS.FAULT is set at
+the same ``hclk`` edge when a front-end fault ended the sector, which is cause
+2, 3, 4 or 5 (capture FIFO overflow, ``adc_rst_n``, late start or capture
+gap). Causes 0, 1, 6 and 7 leave FAULT as it was. Each bit stays set until
+software writes 1 to it, and a write clears only the bits written with 1.
+``irq`` is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE, and it
+follows these bits at the same ``hclk`` edge.
+
+Apart from such a write, only ``hresetn`` clears the two bits. A sector that
+``hresetn`` aborts ends with cause 7, which sets DONE alone once the AHB side
+is out of reset. A core reset ends an active sector with cause 6, which sets
+DONE and leaves FAULT as it was, and an ADC reset ends it with cause 3, which
+sets both. ``hresetn`` and ``adc_rst_n`` abort a sector only until it leaves
+the sequencer's RUN state. A sector that has already taken its last beat or
+been aborted keeps its recorded cause, and FAULT follows that cause.
 
 Between sectors
 ---------------
@@ -334,3 +357,10 @@ Where requests meet
        effect, and the sector ends with cause 0.
    * - Core reset and a waiting command
      - The command gets ERROR, and the sector, if any, ends with cause 6.
+   * - End of a sector and a write of 1 to IRQ_STATUS.DONE or FAULT at the
+       same ``hclk`` edge
+     - The set has priority, so a bit that the end of the sector sets stays
+       set. A bit that it does not set is cleared by the write.
+   * - Write of 1 to both IRQ_STATUS bits
+     - Both bits are cleared at the same edge, except a bit that the end of a
+       sector sets at that edge.

@@ -494,42 +494,57 @@ write completes, and the front end holds ``adc_valid`` low until then.
 Abort and status
 ~~~~~~~~~~~~~~~~
 
-A sector ends with one of these causes, reported in STATUS.CAUSE:
+A sector ends with one of these causes, reported in STATUS.CAUSE. Every
+cause sets IRQ_STATUS.DONE. The front-end faults (causes 2 to 5) also set
+IRQ_STATUS.FAULT at the same ``hclk`` edge, and the other causes keep it as
+it was.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 10 30 40 20
 
    * - Code
      - Cause
      - Output
+     - IRQ_STATUS.FAULT
    * - 0
      - complete
      - ``L/2`` beats, the last with ``det_last``
+     - kept
    * - 1
      - software abort (CMD.ABORT)
      - closing beat
+     - kept
    * - 2
      - capture FIFO overflow
      - closing beat
+     - set
    * - 3
      - ``adc_rst_n`` asserted
      - closing beat
+     - set
    * - 4
      - late start
      - closing beat
+     - set
    * - 5
      - capture gap
      - closing beat
+     - set
    * - 6
      - ``core_rst_n`` asserted
      - ``det_valid`` falls, no closing beat
+     - kept
    * - 7
      - ``hresetn`` asserted
      - closing beat
+     - kept
 
 When several causes arrive in the same cycle, the first of 7, 3, 2, 4, 5, 1
-is reported. A sector started while ``adc_rst_n`` is asserted ends at once
+is reported. The sequencer takes an abort only in LOAD, ARM or RUN, and keeps
+the first cause that it takes. A reset or fault that arrives once the sector
+has left RUN (in FLUSH, WRITEBACK or REPORT) leaves the recorded cause as it
+is, and the sector's status sets IRQ_STATUS.FAULT by that cause. A sector started while ``adc_rst_n`` is asserted ends at once
 with cause 3. On an abort other than a core reset, a beat already on offer stays on offer
 until the detector takes it, as the valid/ready rule requires. The beats
 behind it are dropped, and one closing beat with ``det_data = 0`` and
@@ -584,19 +599,23 @@ What a reset of one domain alone does:
        cycle the reset asserts, and no transfer completes into the core while
        it is in reset. The register file keeps its contents and reports
        STATUS.CORE_RESET. For an active sector it clears STATUS.BUSY, sets
-       STATUS.CAUSE to 6 and sets IRQ_STATUS.DONE, and it answers START,
-       ABORT and TAPCMD with ERROR. The decision arrays and the tap store keep
-       their contents, but the loaded marks are cleared.
+       STATUS.CAUSE to 6 and sets IRQ_STATUS.DONE, leaving IRQ_STATUS.FAULT
+       as it was, and it answers START, ABORT and TAPCMD with ERROR. The
+       decision arrays and the tap store keep their contents, but the loaded
+       marks are cleared.
      - ``dec_ready`` rises at the second ``core_clk`` rising edge after
        ``core_rst_n`` rises. A decision word offered in that cycle is taken.
    * - ``adc_rst_n``
-     - Flushes the capture FIFO and the capture arm. An active sector is
-       aborted with cause 3.
+     - Flushes the capture FIFO and the capture arm. A sector in LOAD, ARM
+       or RUN is aborted with cause 3, and its status sets IRQ_STATUS.DONE
+       and IRQ_STATUS.FAULT.
      - The capture takes samples again after the next arm.
    * - ``hresetn``
-     - Returns the register file to its reset values and aborts an active
-       sector with cause 7, which is readable in STATUS once the AHB side is
-       out of reset. The decision arrays and the tap store keep their contents.
+     - Returns the register file to its reset values, with both IRQ_STATUS
+       bits at 0, and aborts a sector in LOAD, ARM or RUN with cause 7. Once the AHB side
+       is out of reset, the sector's status shows cause 7 in STATUS and sets
+       IRQ_STATUS.DONE but not FAULT. The decision arrays and the tap store
+       keep their contents.
      - ``hreadyout`` is high in reset. The register file takes a transfer
        whose address phase is at or after the second ``hclk`` rising edge
        after ``hresetn`` rises. An earlier transfer is ignored (a write has no

@@ -32,13 +32,13 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
-# hand-off views kept for integration, written by make handoff-views
+# release 1.2 hand-off views, written by make handoff-views
 [[rebuilt]]
-committed = "views/limequat_srt.lef"
+committed = "views/release_1.2/limequat_srt.lef"
 built = "build/final/limequat_srt.lef"
 
 [[rebuilt]]
-committed = "views/limequat_srt_*_*.lib"
+committed = "views/release_1.2/limequat_srt_*_*.lib"
 built = "build/final/limequat_srt_*_*.lib"
 
 [[inserted]]

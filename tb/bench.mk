@@ -1,17 +1,17 @@
 BENCH_TOP := limequat_srt_tb
-BENCH_SOURCES := tb/limequat_srt_tb.sv
 BENCH_DIR := build/bench
 BENCH_EQ_DIR := build/bench_eq
 BENCH_THREADS := 4
 BENCH_PERIOD := 0.889
 
 # runs from design.json, named as signoff names them ("+test=stalls +seed=2" is test=stalls,seed=2)
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" +", ",").lstrip("+") for run in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" +", ",").lstrip("+") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_EQ_RUNS = $(filter test=workload% test=backpressure%,$(BENCH_RUNS))
 BENCH_EQ_TAPS := 3 4 6
 
-# design files from design.json, then the memory models and the kit's clock-gate cell
-BENCH_RTL = $(shell python3 -c 'import json, os; print(" ".join(os.path.expandvars(f) for f in json.load(open("design.json"))["files"]))' 2>/dev/null)
+# design and bench files from design.json, then the memory models and the kit's clock-gate cell
+BENCH_RTL = $(shell python3 -c 'import json, os; print(" ".join(os.path.expandvars(f) for f in json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+BENCH_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_MODELS = $(filter-out $(BENCH_RTL),$(wildcard rtl/models/*.sv)) \
                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
