@@ -134,8 +134,10 @@ DROUTE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS DROUTE_END_ITERATION FILL_CELLS
 $(STAMPS)/droute: $(GROUTE_DB) FORCE
 	$(call stamp,$(GROUTE_DB) flow/droute.tcl,$(DROUTE_SETTINGS))
 
-droute: $(DROUTE_DB)
-$(DROUTE_DB): $(STAMPS)/droute
+# The ECO of a later release gives its own routed database as DROUTE_DB,
+# which this rule then leaves alone.
+droute: $(BUILD_DIR)/droute/$(TOP).odb
+$(BUILD_DIR)/droute/$(TOP).odb: $(STAMPS)/droute
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/droute.tcl > $(LOGS)/droute.log
 

@@ -70,7 +70,7 @@ $(ECO_FUNCTION_DB): $(ECO_BUILD)/stamps/function
 # settings are the release's, and the routed database that they start from
 # is the functional change's.
 ECO_SIGNOFF_CONFIG = signoff/limequat_srt_fault_irq.toml
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FUNCTION_DB) BUILD_DIR=$(ECO_BUILD) DROUTE_DB=$(ECO_FUNCTION_DB) \
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) DROUTE_DB=$(ECO_FUNCTION_DB) \
   DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SKEW_DOCUMENT=$(ECO_BUILD)/reports/skew_schedule.rst
 
 .PHONY: eco-function eco-rounds eco-final eco-handoff eco-handoff-views eco-signoff

@@ -382,6 +382,79 @@ against the RTL. Figures are at SS unless a corner is named.
        ``signoff/pending``.
      - ``make clock-skew-fast`` on run R13, which fails.
 
+Release 1.3 change review
+-------------------------
+
+The fault interrupt of release 1.3 and its ECO plan were read against the
+interface manual and the specification by a reviewer who had no part in
+them, with a short simulation of the patched register file and sign-off's
+crossings and frozen checks on the first ECO database (trial E1). The
+testbench's author raised the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The ECO removes the 18 cells of the old ``irq`` and ``hrdata[1]``
+       logic, which the frozen placement counts, but the configuration
+       excepted only the two new flops. The frozen check failed with
+       18 removed cells.
+     - minor
+     - The removed cells are listed under the exceptions, with their
+       reason.
+     - Sign-off's frozen check on trial E1.
+   * - H2
+     - The new FAULT flop on ``hclk`` reads bits 2 and 1 of the host
+       bridge's status cause, which is on ``core_clk``, and the qualified
+       crossing of the cause did not name it. The crossings check failed
+       with two crossings without an entry.
+     - minor
+     - The flop is added to the crossing's destinations in the release 1.3
+       configuration. It takes the cause on the synchronized status toggle,
+       as the cause register does.
+     - Sign-off's crossings check on trial E1.
+   * - H3
+     - An overflow in RUN records cause 2, and the sequencer goes to FLUSH.
+       An ``hresetn`` pulse while the closing beat is held back leaves the
+       cause at 2, and IRQ_STATUS reads 0x3 afterwards. The specification
+       said that ``hresetn`` aborts an active sector with cause 7.
+     - minor
+     - The specification and the interface manual now say that
+       ``hresetn`` and ``adc_rst_n`` abort a sector only in LOAD, ARM or
+       RUN, and that a later reset leaves the recorded cause, which FAULT
+       follows. The RTL is unchanged from release 1.2 there.
+     - Documents only. No bench case holds a reset back to FLUSH.
+   * - H4
+     - A sector with write-back takes its last beat and enters WRITEBACK.
+       An ADC reset there ends the sector with cause 0 and IRQ_STATUS 0x1,
+       while the interface manual said that an ADC reset ends an active
+       sector with cause 3 and sets both bits.
+     - minor
+     - As H3.
+     - Documents only. No bench case resets the ADC side in WRITEBACK.
+   * - H5
+     - A status with cause 2 to 5 that is still crossing to ``hclk`` when
+       the core reset asserts is dropped, and the sector ends with cause 6
+       without FAULT. The documents did not say so.
+     - note
+     - The interface manual says so. The behaviour is release 1.2's, where
+       STATUS.CAUSE shows 6 in the same case.
+     - Documents only.
+
+The reviewer also worked these cases through and found them correct: every
+cause 0 to 7, a clear meeting a set of either bit at one edge, a write of 1
+to both bits, a status that waits for a held CMD write, each reset alone,
+the reset values and the read-back of both registers, and the endpoint list
+of the ECO. It notes that the ECO's repair rounds lock no release cell, so
+a repair round would move release cells and fail the frozen placement. No
+round was needed in trial E1.
+
 Results at release 1.0
 ----------------------
 

@@ -274,7 +274,9 @@ Apart from such a write, only ``hresetn`` clears the two bits. A sector that
 ``hresetn`` aborts ends with cause 7, which sets DONE alone once the AHB side
 is out of reset. A core reset ends an active sector with cause 6, which sets
 DONE and leaves FAULT as it was, and an ADC reset ends it with cause 3, which
-sets both. ``hresetn`` and ``adc_rst_n`` abort a sector only until it leaves
+sets both. A status that is still on its way to ``hclk`` when the core reset
+asserts is dropped, so such a sector also ends with cause 6 and FAULT is not
+set. ``hresetn`` and ``adc_rst_n`` abort a sector only until it leaves
 the sequencer's RUN state. A sector that has already taken its last beat or
 been aborted keeps its recorded cause, and FAULT follows that cause.
 
