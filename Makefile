@@ -315,7 +315,7 @@ signoff-design: $(GDS)
 	    $(MAKE) --no-print-directory $$check THREADS=$(OWN_CHECK_THREADS) RESET_NETLIST=$(FINAL_DIR)/$(TOP).v \
 	      || failed="$$failed $$check"; \
 	  done; \
-	  echo "$${failed:- none}" > $(LOGS)/own_checks.failed; } > $(LOGS)/own_checks.log 2>&1 & \
+	  echo "$${failed:-none}" > $(LOGS)/own_checks.failed; } > $(LOGS)/own_checks.log 2>&1 & \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	wait; \
 	cat $(LOGS)/own_checks.log; \

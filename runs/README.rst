@@ -596,6 +596,21 @@ with extracted parasitics where the record says so.
      -
      - `R13 and R14`_
 
+   * - E1
+     - ``b0ded3b``, release 1.3 patch
+     - 3
+     - the fault interrupt as an ECO on R14's final database, 3 threads, in
+       steps; 86 cells added, 18 removed, 0 moved, 232 nets rerouted; no
+       repair round; SIGNOFF PASS on the release 1.3 configuration, every
+       own check passed
+     - +1.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,947.7 (58.9%)
+     - `E1`_
+
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
@@ -620,6 +635,7 @@ with extracted parasitics where the record says so.
 .. _F10 power and IR: f10_power_ir.rst
 .. _R12: r12_release.rst
 .. _R13 and R14: r14_release.rst
+.. _E1: e1_fault_irq.rst
 
 Project checks seen to fail
 ---------------------------

@@ -1,0 +1,119 @@
+Trial E1: the release 1.3 fault interrupt on run R14's database
+================================================================
+
+E1 applied the release 1.3 change to the final database of run R14 (release
+1.2), in ``build/fault_irq`` of R14's build folder, at 3 threads for every
+OpenROAD session and sign-off and 2 for the own checks. The scripts are
+those of commit ``b0ded3b`` with the own-check status fix of the next
+commit. It ran in steps (``make eco-function``, ``eco-handoff``,
+``eco-handoff-views`` and ``eco-signoff``), each with the release's final
+database held as built (``make -o``), because that build's clock-tree stamp
+predates the decision memories' new plan. Run R15 rebuilt the same database
+byte for byte from that plan. Figures that involve a memory are estimates on
+the typical-only views.
+
+The change
+----------
+
+``flow/eco_cones.py`` found 84 cells with 42 leaves in the cones of the four
+changed endpoints of the patched netlist (``irq``, ``hrdata[1]`` and the two
+new flops). ``flow/eco_function.tcl`` added them and the two flops, removed
+the 18 cells of the old ``irq`` and ``hrdata[1]`` logic, placed the new
+cells with every release cell locked and routed 150 nets again in 14
+minutes, with no router marker:
+
+.. code-block:: text
+
+   added    86
+   flops    2   u_register_file.fault_flag_reg  u_register_file.fault_enable_reg
+   removed  18  _086209_ _082480_ _082479_ ...
+   changed  150
+   markers  0
+
+Round 0 of the release's ECO stage met every check, so no repair round ran
+and the stage passed the routed database on unchanged. The block has no
+spare cells, so this is not a metal-only change.
+
+Timing before and after
+-----------------------
+
+Worst slack in ps from the ECO stage's checks, on each database's own
+extraction. Before is run R14 (its round 2), after is E1 (its round 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func SS
+     - +1.7
+     - +1.7
+     - +16.8
+     - +16.8
+   * - func TT
+     - +104.9
+     - +103.9
+     - +10.4
+     - +10.1
+   * - func FF
+     - +154.3
+     - +154.3
+     - +5.0
+     - +5.0
+   * - shift SS
+     - +3,435.4
+     - +3,435.4
+     - +16.8
+     - +16.8
+   * - shift TT
+     - +3,581.5
+     - +3,581.4
+     - +10.4
+     - +10.1
+   * - shift FF
+     - +3,659.5
+     - +3,659.5
+     - +5.0
+     - +5.0
+
+The 1.0 ps at TT is on R14's worst path, from the capture FIFO to the window
+writer, far from the register file, on nets that the router took up again
+around the new cells.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/limequat_srt_fault_irq.toml --record -j 3`` gave
+SIGNOFF PASS, 30 checks passed (antenna, levels, faults and record not
+applicable). The frozen check passed with 86 cells added, 18 removed, 0
+resized, 0 moved and 232 nets rerouted, against targets of 150, 0 and 400
+for added, moved and rerouted. The equivalence check against the patched
+netlist and the RTL check against the patched RTL passed, so the four
+endpoints were all that changed. The bench passed 12 of 12 runs on the
+patched RTL, the fault interrupt's cases in the ``registers`` run, and
+gate-level simulation 24 of 24. Mutants left the three survivors of release
+1.2. Power was 75.18 mW and the IR drop 2.41% on VDD.
+
+Every own check passed on the ECO database: floorplan 79 of 79, scan 18 of
+18 with chain 17 at 355 flops, reset check 3,824 samples with none unknown,
+clock gating 97.6%, SLVT 17.8%, hold buffers 1.95%, idle power 4.1%, and
+the clock check at SS, TT and FF. Its offsets at FF are the release's, the
+decision memories at -17.8 ps against -30 ps planned (off by 12.2 ps).
+
+``make signoff`` reported an error although sign-off passed and no own
+check failed, because the own checks' status file read " none" with a
+leading space. The next commit writes "none".
+
+Not run or not checked
+----------------------
+
+- E1 is a trial in steps on R14's build, not a clean ``make signoff`` of a
+  release commit. Release 1.3's own run is still to be made.
+- The repair rounds lock no release cell, so a round that repaired
+  something would move release cells and fail the frozen placement. None
+  ran here.
+- The directed cases do not hold a reset back until the sector has left
+  RUN (design review rows H3 and H4).
