@@ -39,6 +39,29 @@ that area (``make own-targets``), against 62,758 cells and 1.85% in F10.
 
 Release 1.2's state is given in the README.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's final database with the front-end fault
+interrupt added as an ECO (the release 1.3 engineering change document).
+IRQ_STATUS and IRQ_ENABLE gain bit 1, FAULT, and ``irq`` is raised for
+either bit and its enable (the interface manual, Registers). Pins, pin
+order, outline, power grid and clock tree are release 1.2's, and every
+release 1.2 cell keeps its place. The change added 86 cells and removed 18
+in the register file on the south edge, and two new flops on ``hclk`` joined
+scan chain 17, which now has 355 flops. ``views/`` holds release 1.3's
+abstract and Liberty models, and ``views/release_1.2/`` those of release
+1.2. In trial E1 (release 1.3's change on run R14's database) the block's
+timing at ``irq`` and ``hrdata[1]`` met the 2.2 ns budgets, and every model
+passed the comparison with the block's timing with a worst difference of
+0.0 ps. Release 1.3's figures elsewhere in these notes equal release 1.2's
+except setup at TT (103.9 ps for 104.9 ps) and hold at TT (10.1 ps for
+10.4 ps).
+
+Software that uses the FAULT interrupt sets IRQ_ENABLE.FAULT, and on
+``irq`` reads IRQ_STATUS, clears the bits that it read by writing them back,
+and reads STATUS.CAUSE only when FAULT was set.
+
 Pins
 ----
 
@@ -568,8 +591,9 @@ Hand-off views
 ``make final``, ``make gds`` and ``make handoff-models``, and runs ``make
 check-abstract`` on the abstract. ``make handoff`` makes the same views and
 checks without sign-off. ``make handoff-views`` copies the abstract and the
-Liberty models into ``views/``, which holds those of R13, and sign-off
-compares them with each new build.
+Liberty models into ``views/release_1.2/``, which holds those of R13, and
+sign-off compares them with each new build. ``make eco-handoff-views``
+copies release 1.3's into ``views/``.
 
 The abstract check holds the signal pins to their edges and layers, the
 supply pins to M9 with no obstruction over them, and every wire of the block

@@ -126,6 +126,74 @@ The lines and branches that no run reaches are these:
 - The tap store's idle state clocked with no request (``tap_store.sv``, line
   43), since its clock gate opens only on a request.
 
+Release 1.3
+-----------
+
+Release 1.3 adds IRQ_STATUS.FAULT and IRQ_ENABLE.FAULT as an ECO, so its
+bench is the release 1.2 bench with ``eco/fault_irq/bench.patch`` applied,
+and it runs on the patched RTL and on the ECO's netlists through the
+release 1.3 sign-off configuration. The patch was written from the change's
+description in the interface manual by an author other than the RTL's. It
+changes the existing checks as follows:
+
+- IRQ_ENABLE keeps two bits, and reads 0x3 after all ones are written.
+- At every end of a sector IRQ_STATUS must read 0x3 after causes 2 to 5 and
+  0x1 after the others, ``irq`` must follow both bits and both enables, and
+  a write of 0x1 must clear DONE alone and a write of 0x2 FAULT alone.
+- A monitor compares ``irq`` with every IRQ_STATUS read and enable.
+
+The directed cases of the new bits run at the end of the ``registers`` run,
+after an ``hresetn`` pulse, so that the run count stays at 12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What it checks
+   * - Reset values and fields
+     - both registers at 0 after reset, each enable bit alone, a write of
+       ones to IRQ_STATUS with both bits clear
+   * - Causes 0, 1, 4 and 5
+     - a complete sector and an abort leave FAULT clear and ``irq`` low
+       with only the FAULT enable, a late start and a capture gap set both
+       bits and raise ``irq``
+   * - Cause 2
+     - an overflow from 2,500 cycles of ``det_ready`` held low sets both
+       bits
+   * - ``adc_rst_n`` alone
+     - in mid-sector and at START, both bits set, a write of 0x2 in the
+       first cycle after the reset clears FAULT alone, and with no sector
+       nothing changes
+   * - ``core_rst_n`` alone
+     - in mid-sector twice, cause 6 sets DONE and keeps FAULT clear or set
+       as it was, with a read and a write in the first cycle after the
+       reset
+   * - ``hresetn`` alone
+     - in mid-sector with FAULT set, ``irq`` low in reset, both bits and
+       enables at 0 afterwards, a write in the first cycle ignored, and the
+       sector's cause 7 sets DONE alone; idle with both bits set, the same
+   * - Persistence and clears
+     - FAULT stays through a later complete sector and a later abort, and
+       writes of 0, 0x1, 0x2 and 0x3 clear exactly their bits
+   * - ``irq`` against both bits
+     - every IRQ_ENABLE value at each IRQ_STATUS value
+   * - A clear meeting a set
+     - the status held back and released from 3 edges before to 6 edges
+       after a write, for FAULT against FAULT, DONE against DONE, and a
+       FAULT clear at a DONE-only set, each checked against the relative
+       timing that ``irq`` shows. A sweep that never meets the edge exactly
+       fails.
+
+The patch's author ran 21 mutants of the patched register file, among them
+FAULT set on cause 6 or 7, a clear that beats a set, ``irq`` without the
+FAULT enable, and clears that reach the other bit. The bench caught every
+one. In trial E1 sign-off's bench passed 15 of 15 items, gate-level
+simulation 24 of 24, coverage and mutants passed with release 1.2's three
+survivors, and the equivalence and RTL checks passed on the ECO netlist.
+The bench holds no reset back until a sector has left RUN (design review
+rows H3 and H4).
+
 Mutant survivors
 ----------------
 

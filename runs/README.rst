@@ -596,6 +596,20 @@ with extracted parasitics where the record says so.
      -
      - `R13 and R14`_
 
+   * - R15
+     - ``9310c74``
+     - 3
+     - release 1.2.1: ``make signoff`` from a clean clone, 12 threads; the
+       same databases as R14; SIGNOFF PASS, ``--release`` PASS; every own
+       check passed, the decision memories 12.2 ps from the -30 ps plan at
+       FF
+     - +1.7
+     - 0
+     - +5.0
+     - 0 at global route
+     - 0
+     - 8,941.6 (58.9%)
+     - `R15`_
    * - E1
      - ``b0ded3b``, release 1.3 patch
      - 3
@@ -635,6 +649,7 @@ with extracted parasitics where the record says so.
 .. _F10 power and IR: f10_power_ir.rst
 .. _R12: r12_release.rst
 .. _R13 and R14: r14_release.rst
+.. _R15: r15_release.rst
 .. _E1: e1_fault_irq.rst
 
 Project checks seen to fail
