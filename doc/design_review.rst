@@ -391,7 +391,7 @@ The fault interrupt of release 1.3 and its ECO plan were read against the
 interface manual and the specification by a reviewer who had no part in
 them, with a short simulation of the patched register file and sign-off's
 crossings and frozen checks on the first ECO database (trial E1). The
-testbench's author raised the last row.
+testbench's authors raised rows H5 and H6.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +431,9 @@ testbench's author raised the last row.
        ``hresetn`` and ``adc_rst_n`` abort a sector only in LOAD, ARM or
        RUN, and that a later reset leaves the recorded cause, which FAULT
        follows. The RTL is unchanged from release 1.2 there.
-     - Documents only. No bench case holds a reset back to FLUSH.
+     - The ``registers`` run of the release 1.3 bench: ``hresetn`` with
+       the closing beat held in FLUSH after a late start and after an
+       overflow, each expecting its own cause and IRQ_STATUS 0x3.
    * - H4
      - A sector with write-back takes its last beat and enters WRITEBACK.
        An ADC reset there ends the sector with cause 0 and IRQ_STATUS 0x1,
@@ -439,7 +441,9 @@ testbench's author raised the last row.
        sector with cause 3 and sets both bits.
      - minor
      - As H3.
-     - Documents only. No bench case resets the ADC side in WRITEBACK.
+     - The ``registers`` run of the release 1.3 bench: ``adc_rst_n`` 0 to 3
+       cycles after the last beat of a write-back sector, expecting cause 0,
+       IRQ_STATUS 0x1 and the merged taps.
    * - H5
      - A status with cause 2 to 5 that is still crossing to ``hclk`` when
        the core reset asserts is dropped, and the sector ends with cause 6
@@ -448,6 +452,21 @@ testbench's author raised the last row.
      - The interface manual says so. The behaviour is release 1.2's, where
        STATUS.CAUSE shows 6 in the same case.
      - Documents only.
+
+   * - H6
+     - A write-back sector's status reaches ``hclk`` in the cycle that
+       ``hresetn`` asserts. The register file sets DONE, the reset clears
+       it, and the status is taken again once the AHB side is out of
+       reset, so the sector's end is signalled before and after the reset.
+       One ``hclk`` edge of 40 swept gave this. The documents did not say
+       what ``hresetn`` does to a status on its way.
+     - note
+     - The interface manual says that such a status is reported after the
+       reset, and in this one cycle before it as well. The behaviour is
+       release 1.2's.
+     - A sweep of ``hresetn`` over 40 edges after the last beat, run once
+       on a scratch copy of the bench and not kept, because it asserts
+       nothing that the documents fix.
 
 The reviewer also worked these cases through and found them correct: every
 cause 0 to 7, a clear meeting a set of either bit at one edge, a write of 1

@@ -278,7 +278,11 @@ sets both. A status that is still on its way to ``hclk`` when the core reset
 asserts is dropped, so such a sector also ends with cause 6 and FAULT is not
 set. ``hresetn`` and ``adc_rst_n`` abort a sector only until it leaves
 the sequencer's RUN state. A sector that has already taken its last beat or
-been aborted keeps its recorded cause, and FAULT follows that cause.
+been aborted keeps its recorded cause, and FAULT follows that cause. Its
+status is reported once the AHB side is out of reset, unless the register
+file took it before ``hresetn`` asserted, in which case the reset clears it.
+A status that arrives in the cycle that ``hresetn`` asserts is reported
+both before and after the reset.
 
 Between sectors
 ---------------

@@ -184,6 +184,12 @@ after an ``hresetn`` pulse, so that the run count stays at 12:
        FAULT clear at a DONE-only set, each checked against the relative
        timing that ``irq`` shows. A sweep that never meets the edge exactly
        fails.
+   * - A reset after RUN
+     - ``hresetn`` with the closing beat held in FLUSH after a late start
+       and after an overflow keeps the first cause and sets both bits, and a
+       write in the first cycle after the reset is ignored; ``adc_rst_n``
+       0 to 3 cycles after the last beat of a write-back sector keeps
+       cause 0, sets DONE alone and leaves the write-back merged
 
 The patch's author ran 21 mutants of the patched register file, among them
 FAULT set on cause 6 or 7, a clear that beats a set, ``irq`` without the
@@ -191,8 +197,13 @@ FAULT enable, and clears that reach the other bit. The bench caught every
 one. In trial E1 sign-off's bench passed 15 of 15 items, gate-level
 simulation 24 of 24, coverage and mutants passed with release 1.2's three
 survivors, and the equivalence and RTL checks passed on the ECO netlist.
-The bench holds no reset back until a sector has left RUN (design review
-rows H3 and H4).
+The reset-after-RUN cases were added after trial E1 and ran on the
+patched RTL only in the bench's own ``make bench``. Their bad inputs, on
+scratch copies of the RTL, were an ``hresetn`` that records cause 7 in
+FLUSH or sends the report at once, a register file on the raw ``hresetn``,
+and an ADC reset that records cause 3 or drops the write-back in WRITEBACK,
+and the cases caught each. An ADC reset in REPORT that records cause 3
+cannot reach a port, because the host bridge has taken the cause by then.
 
 Mutant survivors
 ----------------

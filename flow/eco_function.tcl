@@ -11,10 +11,6 @@ set prefix $::env(ECO_PREFIX)
 
 source flow/eco_nets.tcl
 set before [net_snapshot $block]
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [$inst getPlacementStatus]
-}
 remove_fillers
 global_route -start_incremental
 

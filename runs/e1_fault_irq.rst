@@ -115,5 +115,6 @@ Not run or not checked
 - The repair rounds lock no release cell, so a round that repaired
   something would move release cells and fail the frozen placement. None
   ran here.
-- The directed cases do not hold a reset back until the sector has left
-  RUN (design review rows H3 and H4).
+- The directed cases held no reset back until the sector had left RUN
+  (design review rows H3 and H4). Those cases were added to the bench
+  patch after E1.

@@ -129,7 +129,7 @@
      bus_write(ADDR_IRQ_ENABLE, 32'h0);
      check_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
      for (int i = 0; i < 8; i++)
-@@ -2002,6 +2021,452 @@
+@@ -2002,6 +2021,561 @@
      end
    endtask
  
@@ -359,6 +359,76 @@
 +    meet_after = 0;
 +  endtask
 +
++  // closing beat on offer and held
++  task automatic wait_closing_held(input string what);
++    int limit;
++    limit = 0;
++    forever begin
++      @(posedge core_clk);
++      #SKEW;
++      if (det_valid)
++        break;
++      limit++;
++      if (limit > 8000) begin
++        report_error({what, ": no closing beat on offer"});
++        finish_run();
++      end
++    end
++    if (det_data !== 16'h0000 || det_last !== 1'b1)
++      report_error($sformatf("%s: det_data 0x%04h det_last %0d on offer after %0d beats, expected the closing beat", what,
++                             det_data, det_last, beat_index));
++  endtask
++
++  // The fault has already ended RUN, so hresetn must leave its cause and FAULT must follow it.
++  task automatic host_reset_closing_held(input int cause, input logic [1:0] enable, input string what);
++    @(posedge hclk);
++    #0.9 hresetn = 1'b0;
++    repeat (4) @(posedge hclk);
++    #1.3 hresetn = 1'b1;
++
++    // first transfer after the release ignored
++    access_next_cycle(1'b1, ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_FAULT, 32'h0, 1'b0,
++                      {what, ", IRQ_ENABLE write in the first hclk cycle after hresetn rose"});
++    check_register(ADDR_IRQ_ENABLE, 32'h0, {what, ", IRQ_ENABLE after hresetn"});
++    check_register(ADDR_IRQ_STATUS, 32'h0, {what, ", IRQ_STATUS after hresetn with the closing beat still held"});
++    bus_write(ADDR_IRQ_ENABLE, 32'(enable));
++
++    // closing beat taken
++    ready_stop = 1'b0;
++    wait_output_closed();
++    check_end(cause, beat_index, 1'b0, enable[0]);
++  endtask
++
++  // adc_rst_n after the last beat
++  task automatic adc_reset_after_last_beat(input int edges);
++    string what;
++    what = $sformatf("adc_rst_n %0d core_clk edges after the last beat of %s", edges, case_name);
++    write_tap_entry(case_entry, case_taps);
++    bus_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_FAULT);
++    open_output(1'b0);
++    start_sector(1'b1);
++    start_samples(-1, 0);
++    wait (last_taken || !output_open);
++    if (!last_taken) begin
++      report_error({what, ": the sector ended without its last beat"});
++      finish_run();
++    end
++    repeat (edges) @(posedge core_clk);
++    #SKEW;
++    sample_stop = 1'b1;
++    adc_rst_n = 1'b0;
++    if (irq !== 1'b0)
++      report_error({what, ": irq already high, so the status was not still on its way"});
++    repeat (8) @(posedge adc_clk);
++    @(posedge hclk);
++    #1.3 adc_rst_n = 1'b1;
++    access_next_cycle(1'b1, ADDR_IRQ_ENABLE, IRQ_DONE, 32'h0, 1'b1,
++                      {what, ", IRQ_ENABLE write in the first hclk cycle after adc_rst_n rose"});
++    wait_samples_done();
++    check_end(CAUSE_COMPLETE, case_beats, 1'b1, 1'b1);
++    check_tap_entry(case_entry, merged_taps(case_taps, case_adapted), {what, ", entry after the write-back"});
++  endtask
++
 +  localparam int SWEEP_FIRST = -3;
 +  localparam int SWEEP_LAST = 6;
 +
@@ -577,12 +647,51 @@
 +    bus_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_FAULT);
 +    start_aborted_sector(1'b1, 1'b1, -1);
 +    expect_closing(CAUSE_OVERFLOW);
++
++    // hresetn after a late start, closing beat held
++    bus_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_FAULT);
++    ready_mode = READY_HIGH;
++    ready_stop_at = 0;
++    ready_stop = 1'b1;
++    @(posedge adc_clk);
++    #SKEW;
++    adc_valid = 1'b1;
++    open_output(1'b1);
++    start_sector(1'b0);
++    wait_closing_held("late start");
++    host_reset_closing_held(CAUSE_LATE_START, IRQ_FAULT, "hresetn with the closing beat of a late start held");
++    @(posedge adc_clk);
++    #SKEW;
++    adc_valid = 1'b0;
++    repeat (4) @(posedge adc_clk);
++
++    // hresetn after an overflow, closing beat held
++    write_sector_registers();
++    hold_at_beat = 200;
++    hold_cycles = 2500;
++    hold_armed = 1'b1;
++    ready_stop_at = 201;
++    ready_stop = 1'b1;
++    start_aborted_sector(1'b0, 1'b0, -1);
++    wait_beats(201);
++    wait_closing_held("overflow");
++    host_reset_closing_held(CAUSE_OVERFLOW, IRQ_DONE, "hresetn with the closing beat of an overflow held");
++    wait_samples_done();
++
++    // The last beat has ended RUN, so adc_rst_n from 0 to 3 core_clk edges after it must leave cause 0 and the
++    // write-back. The sweep meets the write-back and the report.
++    load_case("writeback_short");
++    load_case_arrays(0);
++    write_sector_registers();
++    ready_mode = READY_RANDOM;
++    for (int edges = 0; edges < 4; edges++)
++      adc_reset_after_last_beat(edges);
 +  endtask
 +
    // main
    initial begin
      #0.01;
-@@ -2014,12 +2479,23 @@
+@@ -2014,12 +2588,23 @@
        "reset_core": test_reset_core();
        "reset_adc": test_reset_adc();
        "reset_host": test_reset_host();
