@@ -197,8 +197,12 @@ FAULT enable, and clears that reach the other bit. The bench caught every
 one. In trial E1 sign-off's bench passed 15 of 15 items, gate-level
 simulation 24 of 24, coverage and mutants passed with release 1.2's three
 survivors, and the equivalence and RTL checks passed on the ECO netlist.
-The reset-after-RUN cases were added after trial E1 and ran on the
-patched RTL only in the bench's own ``make bench``. Their bad inputs, on
+The reset-after-RUN cases were added after trial E1. With them,
+sign-off's bench passed 15 of 15 items on the patched RTL, gate-level
+simulation 24 of 24 on E1's synthesized and final netlists, and coverage
+and mutants passed with the same three survivors (``signoff run`` of the
+release 1.3 configuration with ``--only design,bench,gatesim,coverage,mutants``
+on E1's build). Their bad inputs, on
 scratch copies of the RTL, were an ``hresetn`` that records cause 7 in
 FLUSH or sends the report at once, a register file on the raw ``hresetn``,
 and an ADC reset that records cause 3 or drops the write-back in WRITEBACK,
