@@ -624,6 +624,18 @@ with extracted parasitics where the record says so.
      - 0
      - 8,947.7 (58.9%)
      - `E1`_
+   * - E2
+     - ``8e2d346``, release 1.3 patch
+     - 3
+     - ``make eco-signoff THREADS=12`` on R15's build, empty ECO folder;
+       the same databases as E1; SIGNOFF PASS, every own check passed
+     - +1.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,947.7 (58.9%)
+     - `E1`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst

@@ -1,5 +1,5 @@
-Trial E1: the release 1.3 fault interrupt on run R14's database
-================================================================
+Trials E1 and E2: the release 1.3 fault interrupt on release 1.2's database
+============================================================================
 
 E1 applied the release 1.3 change to the final database of run R14 (release
 1.2), in ``build/fault_irq`` of R14's build folder, at 3 threads for every
@@ -107,11 +107,34 @@ decision memories at -17.8 ps against -30 ps planned (off by 12.2 ps).
 check failed, because the own checks' status file read " none" with a
 leading space. The next commit writes "none".
 
+Trial E2
+--------
+
+E2 ran ``make eco-signoff THREADS=12`` in the clone of run R15 (release
+1.2.1) after R15 had ended, updated to commit ``8e2d346``, with an empty
+``build/fault_irq``. It is the second half of a release 1.3 ``make
+signoff``, from the patched copy to sign-off, on a release database that a
+clean run had just built. It took 61 minutes: patched synthesis 2, the
+change 8, the ECO stage's checks 5, final database and GDS 7, models 19,
+sign-off and own checks 20. Its change, ECO, final databases, netlist, DEF, abstract and
+models are byte for byte E1's, so the change repeats at 3 and at 12
+threads. Sign-off gave SIGNOFF PASS (29 passed; lock and record not
+applicable in the clone), every own check passed, and ``make`` exited
+without an error. E2 ran the bench patch of ``8e2d346``, without the
+reset-after-RUN cases.
+
+Afterwards ``signoff run signoff/limequat_srt_fault_irq.toml --release -j
+10`` ran in the project checkout (commit ``10f18f4``, the bench with the
+reset-after-RUN cases) on E2's build: SIGNOFF PASS, 31 passed, the lock,
+the record against E1's figures and the views among them (antenna, levels
+and faults not applicable).
+
 Not run or not checked
 ----------------------
 
-- E1 is a trial in steps on R14's build, not a clean ``make signoff`` of a
-  release commit. Release 1.3's own run is still to be made.
+- E1 is a trial in steps on R14's build, and E2 the ECO's half on R15's
+  build. Neither is a clean ``make signoff`` of a release commit, and
+  release 1.3's own run is still to be made.
 - The repair rounds lock no release cell, so a round that repaired
   something would move release cells and fail the frozen placement. None
   ran here.

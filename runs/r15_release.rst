@@ -58,7 +58,15 @@ Result
      - error, for the failed own check
      - error, see below
 
-Every other figure is R14's, as the README gives them. The stages took
+Every other figure is R14's, as the README gives them. Sign-off's power
+report of R15 gives each memory the same Liberty power at the workload as
+R14's (estimates on the typical-only views): the decision memories 2.658,
+2.655, 2.656 and 2.655 mW, 5.16 mW each with the specification's 2.5 mW,
+the tap store 0.132 mW, 5.13 mW with its 5.0 mW, the phase history
+5.051 mW, and the sample windows 5.065, 5.072, 5.057 and 5.057 mW. Its
+``ir`` check gave 2.41% (16.9 mV) on VDD and 1.19% (8.31 mV) on VSS, and
+the twelve models passed ``make handoff-models`` with a worst difference of
+0.0 ps on each. The stages took
 about 2 hours 43 minutes: synthesis 2 minutes, floorplan 1, placement 8,
 clock tree 8, after the tree 8, global route 17, detailed route 13, ECO 54,
 final 2, models 20, sign-off and own checks 30.
