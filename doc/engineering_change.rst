@@ -103,3 +103,14 @@ The targets were set from the cones that ``flow/eco_cones.py`` extracts,
      - 400
      - about 150 nets of the cones, their leaves and the scan chain, and as
        many again around them that the router may take up
+
+Result
+------
+
+In release 1.3's release run R16 (commit ``ae05c9f``, ``make signoff`` at
+12 threads) the change added 86 cells and removed 18, resized none, moved
+none, and routed 232 nets again, within each target. Round 0 of the ECO
+stage met every check, so no repair round ran, and sign-off's ``frozen``
+check found no change to the pins, pin order, outline, clock tree or
+placement beyond the listed exceptions. Setup and hold at each corner and
+mode before and after are in the run's record.

@@ -51,10 +51,10 @@ release 1.2 cell keeps its place. The change added 86 cells and removed 18
 in the register file on the south edge, and two new flops on ``hclk`` joined
 scan chain 17, which now has 355 flops. ``views/`` holds release 1.3's
 abstract and Liberty models, and ``views/release_1.2/`` those of release
-1.2. In trial E1 (release 1.3's change on run R14's database) the block's
-timing at ``irq`` and ``hrdata[1]`` met the 2.2 ns budgets, and every model
-passed the comparison with the block's timing with a worst difference of
-0.0 ps. Release 1.3's figures elsewhere in these notes equal release 1.2's
+1.2. In run R16, release 1.3's release run (its databases and views byte
+for byte those of trial E1), the block's timing at ``irq`` and
+``hrdata[1]`` met the 2.2 ns budgets, and every model passed the comparison
+with the block's timing with a worst difference of 0.0 ps. Release 1.3's figures elsewhere in these notes equal release 1.2's
 except setup at TT (103.9 ps for 104.9 ps) and hold at TT (10.1 ps for
 10.4 ps).
 

@@ -209,6 +209,15 @@ and an ADC reset that records cause 3 or drops the write-back in WRITEBACK,
 and the cases caught each. An ADC reset in REPORT that records cause 3
 cannot reach a port, because the host bridge has taken the cause by then.
 
+Release 1.3's release run R16 (commit ``ae05c9f``, the bench patch with
+the reset-after-RUN cases) ran the whole set through ``make signoff``:
+bench 15 of 15 items on the patched RTL, gate-level simulation 24 of 24,
+equivalence and RTL checks against the resynthesized patched RTL, coverage,
+and mutants with release 1.2's three survivors. Beside R16, on the patched
+copy of the same commit, the reset phase bench passed its five runs and
+the EQ_TAPS 3, 4 and 6 comparison gave the same sector_cycles (21,389) and
+burst_rate (1,000) at each; neither is part of ``make signoff``.
+
 Mutant survivors
 ----------------
 

@@ -637,6 +637,21 @@ with extracted parasitics where the record says so.
      - 8,947.7 (58.9%)
      - `E1`_
 
+   * - R16
+     - ``ae05c9f``, release 1.3
+     - 3
+     - release 1.3: ``make signoff`` from a clean clone, 12 threads;
+       release 1.2 byte for byte R15, then the ECO byte for byte E2 (86
+       added, 18 removed, 0 moved, 232 nets rerouted); SIGNOFF PASS on both
+       configurations, ``--release`` PASS on both; every own check passed
+     - +1.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,947.7 (58.9%)
+     - `R16`_
+
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
@@ -663,6 +678,7 @@ with extracted parasitics where the record says so.
 .. _R13 and R14: r14_release.rst
 .. _R15: r15_release.rst
 .. _E1: e1_fault_irq.rst
+.. _R16: r16_release.rst
 
 Project checks seen to fail
 ---------------------------
