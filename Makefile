@@ -71,8 +71,8 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan
 
 # placement: global placement, scan chains, repair and detailed placement
 PLACE_SETTINGS = PLACE_DENSITY PLACE_ROUTABILITY PLACE_TIMING SETUP_MARGIN_PS SLEW_MARGIN_PCT MAX_UTILIZATION_PCT SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS \
-  SCAN_BUFFER_CELL DONT_USE_CELLS
-PLACE_SCRIPTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl
+  SCAN_BUFFER_CELL DONT_USE_CELLS SPARE_PREFIX SPARE_CELLS SPARE_ROWS SPARE_PITCH_UM SPARE_PIN_KEEPOUT_UM TIE_LO_CELL MACRO_HALO
+PLACE_SCRIPTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 $(STAMPS)/place: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(SDC_FUNC) $(PLACE_SCRIPTS),$(PLACE_SETTINGS))
 
@@ -247,8 +247,7 @@ handoff: gds check-abstract $(MODELS)
 # last hand-off, copied only on request, so that sign-off can compare them
 # with a fresh build.
 handoff-views: handoff
-	@mkdir -p views/release_1.2
-	cp $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_*_*_late.lib $(FINAL_DIR)/$(TOP)_*_*_early.lib views/release_1.2/
+	cp $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP)_*_*_late.lib $(FINAL_DIR)/$(TOP)_*_*_early.lib views/
 
 # stream out, with the cells' layouts and the macros' abstracts, which have
 # no layout in the platform
@@ -289,15 +288,9 @@ clock-skew-%: $(FINAL_DB)
 idle-power-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory idle-power DB=$(FINAL_DB) SPEF=$(FINAL_DIR)/$(TOP).spef
 
-# Everything from a clean checkout: release 1.2 and the ECO of release 1.3,
-# each with its flow to GDS, hand-off views, own checks and sign-off, whose
-# figures go to runs/signoff.csv. A failure in one does not stop the other.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-design || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo "make signoff: release 1.2 and release 1.3 $$(test $$status -eq 0 && echo passed || echo 'did not both pass')"; \
-	exit $$status
+# everything from a clean checkout: the flow to GDS, the hand-off views, the
+# own checks and sign-off, whose figures go to runs/signoff.csv
+signoff: signoff-design
 
 # One design: the flow to GDS, the hand-off views, the project's own checks
 # and the sign-off command. A failed own check does not stop the others.

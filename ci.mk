@@ -1,7 +1,7 @@
 # continuous integration: the test command that the README names
 CI_OUT := build/signoff/ci
 CI_STATUS := $(CI_OUT)/status
-CI_STEPS := ci-function ci-eq-taps ci-eco-function ci-place ci-targets
+CI_STEPS := ci-function ci-eq-taps ci-place ci-targets
 
 .PHONY: ci $(CI_STEPS)
 
@@ -40,9 +40,6 @@ $(CI_STATUS)/ci-function:
 $(CI_STATUS)/ci-eq-taps: | $(CI_STATUS)/ci-function
 	$(call ci_record,$(MAKE) --no-print-directory ci-eq-taps THREADS=$(CI_FUNCTION_THREADS),$(CI_FUNCTION_THREADS))
 
-$(CI_STATUS)/ci-eco-function: | $(CI_STATUS)/ci-eq-taps
-	$(call ci_record,$(MAKE) --no-print-directory ci-eco-function THREADS=$(CI_FUNCTION_THREADS),$(CI_FUNCTION_THREADS))
-
 # placement lane, then the checks on the placed design
 $(CI_STATUS)/ci-place-flow:
 	$(call ci_record,$(MAKE) --no-print-directory ci-place CI_PLACE_CHECKS=check-floorplan THREADS=$(CI_PLACE_THREADS),$(CI_PLACE_THREADS))
@@ -50,7 +47,7 @@ $(CI_STATUS)/ci-place-flow:
 $(CI_STATUS)/ci-place: $(CI_STATUS)/ci-place-flow | $(CI_STATUS)/ci-eq-taps
 	$(call ci_record,{ grep -qx passed $< || { echo "ci: early not run because the flow failed"; false; }; } && $(MAKE) --no-print-directory ci-place CI_PLACE_CHECKS=early THREADS=$(THREADS),$(THREADS))
 
-$(CI_STATUS)/ci-targets: | $(CI_STATUS)/ci-place $(CI_STATUS)/ci-eco-function
+$(CI_STATUS)/ci-targets: | $(CI_STATUS)/ci-place
 	$(call ci_record,$(MAKE) --no-print-directory ci-targets THREADS=$(THREADS),$(THREADS))
 
 # one thread alone takes one lane after the other
@@ -61,10 +58,6 @@ endif
 # lock, design, bench, coverage and mutants on the RTL
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
-
-# lock, design and bench of release 1.3, on the patched copy
-ci-eco-function: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/eco_function
 
 # sector_cycles and burst_rate at EQ_TAPS 3, 4 and 6, the three builds side by side
 CI_BENCH_THREADS = $(shell threads=$$(($(THREADS) / 3)); echo $$((threads < 1 ? 1 : threads)))

@@ -1,5 +1,9 @@
-# functional ECO of release 1.3 on release 1.2's final database
-ECO_NAME = fault_irq
+# A functional ECO on the final database. A change keeps its RTL and bench
+# patches in eco/NAME and is made with ECO_NAME, ECO_ENDPOINTS,
+# ECO_REFERENCE_FLOP, ECO_SCAN_CHAIN and ECO_SIGNOFF_CONFIG set. Release 1.3's
+# change (fault_irq, commit ae05c9f) is part of the RTL now, so the head sets
+# none.
+ECO_NAME ?=
 ECO_BUILD = $(BUILD_DIR)/$(ECO_NAME)
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
@@ -12,6 +16,7 @@ ECO_DESIGN = $(ECO_SOURCE)/design.json
 # written again, so that the copy's stages rerun on content alone.
 eco-source: $(ECO_DESIGN)
 $(ECO_DESIGN): FORCE
+	@test -n "$(ECO_NAME)" -a -n "$(ECO_PATCHES)" || { echo "eco-source: no change, set ECO_NAME to a folder of patches in eco/"; exit 1; }
 	@rm -rf $(ECO_BUILD)/source.new
 	@mkdir -p $(ECO_BUILD)/source.new
 	@cp -r rtl tb design.json $(ECO_BUILD)/source.new/
@@ -38,16 +43,15 @@ eco-synth: $(ECO_DESIGN)
 $(ECO_NETLIST): $(ECO_DESIGN) FORCE
 	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
 
-# The endpoints whose logic the patch changes: the interrupt, the read data
-# bit of the new register fields, and the two new flops. The equivalence
-# check against the patched netlist shows that nothing else changed. New
-# flops join the scan chain of the flop named here, just ahead of it.
-ECO_ENDPOINTS = irq hrdata[1] u_register_file.fault_flag_reg u_register_file.fault_enable_reg
+# The endpoints whose logic the patch changes. The equivalence check against
+# the patched netlist shows that nothing else changed. New flops join the
+# scan chain of ECO_REFERENCE_FLOP, just ahead of it.
+ECO_ENDPOINTS ?=
 export ECO_PREFIX = eco_$(ECO_NAME)
-export ECO_REFERENCE_FLOP = u_register_file.done_flag_reg
-export ECO_SCAN_CHAIN = 17
+export ECO_REFERENCE_FLOP ?=
+export ECO_SCAN_CHAIN ?=
 
-# cones copied into release 1.2's final database, placed and routed
+# cones copied into the final database, placed and routed
 ECO_FUNCTION_DB = $(ECO_BUILD)/function/$(TOP).odb
 ECO_FUNCTION_SCRIPTS = flow/load.tcl flow/eco_nets.tcl flow/eco_cones.py flow/eco_function.tcl
 $(ECO_BUILD)/stamps/function: $(FINAL_DB) $(ECO_NETLIST) FORCE
@@ -69,7 +73,7 @@ $(ECO_FUNCTION_DB): $(ECO_BUILD)/stamps/function
 # on the changed database in the ECO's build folder. Its flow scripts and
 # settings are the release's, and the routed database that they start from
 # is the functional change's.
-ECO_SIGNOFF_CONFIG = signoff/limequat_srt_fault_irq.toml
+ECO_SIGNOFF_CONFIG ?= signoff/limequat_srt_$(ECO_NAME).toml
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) DROUTE_DB=$(ECO_FUNCTION_DB) \
   DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SKEW_DOCUMENT=$(ECO_BUILD)/reports/skew_schedule.rst
 
@@ -83,6 +87,6 @@ eco-handoff: $(ECO_FUNCTION_DB)
 eco-signoff: $(ECO_FUNCTION_DB)
 	$(ECO_MAKE) signoff-design
 
-# views/ holds release 1.3 for integration, views/release_1.2/ release 1.2
+# views/ holds the changed design's views for integration
 eco-handoff-views: eco-handoff
 	cp $(ECO_BUILD)/final/$(TOP).lef $(ECO_BUILD)/final/$(TOP)_*_*_late.lib $(ECO_BUILD)/final/$(TOP)_*_*_early.lib views/

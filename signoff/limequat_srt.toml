@@ -32,13 +32,13 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
-# release 1.2 hand-off views, written by make handoff-views
+# hand-off views kept for integration, written by make handoff-views
 [[rebuilt]]
-committed = "views/release_1.2/limequat_srt.lef"
+committed = "views/limequat_srt.lef"
 built = "build/final/limequat_srt.lef"
 
 [[rebuilt]]
-committed = "views/release_1.2/limequat_srt_*_*.lib"
+committed = "views/limequat_srt_*_*.lib"
 built = "build/final/limequat_srt_*_*.lib"
 
 [[inserted]]
@@ -130,8 +130,8 @@ reason = "The bridge sets the error flag and a tap-store read's data in the cycl
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_bridge.status_cause[*]_reg", "u_host_bridge.status_beats[*]_reg", "u_host_bridge.status_phase[*]_reg"]
-to = ["u_register_file.cause[*]_reg", "u_register_file.beats[*]_reg", "u_register_file.phase[*]_reg"]
-reason = "The sector's cause, beat count and final phase are written in the cycle that the status toggle changes and held until the register file's acknowledge has come back. The register file takes them on the synchronized toggle, at least two hclk cycles after they last changed."
+to = ["u_register_file.cause[*]_reg", "u_register_file.beats[*]_reg", "u_register_file.phase[*]_reg", "u_register_file.fault_flag_reg"]
+reason = "The sector's cause, beat count and final phase are written in the cycle that the status toggle changes and held until the register file's acknowledge has come back. The register file takes them on the synchronized toggle, at least two hclk cycles after they last changed, and sets IRQ_STATUS.FAULT from the cause on the same toggle."
 
 [[crossing]]
 scheme = "qualified"
