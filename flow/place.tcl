@@ -48,6 +48,9 @@ global_placement -density $::env(PLACE_DENSITY) {*}$options
 # scan chains by placement
 source flow/scan_stitch.tcl
 
+# spare clusters in free sites, ahead of the repairs and the clock tree
+source flow/spares.tcl
+
 # electrical repair
 # The functional constraints hold scan_en at 0, so repair would take it for a
 # constant and leave its 7,500 pins on one net. It is freed for this step.

@@ -77,6 +77,18 @@ export SLEW_MARGIN_PCT = 20
 export MAX_UTILIZATION_PCT = 70
 export PLACED_UTILIZATION_MAX_PCT = 70
 
+# spare cells for metal-only changes: one cluster at each grid point, kept out
+# of the macros' pin escape, each input tied low
+export SPARE_PREFIX = spare_
+export SPARE_CELLS = INVx1_ASAP7_75t_R:4 BUFx2_ASAP7_75t_R:2 BUFx4f_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:3 NOR2x1_ASAP7_75t_R:3 \
+  AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:2 \
+  XOR2x2_ASAP7_75t_R:1 XNOR2x2_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_L:2
+export SPARE_ROWS = 3
+export SPARE_PITCH_UM = 25
+export SPARE_PIN_KEEPOUT_UM = 10
+export SPARE_CLUSTERS = 40
+export SPARE_MAX_DISTANCE_UM = 25
+
 # clock tree: fast buffers and gates, wires on M5 and above
 export CLOCK_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL

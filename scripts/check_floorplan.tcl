@@ -319,12 +319,19 @@ proc flop_behind {net} {
   return ""
 }
 
+# Spare flops stay out of the chains until a change takes them, so they are
+# left out by name.
 set plain {}
 set scan {}
 set reset_stages 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   if {[string match SDF* [$master getName]]} {
@@ -336,7 +343,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {![llength $plain]}] scan/flops \
-  "[dict size $scan] scan flops, $reset_stages reset synchronizer stages, [llength $plain] other flops [lrange $plain 0 4]"
+  "[dict size $scan] scan flops, $reset_stages reset synchronizer stages, $spare_flops spare flops left out, [llength $plain] other flops [lrange $plain 0 4]"
 
 # first stages of synchronizers, each followed by its next stage
 set first_stage {}
@@ -453,6 +460,141 @@ dict for {inst clock} $scan {
 }
 result [expr {![llength $unchained]}] scan/coverage \
   "[dict size $chained] of [dict size $scan] scan flops in chains, [dict size $first_stage] synchronizer first stages each followed by its next stage[expr {[llength $unchained] ? ", not chained: [join [lrange $unchained 0 4] {, }]" : ""}]"
+
+# spares: complete clusters as planned, one near every register, clear of
+# the pin escape, every input tied, no output read
+set prefix $::env(SPARE_PREFIX)
+set plan [dict create $::env(TIE_LO_CELL) $::env(SPARE_ROWS)]
+foreach entry $::env(SPARE_CELLS) {
+  lassign [split $entry :] name count
+  dict set plan $name $count
+}
+set spare_kinds [dict create]
+set cluster_kinds [dict create]
+set cluster_boxes [dict create]
+set misnamed {}
+set untouched {}
+set floating {}
+set read {}
+set escaped {}
+set escape $::env(SPARE_PIN_KEEPOUT_UM)
+set escapes $keepouts
+foreach inst $macros {
+  lassign [box $inst] x1 y1 x2 y2
+  if {[$inst getOrient] eq "MY"} {
+    lappend escapes [list $x2 $y1 [expr {$x2 + $escape}] $y2]
+  } else {
+    lappend escapes [list [expr {$x1 - $escape}] $y1 $x1 $y2]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $prefix* $name]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set kind [$master getName]
+  dict incr spare_kinds $kind
+  if {![regexp "^(${prefix}c\[0-9\]+_r\[0-9\]+)_" $name -> cluster]} {
+    lappend misnamed $name
+    continue
+  }
+  dict incr cluster_kinds [list $cluster $kind]
+  dict lappend cluster_boxes $cluster [box $inst]
+  if {![$master isSequential] && ![$inst isDoNotTouch]} {
+    lappend untouched $name
+  }
+  foreach area $escapes {
+    if {[overlap [box $inst] $area]} {
+      lappend escaped $name
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+      if {$driver eq "" || ![regexp {^TIE(LO|HI)} [[[$driver getInst] getMaster] getName]]} {
+        lappend floating "$name/[$mterm getName]"
+      }
+    } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])
+              && ![regexp {^TIE(LO|HI)} $kind]} {
+      lappend read "$name/[$mterm getName]"
+    }
+  }
+}
+
+set complete {}
+set incomplete {}
+dict for {cluster boxes} $cluster_boxes {
+  set whole [expr {[dict size [dict filter $cluster_kinds key [list $cluster *]]] == [dict size $plan]}]
+  dict for {kind count} $plan {
+    if {![dict exists $cluster_kinds [list $cluster $kind]] || [dict get $cluster_kinds [list $cluster $kind]] != $count} {
+      set whole 0
+    }
+  }
+  if {$whole} {
+    set x1 [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]]
+    set y1 [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]]
+    set x2 [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]]
+    set y2 [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]
+    lappend complete [list $cluster [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  } else {
+    lappend incomplete $cluster
+  }
+}
+result [expr {[llength $complete] == $::env(SPARE_CLUSTERS) && ![llength $incomplete] && ![llength $misnamed]}] spares/clusters \
+  "[llength $complete] complete clusters, $::env(SPARE_CLUSTERS) planned[expr {[llength $incomplete] ? ", incomplete: [join [lrange $incomplete 0 4] {, }]" : ""}][expr {[llength $misnamed] ? ", outside a cluster: [join [lrange $misnamed 0 4] {, }]" : ""}]"
+set wrong {}
+dict for {kind count} $plan {
+  set found [expr {[dict exists $spare_kinds $kind] ? [dict get $spare_kinds $kind] : 0}]
+  if {$found != $count * $::env(SPARE_CLUSTERS)} {
+    lappend wrong "$kind $found for [expr {$count * $::env(SPARE_CLUSTERS)}]"
+  }
+}
+dict for {kind count} $spare_kinds {
+  if {![dict exists $plan $kind]} {
+    lappend wrong "$kind $count, not planned"
+  }
+}
+result [expr {![llength $wrong]}] spares/kinds \
+  "[tcl::mathop::+ 0 {*}[dict values $spare_kinds]] spare cells in [dict size $spare_kinds] kinds[expr {[llength $wrong] ? ", [join $wrong {; }]" : ", each as planned"}]"
+
+# the register farthest from a complete cluster
+set farthest 0.0
+set farthest_name none
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]
+      || [string match $prefix* [$inst getName]]} {
+    continue
+  }
+  lassign [box $inst] x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  set nearest inf
+  foreach entry $complete {
+    lassign $entry cluster cx cy
+    set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+}
+result [expr {$farthest <= $::env(SPARE_MAX_DISTANCE_UM)}] spares/distance \
+  [format "every register within %.1f um of a complete cluster, farthest %s, at most %s um" $farthest $farthest_name $::env(SPARE_MAX_DISTANCE_UM)]
+result [expr {![llength $escaped]}] spares/keepout \
+  "[llength $escaped] spare cells in a macro halo or within $escape um of a pin edge [lrange $escaped 0 4]"
+result [expr {![llength $floating]}] spares/tied \
+  "[llength $floating] spare inputs not on a tie cell[expr {[llength $floating] ? ": [join [lrange $floating 0 4] {, }]" : ""}]"
+result [expr {![llength $read]}] spares/outputs \
+  "[llength $read] spare outputs read[expr {[llength $read] ? ": [join [lrange $read 0 4] {, }]" : ""}]"
+result [expr {![llength $untouched]}] spares/dont_touch \
+  "[llength $untouched] spare gates without dont_touch [lrange $untouched 0 4]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

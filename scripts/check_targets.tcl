@@ -68,6 +68,9 @@ proc clock_source {iterm} {
   return none
 }
 
+# Spares are counted apart: they serve later changes and are no part of the
+# function, its clock gating or its Vt mix.
+set spares [dict create]
 set flops 0
 set gated 0
 set cells 0
@@ -82,6 +85,10 @@ foreach inst [$block getInsts] {
   }
   set name [$master getName]
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    dict incr spares $name
     continue
   }
   incr cells
@@ -118,6 +125,9 @@ result [expr {$slvt_pct <= 32.0}] slvt_share \
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 result [expr {$hold_pct < 8.0}] hold_buffers \
   [format "%.1f of %.1f um2 in hold buffers (%.2f%%, under 8%%)" $hold_area $cell_area $hold_pct]
+
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spares]]
+puts "spares $spare_count cells, left out of the figures above: [join [lmap {name count} [lsort -stride 2 $spares] {list $name $count}] {, }]"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

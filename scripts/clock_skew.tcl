@@ -151,9 +151,14 @@ proc clock_inputs {cells} {
   return $pins
 }
 
+# Spare flops have their clock tied low until a change takes them, so they
+# are left out by name.
 set flop_cells {}
 set macro_cells {}
 foreach cell [all_registers -cells] {
+  if {[string match $::env(SPARE_PREFIX)* [get_full_name $cell]]} {
+    continue
+  }
   if {[get_property $cell is_memory]} {
     lappend macro_cells $cell
   } else {
