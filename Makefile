@@ -71,7 +71,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan
 
 # placement: global placement, scan chains, repair and detailed placement
 PLACE_SETTINGS = PLACE_DENSITY PLACE_ROUTABILITY PLACE_TIMING SETUP_MARGIN_PS SLEW_MARGIN_PCT MAX_UTILIZATION_PCT SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS \
-  SCAN_BUFFER_CELL DONT_USE_CELLS SPARE_PREFIX SPARE_CELLS SPARE_ROWS SPARE_PITCH_UM SPARE_PIN_KEEPOUT_UM TIE_LO_CELL MACRO_HALO
+  SCAN_BUFFER_CELL DONT_USE_CELLS SPARE_PREFIX SPARE_CELLS SPARE_ROWS SPARE_PITCH_UM SPARE_REACH_UM SPARE_PIN_KEEPOUT_UM TIE_LO_CELL MACRO_HALO
 PLACE_SCRIPTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 $(STAMPS)/place: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(SDC_FUNC) $(PLACE_SCRIPTS),$(PLACE_SETTINGS))
@@ -274,7 +274,7 @@ OWN_CHECKS = own-floorplan own-targets check-abstract scan-shift reset-check clo
   skew-schedule-document idle-power-sim-final
 own-floorplan: $(FINAL_DB)
 	PLACED_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/own_floorplan.log
-FLOORPLAN_BAD_CASES = floorplan_scan_input_tied
+FLOORPLAN_BAD_CASES = floorplan_scan_input_tied floorplan_spare_cluster_removed floorplan_spare_input_floating
 .PHONY: own-floorplan-bad
 own-floorplan-bad: $(addprefix own-floorplan-bad-,$(FLOORPLAN_BAD_CASES))
 own-floorplan-bad-%: $(FINAL_DB)

@@ -127,7 +127,7 @@ foreach cell [lsort -decreasing -integer -command {apply {{a b} {expr {[[lindex 
 set cluster_width [tcl::mathfunc::max {*}$row_widths]
 set span [expr {2 * $cluster_width}]
 
-# Every grid point gets a cluster at the nearest place within half a pitch
+# Every grid point gets a cluster at the nearest place within SPARE_REACH_UM
 # where all its rows fit, searched in steps of one row.
 proc fit_cluster {x y} {
   set bottom [expr {$::row_height * (($y - [$::core yMin]) / $::row_height) + [$::core yMin]}]
@@ -145,7 +145,7 @@ proc fit_cluster {x y} {
 }
 
 set offsets {}
-set reach [expr {$pitch / 2}]
+set reach [ord::microns_to_dbu $::env(SPARE_REACH_UM)]
 for {set dy [expr {-$reach}]} {$dy <= $reach} {incr dy $row_height} {
   for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx $row_height} {
     lappend offsets [list [expr {hypot($dx, $dy)}] $dx $dy]
@@ -155,6 +155,7 @@ set offsets [lsort -real -index 0 $offsets]
 
 set clusters 0
 set missed {}
+set untouchable {}
 set report [open $::env(REPORTS)/spares.txt w]
 set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
 set grid_rows [expr {int(ceil(double([$core dy]) / $pitch))}]
@@ -205,13 +206,11 @@ for {set row 0} {$row < $grid_rows} {incr row} {
             }
           }
         }
-        # The tree builder stops on a dont_touch flop (ODB-0370), so spare
-        # flops stay free; no repair touches a flop with a tied clock.
         if {![$master isSequential]} {
-          $inst setDoNotTouch 1
+          lappend untouchable $inst
         }
       }
-      $low setDoNotTouch 1
+      lappend untouchable $low
       incr index
     }
     set cluster_x1 [tcl::mathfunc::min {*}[lmap placement $fit {lindex $placement 2 0}]]
@@ -221,4 +220,12 @@ for {set row 0} {$row < $grid_rows} {incr row} {
   }
 }
 close $report
+
+# Supplies go on first, because global_connect passes over a dont_touch cell.
+# The tree builder stops on a dont_touch flop (ODB-0370), so spare flops stay
+# free, and no repair touches a flop whose clock is tied.
+global_connect
+foreach object $untouchable {
+  $object setDoNotTouch 1
+}
 utl::info FLW 171 "Placed $clusters spare clusters of [llength $cells] cells and $::env(SPARE_ROWS) tie cells each, [llength $missed] grid points without room."

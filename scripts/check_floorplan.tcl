@@ -319,8 +319,8 @@ proc flop_behind {net} {
   return ""
 }
 
-# Spare flops stay out of the chains until a change takes them, so they are
-# left out by name.
+# Spare flops stay out of the chains until a change takes them, so those
+# whose clock is still on a spare tie net are left out by name.
 set plain {}
 set scan {}
 set reset_stages 0
@@ -330,7 +330,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
     continue
   }
-  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]] && $clock_net ne "NULL"
+      && [string match $::env(SPARE_PREFIX)*_low_* [$clock_net getName]]} {
     incr spare_flops
     continue
   }

@@ -151,12 +151,13 @@ proc clock_inputs {cells} {
   return $pins
 }
 
-# Spare flops have their clock tied low until a change takes them, so they
-# are left out by name.
+# Spare flops have their clock on a spare tie net until a change takes them,
+# so those are left out by name. A spare that a change has clocked counts.
 set flop_cells {}
 set macro_cells {}
 foreach cell [all_registers -cells] {
-  if {[string match $::env(SPARE_PREFIX)* [get_full_name $cell]]} {
+  if {[string match $::env(SPARE_PREFIX)* [get_full_name $cell]]
+      && [string match $::env(SPARE_PREFIX)*_low_* [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]]]} {
     continue
   }
   if {[get_property $cell is_memory]} {
