@@ -249,14 +249,23 @@ foreach {name trunk} $trunk_nets {
   puts [format "branch %s: %d gates, %d direct flops in %d leaves, %d buffers at the top level" \
     $name [llength $gates] [llength $flops] [llength $leaves] [llength $loads]]
 }
+# adc_clk enters on the west edge, about 50 um from its tree's root, and the
+# port's drive took that wire to 77 ps of slew at SS. A root buffer at the
+# pin takes the wire instead.
+set adc_pin [[lindex [[$block findBTerm adc_clk] getBPins] 0] getBBox]
+set adc_xy [list [expr {[[$block getCoreArea] xMin] + $um}] [expr {([$adc_pin yMin] + [$adc_pin yMax]) / 2}]]
+set adc_net [insert_driver $block [[$block findBTerm adc_clk] getNet] [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] \
+  clkroot_adc $adc_xy]
+
 detailed_placement
-foreach inst [concat [$block findInst clkroot] [$block findInst clkfree] [lmap name $unit_gates {$block findInst $name.u_cell}]] {
+foreach inst [concat [$block findInst clkroot] [$block findInst clkroot_adc] [$block findInst clkfree] \
+    [lmap name $unit_gates {$block findInst $name.u_cell}]] {
   $inst setPlacementStatus FIRM
 }
 
-# The tree builder builds only the adc_clk and hclk trees, below their ports
-# and the gates left whole.
-set tree_nets [lmap port {adc_clk hclk} {[$block findBTerm $port] getNet}]
+# The tree builder builds only the adc_clk and hclk trees, below the adc_clk
+# root buffer, the hclk port and the gates left whole.
+set tree_nets [list $adc_net [[$block findBTerm hclk] getNet]]
 foreach inst $whole_gates {
   if {$inst ni $free_gates} {
     lappend tree_nets [[$inst findITerm GCLK] getNet]

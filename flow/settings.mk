@@ -101,8 +101,11 @@ export CTS_GATE_Y = 4.0
 export CTS_GATE_PITCH = 3.0
 export CTS_BANK_MAX_SINKS = 16
 export CTS_BANK_MAX_SPAN = 40.0
-# gate copies by flop count, the largest keeping 16 flops under 50 ps of slew at SS
-export CTS_BANK_GATE_SIZES = 4 ICGx2_ASAP7_75t_SL 8 ICGx3_ASAP7_75t_SL 12 ICGx4_ASAP7_75t_SL 16 ICGx5_ASAP7_75t_SL
+# Gates by flop count, the ICGx5 keeping 16 flops under 50 ps of slew at SS. A
+# whole gate on the ungated branch counts two for each leaf buffer, and above
+# eight leaves it takes the strongest gate: an ICGx5 drove 16 leaves at 74 ps.
+export CTS_BANK_GATE_SIZES = 4 ICGx2_ASAP7_75t_SL 8 ICGx3_ASAP7_75t_SL 12 ICGx4_ASAP7_75t_SL 16 ICGx5_ASAP7_75t_SL \
+  32 ICGx8DC_ASAP7_75t_SL
 export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_TRUNK_REPEAT_UM = 150
 export CTS_TRUNK_STAGE_PS = 20
