@@ -128,10 +128,6 @@ export CTS_SCHEDULE_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_SCHEDULE_BUFFER_PS = 30
 export CTS_SCHEDULE_ROUNDS = 5
 export CTS_SCHEDULE_MAX_ERROR_PS = 20
-# A macro group may hang one repeater deeper than its wire needs: with the
-# spares in, the phase history's write clock lay 22.6 ps late on the first
-# branch's top tree net and 25.4 ps early on its trunk.
-export CTS_SCHEDULE_EXTRA_STAGES = 1
 export CTS_SHARED_MACRO_DRIVERS = window_macros decision_macros
 # the specification's clock transition limit, at TT
 export CLOCK_SLEW_PS = 60

@@ -133,7 +133,7 @@ proc hung_net {block buffer} {
   [hung_input $block $buffer] getNet
 }
 
-proc hang_on {block buffer net {extra 0}} {
+proc hang_on {block buffer net} {
   foreach repeater [hang_repeaters $block $buffer] {
     set output [[$repeater findITerm Y] getNet]
     odb::dbInst_destroy $repeater
@@ -144,7 +144,7 @@ proc hang_on {block buffer net {extra 0}} {
     $input disconnect
   }
   set driver [[net_driver $net] getInst]
-  set stages [expr {[hang_stages [distance_um $driver $buffer]] + $extra}]
+  set stages [hang_stages [distance_um $driver $buffer]]
   set from [$driver getLocation]
   set to [$buffer getLocation]
   set master [[ord::get_db] findMaster $::env(CTS_HANG_REPEATER)]
@@ -164,18 +164,15 @@ proc hang_on {block buffer net {extra 0}} {
 
 # Each hung group's buffer takes its input from the tree net, below the
 # group's root, whose arrival plus the wire and the buffer comes closest to
-# the group's target at every corner of its targets. Up to extra_stages
-# repeaters more than the wire needs may delay a hang that no tree net serves
-# closely. Later rounds correct the choice by the error that the last one
-# measured, and the round with the smallest worst error is kept, since a
-# correction can overshoot.
-proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9} {extra_stages 0}} {
+# the group's target at every corner of its targets. Later rounds correct
+# the choice by the error that the last one measured, and the round with the
+# smallest worst error is kept, since a correction can overshoot.
+proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9}} {
   set block [ord::get_db_block]
   set base $correction
   set reference [lindex [dict values $buffer_ps] 0]
   set best_worst 1e9
   set best_inputs {}
-  set chosen [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     update_arrivals
     foreach {iterms buffer targets root} $hung {
@@ -184,25 +181,22 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9} {extra_stage
       foreach candidate [open_tree_nets [tree_nets $root] [hung_input $block $buffer]] {
         set driver [net_driver $candidate]
         set length [distance_um [$driver getInst] $buffer]
-        for {set extra 0} {$extra <= $extra_stages} {incr extra} {
-          set stages [expr {[hang_stages $length] + $extra}]
-          set error 0.0
-          dict for {corner target} $targets {
-            set scale [expr {[dict get $buffer_ps $corner] / $reference}]
-            set wanted [expr {$target - [dict get $correction $buffer $corner]}]
-            set estimate [expr {[iterm_corner_arrival $driver $corner] + $stages * [dict get $buffer_ps $corner] \
-              + 0.002 * $scale * $length * $length / $stages}]
-            set error [expr {max($error, abs($estimate - $wanted))}]
-          }
-          set error [expr {$error + 0.1 * $length + 2.0 * $extra}]
-          if {$error < $best_error} {
-            set best [list $candidate $extra]
-            set best_error $error
-          }
+        set stages [hang_stages $length]
+        set error 0.0
+        dict for {corner target} $targets {
+          set scale [expr {[dict get $buffer_ps $corner] / $reference}]
+          set wanted [expr {$target - [dict get $correction $buffer $corner]}]
+          set estimate [expr {[iterm_corner_arrival $driver $corner] + $stages * [dict get $buffer_ps $corner] \
+            + 0.002 * $scale * $length * $length / $stages}]
+          set error [expr {max($error, abs($estimate - $wanted))}]
+        }
+        set error [expr {$error + 0.1 * $length}]
+        if {$error < $best_error} {
+          set best $candidate
+          set best_error $error
         }
       }
-      hang_on $block $buffer {*}$best
-      dict set chosen $buffer $best
+      hang_on $block $buffer $best
     }
     estimate_parasitics -placement
     update_arrivals
@@ -229,7 +223,7 @@ proc choose_tree_nets {hung correction buffer_ps rounds {limit 1e9} {extra_stage
       [mean $errors] $worst]
     if {$worst < $best_worst} {
       set best_worst $worst
-      set best_inputs [lmap {iterms buffer targets root} $hung {list $buffer {*}[dict get $chosen $buffer]}]
+      set best_inputs [lmap {iterms buffer targets root} $hung {list $buffer [hung_net $block $buffer]}]
     }
   }
   foreach item $best_inputs {
@@ -315,7 +309,7 @@ proc hang_macro_pins {block macro_pins corners} {
     incr index
   }
   detailed_placement
-  set worst [choose_tree_nets $hung $correction $buffer_ps $::env(CTS_SCHEDULE_ROUNDS) 1e9 $::env(CTS_SCHEDULE_EXTRA_STAGES)]
+  set worst [choose_tree_nets $hung $correction $buffer_ps $::env(CTS_SCHEDULE_ROUNDS)]
   if {$worst > $::env(CTS_SCHEDULE_MAX_ERROR_PS)} {
     utl::error FLW 420 [format "A macro clock group lies %.1f ps from its scheduled arrival." $worst]
   }
