@@ -17,9 +17,15 @@ schedule_entry decision_macros \
   -offset -30 \
   -reason {An early macro clock takes hold delay off every macro input at FF. The group hangs on the decision unit gate's trunk net, the earliest point that the tree offers it, which at FF reaches these pins 17 to 22 ps later than a -40 ps plan asks (runs R13 and R14); -30 ps lies within 20 ps of what that point gives at SS, TT and FF.}
 
-schedule_entry phase_macro \
-  -sinks {u_phase.u_macro/wclk u_phase.u_macro/rclk} \
-  -path {first-pass phase writer and second-pass position registers to the phase history's inputs} \
+schedule_entry phase_write \
+  -sinks {u_phase.u_macro/wclk} \
+  -path {first-pass phase writer registers to the phase history's write inputs} \
+  -offset -30 \
+  -reason {An early macro clock takes hold delay off every macro input at FF. The write clock hangs on the first branch's top tree net, whose arrival lay 22.6 ps later than a -40 ps plan asks, while the branch's trunk lay 25.4 ps earlier (trials T2 to T4, with the spare cells in); -30 ps lies within 20 ps of the tree net.}
+
+schedule_entry phase_read \
+  -sinks {u_phase.u_macro/rclk} \
+  -path {second-pass position registers to the phase history's read inputs} \
   -offset -40 \
   -reason {An early macro clock takes hold delay off every macro input at FF.}
 
