@@ -356,3 +356,4 @@ include ci.mk
 include sim_checks.mk
 include measure.mk
 include eco.mk
+include formal.mk

@@ -1,13 +1,13 @@
 # continuous integration: the test command that the README names
 CI_OUT := build/signoff/ci
 CI_STATUS := $(CI_OUT)/status
-CI_STEPS := ci-function ci-eq-taps ci-place ci-targets
+CI_STEPS := ci-function ci-eq-taps ci-formal ci-place ci-targets
 
 .PHONY: ci $(CI_STEPS)
 
 # Two lanes run side by side, each with its share of THREADS: the function
-# checks then the EQ_TAPS bench, and the flow through placement with the
-# floorplan check. Placement gets the smaller share, at most 4, because
+# checks, the EQ_TAPS bench and the mutant survivors' proofs, and the flow
+# through placement with the floorplan check. Placement gets the smaller share, at most 4, because
 # synthesis and most of placement run on one thread. The early sign-off check
 # and the targets wait for both lanes and then take every thread.
 CI_PLACE_THREADS = $(shell threads=$$(($(THREADS) / 2)); echo $$((threads < 1 ? 1 : threads > 4 ? 4 : threads)))
@@ -39,6 +39,9 @@ $(CI_STATUS)/ci-function:
 
 $(CI_STATUS)/ci-eq-taps: | $(CI_STATUS)/ci-function
 	$(call ci_record,$(MAKE) --no-print-directory ci-eq-taps THREADS=$(CI_FUNCTION_THREADS),$(CI_FUNCTION_THREADS))
+
+$(CI_STATUS)/ci-formal: | $(CI_STATUS)/ci-eq-taps
+	$(call ci_record,$(MAKE) --no-print-directory formal-mutants,1)
 
 # placement lane, then the checks on the placed design
 $(CI_STATUS)/ci-place-flow:

@@ -221,70 +221,134 @@ burst_rate (1,000) at each; neither is part of ``make signoff``.
 Mutant survivors
 ----------------
 
-The draws of runs F8, F10 and R13 leave the same three survivors as the
-draws on commits ``c9277a6`` and ``91ee8ff``. Sign-off ran each through all
-twelve runs and every run passed, and its proof that the mutant changes no
-output did not finish in its time. Each mutant was therefore applied to a copy of the RTL,
-and the twelve runs of the bench and the five runs of the reset phase bench
-were simulated on the copy and on the unmodified RTL with every output port
-recorded at every change. The recordings are identical for all three
-mutants, and so are those of the twelve runs on sign-off's own mutated
-netlist with each of the three selected. The stimulus does reach the second
-and third mutants, because the state that they change was also recorded and
-differs. None of the three can change an output, for the reasons below, so
-no test can catch them and they stay listed. The copies, the recordings and
-the formal analyses below are not kept in the repository and are not project
-checks.
+Sign-off's draw leaves three survivors (its mutants 8, 93 and 101). The bench
+cannot catch any of them, because none of them can change an output. The
+checks in ``tests/formal``, which ``make formal-mutants`` runs and CI runs
+on every landing, prove this for the first at the design's EQ_TAPS of 3, and
+for the other two up to the steps named in their paragraphs, which rest on
+reading the RTL. Each mutant is
+made from the RTL at run time by a ``sed`` script, and the run stops if the
+script no longer matches its line. Every check starts from registers at zero,
+as sign-off's own proof does. Every proof is complete, either by induction
+or as a one-step SAT proof over a unit's whole next-state function, so it
+holds for sequences of any length. A proof passes only if the tool reports it
+proved. A failure, an undecided induction, a time-out or a missing tool fails
+the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 22 18
+
+   * - Survivor
+     - Check
+     - Method
+     - Time
+   * - Equalizer lane sum carry
+     - ``equalizer_lane_sum``
+     - k-induction, depth 2
+     - 19 s
+   * - Smoother end of slopes
+     - ``smoother_end``, ``first_pass_done``
+     - induction, depth 1
+     - 235 s, 5 s
+   * - Coefficient load at the write-back
+     - ``writeback_coefficients``, ``first_pass_step``, ``second_pass_step``
+     - induction, depth 1, and one-step SAT proofs
+     - 1 s, 30 s, 55 s
+
+The times are from one serial run of each target.
+``make formal-mutants-bad`` runs each check on a bad input and passes only
+if the tool gives a counterexample (sby) or a failed proof (yosys).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Bad input
+     - Result
+     - Time
+   * - Lane sum, reader A's samples free
+     - sums differ at step 2, with a sample of -4,096
+     - 8 s
+   * - Lane sum, the term dropped at bit 10
+     - sums differ at step 5
+     - 61 s
+   * - Smoother, read data of the two copies free
+     - head outputs differ at step 31
+     - 17 s
+   * - Smoother, ``slopes_done`` stuck at 1
+     - ``slope_take`` differs at step 28
+     - 9 s
+   * - First pass, length free during a sector
+     - pass still running after its last word, step 28
+     - 9 s
+   * - Sequencer, ``tap_done`` free
+     - coefficients differ in a sector, step 3
+     - 1 s
+   * - Sequencer, load enable ``state != LOAD``
+     - coefficients differ in a sector, step 3
+     - 1 s
+   * - Both passes, step proofs without the stopped state
+     - proof fails
+     - 20 s, 32 s
 
 Equalizer lane sum carry
   The mutant drops the term that carries a generate at bit 22 through a
   propagate at bit 23 in the first prefix level of the 26-bit adder that sums
-  reader A's lane 1 products in the second-pass equalizer (``prefix_adder.sv``,
-  line 27). The sum changes only when bit 22 is set in both carry-save rows and
-  bit 23 differs between them. Every row is a sign-extended product, so this
-  needs a product of at least 2^19 in magnitude at EQ_TAPS = 6, and of 2^21 at
-  EQ_TAPS = 3. A product is a 10-bit tap times a Farrow output of the current
-  or an earlier pair, and the Farrow output stays within 1,023 in magnitude
-  (about 321 from the specification's formulas), so no product exceeds 523,776.
-  Three analyses show this. A Yosys SAT proof over the lane sum's carry-save
-  tree with the original and the mutated adder finds the two sums equal for all
-  products within 2^19 - 1 in magnitude at each EQ_TAPS from 3 to 6, and within
-  2^21 - 1 at EQ_TAPS = 3, and finds a difference for larger products. A second
-  SAT proof, over a combinational copy of the Farrow lane built from the RTL's
-  modules, bounds its output to 1,023 for every sample and phase. An exhaustive
-  simulation of the equalizer's product logic over every tap and every 13-bit
-  sample finds each product exact.
+  reader A's lane 1 products (``prefix_adder.sv``, line 27). The check holds
+  reader A's two Farrow lanes and the equalizer at the design's EQ_TAPS of 3,
+  with free samples, phases, taps and enables, and compares the mutated adder
+  with the original on the same carry-save rows in every cycle. The induction
+  carries interval bounds on each Farrow stage (c3 within 1,020, c2 within
+  1,530, c1 within 255, h2 within 2,600, h1 within 2,900 and the output within
+  3,200 in magnitude), the legality of every registered Booth digit set, the
+  bound on the equalizer's history and a product bound of 1,638,400. At
+  EQ_TAPS = 3 the sum changes only when a product reaches 2^21, which needs a
+  tap of -512 and a sample of -4,096. The proof covers EQ_TAPS = 3, the
+  design's value, only. At 4 to 6 taps, which the EQ_TAPS comparison builds,
+  the interval bound is too loose, and the survivor is not proved there.
+
+Smoother end of slopes
+  With ``slopes_done`` stuck at 0 (``smoother.sv``, line 250) the smoother makes
+  one slope past the last point and may move ``phase_release`` on by one word.
+  ``smoother_end`` holds the original and the mutated smoother, each with its
+  own position stage. The sector length is taken at a sector start or a core
+  reset and is legal in a sector, the phase-history count starts from zero and
+  rises by at most one word per cycle, and two reads of one address in one
+  cycle return the same word. The proof shows that both position stages give
+  the same head outputs and ``slope_take`` in every cycle. It also shows that
+  ``phase_release`` differs only after the original's last slope, by which time
+  the smoother has seen the last phase-history word written.
+  ``first_pass_done`` holds the first pass, with the readers' ready signals
+  left free. Once the last word is written, the pass takes no pair and its
+  writer holds no word. The release is read only by the writer's compare, and
+  only while a word is held, so the later release changes nothing. Both
+  counts of the last word come from the same sector length. That the later
+  release acts only through the writer's compare, and that the smoother's
+  and the first pass's counts of the last word are equal, rest on reading
+  the RTL and are not checked.
 
 Coefficient load at the write-back
   With ``state == LOAD`` stuck at 1 (``sequencer.sv``, line 199) the
-  coefficient registers also take the entry that the write-back reads. They
-  then differ from the sector's set when the entry was rewritten during the
-  sector, which the ``registers`` run does. The first and second pass copy the
-  coefficients only while their clock gates are open, which is in ARM, RUN and
-  FLUSH and while the core is in reset. Every sector passes through LOAD, which
-  loads the coefficients again before ARM, and the passes copy them from ARM
-  on. A core reset between sectors clocks the passes, but no pair enters them
-  and the output stage is held in reset. A copy of the bench with one more run
-  (a write-back sector whose entry is rewritten during the sector, an idle core
-  reset and three more sectors) gave identical ports on both designs, as did
-  the reset phase bench's ``writeback`` run, which asserts the core reset at
-  the write-back's read and write. No bounded formal comparison was run,
-  because the mutant acts only after a whole sector.
-
-Smoother end of slopes
-  With ``slopes_done`` stuck at 0 (``smoother.sv``, line 250) the smoother
-  computes one slope past the last point. In a sector of 64 points or more it
-  also moves its oldest point on, which can read one more phase-history word
-  and advance ``phase_release``. The second pass takes a slope only at the end
-  of a point that is not the sector's last, so the extra slope is never taken.
-  The first pass has already written its last phase-history word, which the
-  smoother's last real slope needs, so the later release changes no write. The
-  sector start clears the smoother. A bounded comparison with SymbiYosys of the
-  smoother and the position stage against the same pair with the mutated
-  smoother, from a start of zeros and with free inputs, reached only step 31. A
-  cover search in the same harness found that the extra slope cannot appear
-  before step 52, so the comparison decided nothing, and a PDR proof did not
-  finish in 25 minutes.
+  coefficient registers also take the entry that the write-back reads.
+  ``writeback_coefficients`` holds the original and the mutated sequencer with
+  one tap store. It proves that every other output is equal and that the
+  coefficients are equal in ARM, RUN and FLUSH. Outside these states, the
+  clocks of both passes run only in a core reset, so the mutant's coefficients
+  can reach a pass only in a reset. ``first_pass_step`` and
+  ``second_pass_step`` prove this over each pass's next-state function, with
+  the flip-flops as inputs and outputs and two copies side by side. In a
+  reset, differing coefficients reach only the settings registers that take
+  them, and the reset stops the pass. A stopped pass has ``running`` low in
+  the first pass, and ``sector_open`` low and ``settings_follow`` high in the
+  second. In a stopped pass, differing settings reach no other register and
+  no output, and equal coefficients make the settings equal again in the
+  next cycle. The one exception is ``adapted_taps``, which is read only by
+  the write-back merge. The write-back comes only after ARM, whose first
+  cycle clocks the second pass with equal coefficients. That the passes'
+  clocks run outside ARM, RUN and FLUSH only in a core reset (the clock gate
+  enables in ``limequat_srt.sv``) and that ``adapted_taps`` is read only by
+  the write-back merge rest on reading the RTL and are not checked.
 
 Idle power
 ----------
