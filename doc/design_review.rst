@@ -476,6 +476,123 @@ of the ECO. It notes that the ECO's repair rounds lock no release cell, so
 a repair round would move release cells and fail the frozen placement. No
 round was needed in trial E1.
 
+Release 1.4 spare cell review
+-----------------------------
+
+The spare cell plan of release 1.4 (the specification, Floorplan sizes,
+Spare cells) was read against the requirements and the specification alone
+by a reviewer who had no part in it, working concrete metal-only changes
+through the plan's first form: 40 clusters of 23 cells within half a pitch of
+their grid points, with tie-low cells only. Rows S2, S5 and S8 changed the
+plan before the release run, and the table gives the plan as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A spare flop hooked to "the nearest leaf" can land behind a bank gate
+       that is closed between sectors, so a sequencer status bit misses its
+       update in REPORT and IDLE, or on a memory's clock driver, whose
+       scheduled offset it then takes and whose achieved offset its load
+       moves. A leaf at its full load gets one more, and no cell can be
+       resized in a metal-only change.
+     - serious
+     - The hookup rule is stated: a leaf of the flop's own clock, behind a
+       gate whose enable covers every cycle in which the flop loads (the
+       ungated branch for sequencer, handshake and synchronizer bits),
+       never a memory's clock driver or an offset buffer.
+     - None yet: no metal-only change has been tried on the release
+       database.
+   * - S2
+     - The claim that one cluster holds a change of release 1.3's size was
+       not shown. With two AO22, one AOI22 and six NAND2 and NOR2 a cluster
+       falls short of the change's hold mux, ``irq`` term, read terms and
+       set and clear logic.
+     - serious
+     - The change was mapped by hand onto existing decodes: two flops, one
+       XOR, two AO22, one AOI22, one AOI21, three or four NAND2, two NOR2 and
+       three inverters. Each cluster now has three AO22 and two AOI22, and
+       a change of that size fits one cluster. An 8-bit register word takes
+       four clusters.
+     - The floorplan check's count by kind on run R17's final database.
+       The mapping is by hand, not a trial change.
+   * - S3
+     - Leaving spares out by name also leaves out a spare that a change has
+       taken, so a used flop whose clock was forgotten, or that is in no
+       chain, would pass the clock and scan checks.
+     - serious
+     - The clock check and the floorplan check's scan items leave out a
+       spare flop only while its clock is on a spare tie net. A change that
+       takes spares writes the map from its RTL registers to spare names for
+       equivalence.
+     - The clock check at SS, TT and FF and the floorplan check on run R17.
+   * - S4
+     - Nothing showed that the spares survive the repairs, the clock tree and
+       the ECO rounds, or that CI sees them. The text counted 23 cells a
+       cluster and the table 26 with the tie cells.
+     - serious
+     - The floorplan check counts the spares by kind and cluster, their
+       ties, open outputs and dont_touch on every final database, and CI's
+       floorplan check runs on the placed database, where the placement
+       stage has made them. The plan counts 26 spare cells and three tie-low
+       cells a cluster.
+     - The floorplan check on run R17's final database and in CI; its bad
+       cases with one cluster removed and one input floating.
+   * - S5
+     - With a reach of half a pitch the grid points on the decision pairs
+       are dropped, the channel between the pairs keeps one column of
+       clusters, and a register beside a pair's west edge can lie 26.3 um
+       from the nearest cluster.
+     - minor
+     - A reach of 15 um. The points move into the channel, which then holds
+       two columns, and the block has 46 clusters.
+     - The floorplan check's distance, 20.4 um at the placement of trial T2.
+   * - S6
+     - Every spare gate is RVT at x1 drive, so a fix on a path with little
+       slack at SS, such as the first-pass loop, may not close with a spare.
+     - minor
+     - None. A fix on such a path needs the base layers.
+     - None.
+   * - S7
+     - A hold fix across a memory's 128-bit write data needs more buffers
+       than the clusters near the memory hold, three each.
+     - minor
+     - The integration notes name the metal-only method for a bus: hang the
+       memory's clock buffer on an earlier tree net. Spare buffers serve
+       single bits.
+     - None.
+   * - S8
+     - With tie-low cells only, a gate taken for a simpler function (an
+       OAI21 as a NOR2, an XOR2 as an inverter) needs a constant 1 and spends
+       a spare inverter on it.
+     - minor
+     - One tie-high cell in each cluster, its output open. The tie-low nets
+       carry 16 to 19 inputs, and neither the constraints nor the libraries
+       set a fanout limit.
+     - Sign-off's fanout and capacitance checks on run R17.
+   * - S9
+     - Integration has no list of the spares in the hand-off views, and no
+       spare has an asynchronous reset for a change to a reset synchronizer.
+     - minor
+     - The integration notes give the inventory, the names and the query,
+       and ``build/reports/spares.txt`` the clusters' places. A change to a
+       reset synchronizer needs the base layers, as the specification says.
+     - None.
+   * - S10
+     - A new register with a reset, and the amount against utilization,
+       routing, LVS and power.
+     - none
+     - None needed. Every register outside the synchronizers resets
+       synchronously, so a spare flop takes the reset as data through a
+       spare NOR2 or AOI21. Open outputs and tied inputs are ordinary in LVS.
+     - Sign-off's LVS and power on run R17.
+
 Results at release 1.0
 ----------------------
 

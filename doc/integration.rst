@@ -584,6 +584,78 @@ store and the phase history against the south edge. Channels narrower than
 tap cells treat each memory with a 2 um halo. None of these reach outside
 the block.
 
+Spare cells
+-----------
+
+From release 1.4 the block carries 46 clusters of spare cells for a
+metal-only change. Their mix, amount and spread are derived in the
+specification (Floorplan sizes, Spare cells). The inventory is this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each cluster
+     - Block
+   * - ``INVx1_ASAP7_75t_R``
+     - 4
+     - 184
+   * - ``BUFx2_ASAP7_75t_R``, ``BUFx4f_ASAP7_75t_R``
+     - 2, 1
+     - 92, 46
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 3, 3
+     - 138, 138
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1, 1
+     - 46, 46
+   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 2, 1
+     - 92, 46
+   * - ``AO22x1_ASAP7_75t_R``
+     - 3
+     - 138
+   * - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 1, 1
+     - 46, 46
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 92
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 46
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 3
+     - 138
+
+Every spare is named ``spare_cCC_rRR_KIND_N`` (for example
+``spare_c04_r01_nand2x1_0``), where ``CC`` and ``RR`` are the column and row
+of its cluster on the 25 um grid. A cluster's three rows each have a tie cell
+``spare_cCC_rRR_tie_R`` on the net ``spare_cCC_rRR_low_R``, which holds every
+input of that row low. Outputs are open. ``get_cells spare_*`` in OpenSTA, or
+the instance names in the database, find them all, and
+``build/reports/spares.txt`` lists each cluster's grid point and place.
+
+The gates, the tie cells and the tie nets are dont_touch, and every spare is
+placed FIRM. A change that takes a spare first clears dont_touch on the cell
+and its tie net, moves the inputs that it needs from the tie net to their
+signals and connects the output. The remaining inputs stay on the tie net.
+A spare flop has clock, data, scan input and scan enable tied low and is in
+no scan chain. A change that takes one connects its clock pin to a leaf net
+of its own clock (``clkleaf_*`` and the bank gate copies on ``core_clk``, the
+tree builder's leaf nets on ``adc_clk`` and ``hclk``) behind a gate whose
+enable covers every cycle in which the flop must load, never to a memory's
+clock driver or a scheduled offset buffer, and its scan enable to
+``scan_en`` if it also stitches the flop into a chain. The flops have no
+asynchronous reset, as no other register outside the reset synchronizers
+has. A hold repair across a whole memory input bus is better made by
+hanging the memory's clock buffer on an earlier tree net than by spare
+buffers, of which a cluster has three. The floorplan check
+(``make own-floorplan``) counts the spares by kind and cluster, measures the
+distance from every register to the nearest complete cluster, and shows that
+every spare input is tied and no spare output is read, so it also tells a
+change which clusters it has used.
+
 Hand-off views
 --------------
 

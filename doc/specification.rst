@@ -949,6 +949,123 @@ means less than one row from it, with the sliver blocked. Because the tap
 store's pins face west or east in R0 or MY, it stands in a column clear of the
 decision arrays (46.8 + 84 + 14 um exceeds a core of about 132 um).
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4 carries spare cells in the base layers, so that the next change
+can be made in the metal layers alone. They are grouped in clusters of 26
+spare cells, each cluster three rows tall and about 4 um wide, with one
+tie-low cell in each of its rows. Release 1.3's change, synthesized, took 86
+cells: 14 inverters, 21 buffers, 23 AND and OR gates of two to five inputs,
+13 NAND2 and NOR2, 11 AOI, OAI, AO and OA gates, one XOR, one XNOR and two
+flops. Most of them copied address and state decodes that already exist in
+the design. Made in metal alone, the change needs the two flops, one XOR for
+the cause decode, two AO22 (the enable's hold mux and ``irq``), one AOI22
+for the read data, one AOI21 for set and clear, three or four NAND2, two
+NOR2 and three inverters, and one cluster holds that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - In the block
+     - Use
+   * - INVx1 (RVT)
+     - 4
+     - 184
+     - polarity, and the select of a 2:1 mux
+   * - BUFx2, BUFx4f (RVT)
+     - 2, 1
+     - 92, 46
+     - a split fanout, a long route or a hold delay
+   * - NAND2x1, NOR2x1 (RVT)
+     - 3, 3
+     - 138, 138
+     - any function; with an inverter, AND and OR
+   * - AOI21x1, OAI21x1 (RVT)
+     - 1, 1
+     - 46, 46
+     - set and clear terms
+   * - AOI22x1, OAI22x1 (RVT)
+     - 2, 1
+     - 92, 46
+     - read data and enable terms
+   * - AO22x1 (RVT)
+     - 3
+     - 138
+     - a 2:1 mux with a spare inverter on the select, which the library
+       lacks, or an AND-OR term
+   * - XOR2x2, XNOR2x2 (RVT)
+     - 1, 1
+     - 46, 46
+     - compares and code decodes
+   * - SDFHx1 (LVT)
+     - 2
+     - 92
+     - a new control or status bit, on the block's own flop
+   * - TIEHIx1
+     - 1
+     - 46
+     - a constant 1 for a gate that is taken for a simpler function
+   * - TIELOx1
+     - 3
+     - 138
+     - holds the inputs of one cluster row low
+
+The gates are RVT, the flavor of about two thirds of the logic, and the flops
+are the LVT scan flops of every other register. A cluster takes 3.25 um2
+(12.04 um of row), and 46 clusters take 149.6 um2, which is 1.7% of
+release 1.3's 8,933 um2 of standard cells and adds 0.5 points to the placed
+utilization of the core. The spares have no timing path and never toggle,
+and each cluster displaces less than 4 um2 of logic at its site, so routing
+and timing see them as a slightly denser placement.
+
+The clusters sit on a grid of 9 by 6 points at a 25 um pitch, centered on the
+core. Each point takes a cluster at the nearest place within 15 um where all
+three rows fit in free sites, clear of the macros' 2 um halos, of hard
+blockages, of the clusters already placed and of the first 10 um in front of
+every macro pin edge. That strip holds the macro pins' nets, their hold
+buffers and the skew schedule's offset buffers, and a cluster there would
+take their tracks and sites. The rest of the 24 um pin channels stays open to
+spares, because in this floorplan the channels hold the first and second
+pass: above 54 um the core is macros and pin channels from the window
+columns to the east edge, and without spares there a register could be 80 um
+from the nearest cluster. A reach of 15 um, beyond half the pitch, lets the
+points on the decision pairs move into the channel between them, which then
+holds two columns of clusters. 46 of the 54 points take a cluster, and the
+8 others fall on the decision pairs and the tap store. Every register must
+lie within 25 um of the center of a complete cluster.
+
+Every spare input is tied to its row's tie-low cell and every output is
+open. The gates, the tie cells and the tie nets are dont_touch and the cells
+are placed FIRM, so that no repair, resizing, buffer removal or legalization
+changes them. The spare flops have clock, data, scan input and scan enable on
+the tie net. They sit on no clock leaf, so that they draw no clock power and
+add no load to the tree. They are not dont_touch, because the clock tree
+builder stops on a dont_touch flop (ODB-0370), and no other stage changes a
+flop whose clock is tied. They are in no scan chain. The scan, clock gating,
+Vt share, hold buffer and cell figures leave the spares out and give their
+count apart. The scan and clock checks leave out a spare flop only while its
+clock is on a tie net, so a spare that a change has clocked is checked like
+any other register.
+
+A change that takes a spare flop connects its clock pin to a leaf net of the
+flop's own clock that is behind a gate whose enable covers every cycle in
+which the flop must load (the ungated branch for sequencer, handshake and
+synchronizer bits) and that is neither a memory's clock driver nor a
+scheduled offset buffer. It then joins the flop to the nearest chain of its
+clock or lists it as unscanned. A reset is taken as data, as in every
+register outside the reset synchronizers, through a spare NOR2 or AOI21. No
+spare has an asynchronous reset, so a change to a reset synchronizer needs
+the base layers.
+
+Every spare is named ``spare_cCC_rRR_KIND_N``, where ``CC`` and ``RR`` are the
+grid column and row of its cluster, with tie-low cells ``spare_cCC_rRR_tie_R``
+and tie nets ``spare_cCC_rRR_low_R`` for cluster row ``R``. The placement
+stage creates them after global placement and scan stitching, ahead of every
+repair and the clock tree.
+
 Test
 ----
 
