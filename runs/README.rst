@@ -652,7 +652,57 @@ with extracted parasitics where the record says so.
      - 8,947.7 (58.9%)
      - `R16`_
 
+   * - T1
+     - ``18bc284``, release 1.4
+     - 3
+     - placement stopped: 1,920 spare supply pins on no net (FLW-0150)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `T1 to T5`_
+   * - T2
+     - ``16bb8b6``, release 1.4
+     - 3
+     - 46 spare clusters placed, floorplan check 86 of 86; clock tree 28
+       inputs over 60 ps at SS (estimated); schedule stopped (FLW-0420,
+       23.0 ps)
+     - -2.9 (placed)
+     - -2.9
+     - n/a
+     - n/a
+     - n/a
+     - 57.3% placed
+     - `T1 to T5`_
+   * - T3, T4
+     - ``bdbe103``, ``3cfd6db``
+     - 3
+     - clock gate sizing and adc_clk root buffer: 1 input over 60 ps at SS
+       (estimated); schedule stopped (22.6 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `T1 to T5`_
+   * - T5
+     - ``865d0d9``, release 1.4
+     - 3
+     - phase write clock at -30 ps, schedule worst 16.2 ps; routed, ECO 3
+       rounds not met; sign-off not finished when recorded
+     - -22.8
+     - -51.2
+     - +4.4 (FF)
+     - n/a
+     - 0 markers
+     - n/a
+     - `T1 to T5`_
+
 .. _P1 and P2: p1_p2_first_placement.rst
+.. _T1 to T5: t1_t5_spare_trials.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
 .. _C1: c1_first_clock_tree.rst
