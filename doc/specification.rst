@@ -776,7 +776,10 @@ branches arrive together. The tree builder builds only the ``adc_clk`` and
      - BUFx16f
      - Three levels of buffers over the gate copies and leaf buffers, each
        buffer driving at most 8 loads grouped within 40, 80 and 160 um. The
-       ungated branch has the first two levels only.
+       ungated branch has the first two levels only. A first-level buffer
+       whose flops arrive earlier than its branch's mean gets a BUFx4f pad
+       at its input for each 15 ps that it is early, in two rounds, since
+       one with few loads is faster than its neighbours (from release 1.4).
      - 172
    * - Bank gates
      - ICGx2 to ICGx5

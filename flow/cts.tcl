@@ -78,6 +78,8 @@ estimate_parasitics -placement
 balance_branches $block $unit_gates
 hang_direct_leaves $block
 detailed_placement
+estimate_parasitics -placement
+pad_early_subtrees $block $unit_gates
 
 # The macro clock pins stay off the tree until the schedule stage hangs
 # them; their nets' names go with the database.

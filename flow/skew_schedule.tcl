@@ -546,6 +546,65 @@ proc hang_direct_leaves {block} {
   puts "$removed tree buffers left without loads removed"
 }
 
+# Every branch has the same number of tree levels, but a first-level tree
+# buffer with few loads is faster than its neighbours, so its flops arrive
+# early: at trial T6's clock-tree stage the second branch's flop arrivals
+# spread from 206 to 269 ps at SS (estimated parasitics), the earliest below
+# first-level buffers that drive one or two loads for 1 to 22 flops. Each
+# first-level tree buffer whose flops arrive, on average, earlier than its
+# branch's flops by at least half a pad stage gets pad buffers at its input,
+# one for each CTS_PAD_PS that it is early. A late subtree stays as it is,
+# since a pad only adds delay.
+proc pad_early_subtrees {block unit_gates} {
+  set master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
+  set starts [list clkfree [$block findInst clkfree]]
+  foreach name $unit_gates {
+    lappend starts $name [$block findInst $name.u_cell]
+  }
+  set subtrees [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clktree_(.+)_1_[0-9]+$} [$inst getName]  -> name]} {
+      dict lappend subtrees $name $inst
+    }
+  }
+  for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
+    update_arrivals
+    set inserted 0
+    dict for {name start} $starts {
+      set output [[$start findITerm [expr {[is_gate $start] ? "GCLK" : "Y"}]] getNet]
+      set branch [mean [lmap item [flops_below $output 0] {iterm_arrival [lindex $item 0]}]]
+      set padded 0
+      foreach inst [expr {[dict exists $subtrees $name] ? [dict get $subtrees $name] : {}}] {
+        set flops [flops_below [[$inst findITerm Y] getNet] 0]
+        if {![llength $flops]} {
+          continue
+        }
+        set early [expr {$branch - [mean [lmap item $flops {iterm_arrival [lindex $item 0]}]]}]
+        set stages [expr {int(round($early / $::env(CTS_PAD_PS)))}]
+        set input [$inst findITerm A]
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+          set pad [odb::dbInst_create $block $master clkpad_[$inst getName]_${round}_$stage]
+          set net [odb::dbNet_create $block [$pad getName]_net]
+          $net setSigType CLOCK
+          [$pad findITerm A] connect [$input getNet]
+          [$pad findITerm Y] connect $net
+          $input disconnect
+          $input connect $net
+          place_at $pad [lrange [$input getAvgXY] 1 2]
+          incr padded
+        }
+      }
+      puts [format "round %d: branch %s flops at %.1f ps, %d pad buffers added" $round $name $branch $padded]
+      incr inserted $padded
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    if {!$inserted} {
+      break
+    }
+  }
+}
+
 proc report_schedule {block} {
   set flop_mean [report_clock_arrivals core_clk [scheduled_sinks]]
   foreach {name options} $::schedule {
