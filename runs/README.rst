@@ -700,8 +700,33 @@ with extracted parasitics where the record says so.
      - 0 markers
      - n/a
      - `T1 to T5`_
+   * - T6
+     - ``f10b9bf``, release 1.4
+     - 3
+     - T5's scripts from an empty build folder, 8 threads, to global route:
+       T5's figures at every stage
+     - -58.4 (groute)
+     - -373.8
+     - +10.3 (SS)
+     - 0
+     - n/a
+     - 57% placed
+     - `T6 and T7`_
+   * - T7
+     - ``1d9abaa``, release 1.4
+     - 3
+     - pads in front of early first-level tree buffers (51), from T6's
+       placement, 6 threads, to global route
+     - -25.3 (groute)
+     - -164.8
+     - +13.8 (SS)
+     - 0
+     - n/a
+     - n/a
+     - `T6 and T7`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
+.. _T6 and T7: t6_t7_subtree_pads.rst
 .. _T1 to T5: t1_t5_spare_trials.rst
 .. _P3: p3_eq_taps_3.rst
 .. _P4 and P5: p4_setup_repair.rst
