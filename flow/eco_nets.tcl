@@ -32,6 +32,27 @@ proc unroute_changed {block before} {
   return $changed
 }
 
+# nets at pins where an earlier attempt's router found no access point
+proc unroute_pins {block pin_names} {
+  set nets {}
+  foreach pin_name $pin_names {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 162 "ECO_UNROUTE names $pin_name, whose cell is not in the design."
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  return [llength $nets]
+}
+
 # Cells named in ECO_KEEP, with their row neighbours within the margin,
 # keep their places through the session, and a placement blockage over them
 # keeps new cells away. A round is repeated with the cells kept when the

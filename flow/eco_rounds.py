@@ -15,7 +15,7 @@ CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 ELECTRICAL = ("slew", "capacitance", "fanout")
 HOLD_COUNTS = {"shift_hold": 1, "changed": 1, "kept": 1}
 SETUP_COUNTS = {"changed": 1, "routed": 1, "markers": 1, "kept": 1}
-NO_ACCESS = re.compile(r"^\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point", re.M)
+NO_ACCESS = re.compile(r"^\[ERROR DRT-1231\] Pin ((\S+)/[^/\s]+) does not have access point", re.M)
 
 
 class ReportError(Exception):
@@ -342,12 +342,14 @@ def run(command, log, environment):
         raise ReportError(f"{' '.join(command)} ended with status {status}, see {log}")
 
 
-# The router stops when the legalizer has moved a cell to where one of its
-# pins has no access point beside its new neighbours. The round's repair is
-# then run again from its input with that cell and its row neighbours kept
-# where they were routed.
+# The router stops when one of a cell's pins has no access point beside its
+# neighbours. The round's repair is then run again from its input with that
+# cell and its row neighbours kept where they were routed, and with the
+# pin's net stripped of its wires, since in run R17 keeping the cell alone
+# gave the same stop on the same pin.
 def repair_round(openroad, index, database, spef, held, repaired, shift_hold, rounds_dir, logs):
     kept = []
+    stripped = []
     retries = int(os.environ["ECO_ACCESS_RETRIES"])
     for attempt in range(retries + 1):
         environment = dict(os.environ, ECO_INPUT_DB=database, ECO_INPUT_SPEF=spef, ECO_HOLD_DB=held,
@@ -356,20 +358,22 @@ def repair_round(openroad, index, database, spef, held, repaired, shift_hold, ro
         run(openroad + ["flow/eco.tcl"], os.path.join(logs, f"eco_round_{index}_hold.log"), environment)
         read_session(hold_path(rounds_dir, index), "hold", HOLD_COUNTS)
         environment = dict(os.environ, ECO_HOLD_DB=held, ECO_INPUT_SPEF=spef, ECO_OUTPUT_DB=repaired,
-                           ECO_FIGURES=setup_path(rounds_dir, index), ECO_KEEP=" ".join(kept))
+                           ECO_FIGURES=setup_path(rounds_dir, index), ECO_KEEP=" ".join(kept),
+                           ECO_UNROUTE=" ".join(stripped))
         log = os.path.join(logs, f"eco_round_{index}_setup.log")
         try:
             run(openroad + ["flow/eco_setup.tcl"], log, environment)
             return
         except ReportError:
             with open(log) as handle:
-                blocked = [name for name in NO_ACCESS.findall(handle.read()) if name not in kept]
-            if not blocked or attempt == retries:
+                pins = [pin for pin, name in NO_ACCESS.findall(handle.read()) if pin not in stripped]
+            if not pins or attempt == retries:
                 raise
         shutil.copyfile(log, os.path.join(logs, f"eco_round_{index}_setup_no_access_{attempt}.log"))
-        print(f"round {index}: no access point at {' '.join(blocked)}, repeating the repair with "
-              "these cells and their row neighbours kept in place", flush=True)
-        kept += blocked
+        print(f"round {index}: no access point at {' '.join(pins)}, repeating the repair with "
+              "these cells and their row neighbours kept in place and these pins' nets unrouted", flush=True)
+        stripped += pins
+        kept += [pin.rsplit("/", 1)[0] for pin in pins if pin.rsplit("/", 1)[0] not in kept]
 
 
 def loop():

@@ -33,6 +33,7 @@ detailed_placement
 release_kept $kept
 set cells_after [llength [$block getInsts]]
 set changed [unroute_changed $block $before]
+incr changed [unroute_pins $block [split $::env(ECO_UNROUTE)]]
 global_route -end_incremental
 
 # nets without wires, changed in either session
