@@ -349,7 +349,7 @@ def run(command, log, environment):
 # gave the same stop on the same pin.
 def repair_round(openroad, index, database, spef, held, repaired, shift_hold, rounds_dir, logs):
     kept = []
-    stripped = []
+    stripped = os.environ.get("ECO_UNROUTE_PINS", "").split()
     retries = int(os.environ["ECO_ACCESS_RETRIES"])
     for attempt in range(retries + 1):
         environment = dict(os.environ, ECO_INPUT_DB=database, ECO_INPUT_SPEF=spef, ECO_HOLD_DB=held,

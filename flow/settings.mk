@@ -157,7 +157,11 @@ export ECO_ROUNDS = 3
 # nets unrouted. In run F10 it saw +0.9 and +0.5 ps after a pin swap, and
 # the next extraction gave -1.0 and -0.9 ps, so it repairs to a margin.
 export ECO_SETUP_MARGIN_PS = 5
-# A round whose router finds a moved cell without pin access is repeated
-# with that cell and its row neighbours within the margin kept in place.
+# A round whose router finds a pin without access point is repeated with
+# that cell and its row neighbours within the margin kept in place and the
+# pin's net unrouted. Pins named in ECO_UNROUTE_PINS have their nets
+# unrouted in every setup session from the start, for a run resumed after
+# such a stop, since a round repeats exactly at the same thread count.
 export ECO_ACCESS_RETRIES = 3
 export ECO_KEEP_MARGIN_UM = 2
+export ECO_UNROUTE_PINS ?=
