@@ -135,6 +135,10 @@ def pin_vcd(source, target, netlist, scope, gates_file):
             first = None
             last = None
             for raw in iter(handle.readline, b""):
+                # The bench's real variables are not in the pin trace, and
+                # OpenSTA's read_vcd stops on a real value (stoll).
+                if raw[:1] == b"r":
+                    continue
                 output.write(raw)
                 if raw.startswith(b"#"):
                     last = int(raw[1:])
