@@ -552,7 +552,8 @@ plan before the release run, and the table gives the plan as built.
      - minor
      - A reach of 15 um. The points move into the channel, which then holds
        two columns, and the block has 46 clusters.
-     - The floorplan check's distance, 20.4 um at the placement of trial T2.
+     - The floorplan check's distance, 20.4 um at the placement of trial T2
+       and on run R17's final database.
    * - S6
      - Every spare gate is RVT at x1 drive, so a fix on a path with little
        slack at SS, such as the first-pass loop, may not close with a spare.

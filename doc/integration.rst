@@ -29,7 +29,8 @@ concern integration are these:
 
 The ECO stage can also repeat a round whose routing stops on a pin without
 an access point (DRT-1231), with that cell and its row neighbours kept in
-place. R13 did not need this.
+place and the pin's net unrouted. R13 did not need this. Release 1.4's run
+R17 did, and keeping the cell alone gave the same stop again.
 
 Figures come from R13 unless another run is named, and figures that rest on
 the typical-only views of the memories are estimates and are marked so. The

@@ -724,8 +724,23 @@ with extracted parasitics where the record says so.
      - n/a
      - n/a
      - `T6 and T7`_
+   * - R17
+     - ``1d9abaa``, ECO resumed at ``e0ad64f``, release 1.4
+     - 3
+     - ``make signoff`` from a clean clone, 12 threads; ECO stopped on
+       DRT-1231 in round 1, resumed, ended by hand after round 2; sign-off
+       failed on setup at SS, adc_clk port skew and ``rebuilt``; not a
+       release run
+     - -12.6
+     - -14.9
+     - +5.0
+     - 0
+     - 0
+     - 8,893.3 (59.2%)
+     - `R17`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
+.. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst
 .. _T1 to T5: t1_t5_spare_trials.rst
 .. _P3: p3_eq_taps_3.rst
