@@ -133,12 +133,17 @@ R17's abstract and models replaced release 1.3's in ``views/`` after the
 run (commit ``959040f``), so that the next run's ``rebuilt`` check compares
 them with its own build.
 
-The adc_clk port registers are new misses. ``u_capture_control.valid_q_reg``
-and ``late_start_reg`` sit on one leaf of the adc_clk tree with six other
-flops, three buffers below the root buffer that the trials added at the
-adc_clk pin, and arrive 72.5 ps before the mean of the 34 adc_clk port
-registers at SS in the own clock check (R16 11.6 ps). The tree builder
-builds that tree, and why this leaf is so early was not traced.
+The adc_clk port registers are new misses. On R17's final database at SS
+(``make tcl`` with a short query of the adc_clk nets), the tree builder
+gave the adc_clk flops without a clock gate a register subtree of their
+own, whose four leaves arrive at 107 to 109 ps, and put the capture clock
+gates on five other leaves at 119 to 120 ps. Most port registers sit behind
+those gates, so their mean arrival is 179.9 ps, and
+``u_capture_control.late_start_reg`` and ``valid_q_reg``, on the register
+subtree, arrive 72.5 ps before it in the own clock check (R16 11.6 ps).
+The tree builder balances the gates as sinks and not the flops behind
+them. Why R16's tree, built from the port itself, did not split so was not
+compared.
 
 Against R16
 -----------
@@ -210,8 +215,8 @@ What failed or went unchecked
 
 - Setup at SS in ``func``: -12.6 ps at 2 endpoints (in ``signoff/pending``).
 - adc_clk port skew at SS and TT (sign-off) and the adc_clk port registers
-  at SS, TT and FF (own clock check), new in release 1.4, cause not traced
-  (in ``signoff/pending``).
+  at SS, TT and FF (own clock check), new in release 1.4: the ungated
+  adc_clk flops arrive ahead of the gated ones (in ``signoff/pending``).
 - ``rebuilt``: R17's views are now committed; the check has not yet run
   against them.
 - R17 is not a release run: it resumed at a later commit after the ECO's
