@@ -738,6 +738,18 @@ with extracted parasitics where the record says so.
      - 0
      - 8,893.3 (59.2%)
      - `R17`_
+   * - T8
+     - ``9a7aefa`` with ``-balance_levels``, release 1.4
+     - 3
+     - clock tree only, from R17's placement, 8 threads: adc_clk port
+       registers 70.8 ps from their mean at SS, as R17's tree; not kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `R17`_
 
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst

@@ -145,6 +145,12 @@ The tree builder balances the gates as sinks and not the flops behind
 them. Why R16's tree, built from the port itself, did not split so was not
 compared.
 
+Trial T8 rebuilt the clock tree from R17's placed database at 8 threads
+with ``-balance_levels`` added to the tree builder's arguments. The own
+clock check on its clock-tree database (SS, estimated parasitics) gave the
+same 70.8 ps at ``valid_q_reg`` as R17's clock-tree database, so that
+option does not reach this split, and it was not kept.
+
 Against R16
 -----------
 
