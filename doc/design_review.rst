@@ -459,11 +459,15 @@ testbench's authors raised rows H5 and H6.
        it, and the status is taken again once the AHB side is out of
        reset, so the sector's end is signalled before and after the reset.
        One ``hclk`` edge of 40 swept gave this. The documents did not say
-       what ``hresetn`` does to a status on its way.
+       what ``hresetn`` does to a status on its way. The status is sent
+       again only when ``hresetn`` reaches the host bridge before the
+       register file's acknowledge has crossed back to ``core_clk``, and a
+       later ``hresetn`` in the same cycle clears it for good.
      - note
-     - The interface manual says that such a status is reported after the
-       reset, and in this one cycle before it as well. The behaviour is
-       release 1.2's.
+     - The interface manual says that a status that the register file
+       takes in the ``hclk`` cycle in which ``hresetn`` asserts can be
+       reported again after the reset, and that one taken earlier is
+       cleared. The behaviour is release 1.2's.
      - A sweep of ``hresetn`` over 40 edges after the last beat, run once
        on a scratch copy of the bench and not kept, because it asserts
        nothing that the documents fix.

@@ -379,7 +379,7 @@ effects, which the specification gives in full in its section on resets:
        contents. A sector that ends while ``hresetn`` is asserted keeps its
        status, and ``dec_ready`` stays low, until the AHB side is out of
        reset.
-     - A transfer whose address phase is at or after the second ``hclk``
+     - A transfer whose address is sampled at or after the third ``hclk``
        rising edge after ``hresetn`` rises is taken. An earlier one is
        ignored (a write is lost and a read returns 0, both with OKAY).
 
@@ -432,7 +432,9 @@ must be low when the block arms the capture, which takes effect within 64
 ``adc_valid`` high across the arm gets a late-start abort, and one that drops
 it early gets a capture-gap abort. The extra 40 samples cover a timing offset
 of up to 32 samples and the reach of the interpolation filters, and the block
-discards the ones it does not use.
+discards the ones it does not use. ``adc_clk`` may stop between sectors once
+the capture has taken its ``C / 2`` cycles, and must run again before the
+next START is written.
 
 Software sequence
 -----------------

@@ -227,7 +227,7 @@ Registers
      - PHASE
      - RO
      - 0
-     - [15:0] ``tau[L/2-1]``, the offset of the last pair of a complete sector, sign-extended to 32 bits. After an abort it holds the offset of the last pair read, which depends on timing
+     - [15:0] ``tau[L/2-1]``, the offset of the last pair of a complete sector, sign-extended to 32 bits. After an abort it holds the offset of the last pair read (0 if none), which depends on timing
    * - 0x040 to 0x05C
      - TAPDATA0 to TAPDATA7
      - RW
@@ -239,6 +239,9 @@ Registers
      - 0
      - [5:0] ENTRY, [8] WRITE
 
+BEATS and PHASE change only when a sector's status arrives, at the same edge
+as STATUS.CAUSE.
+
 Commands
 ~~~~~~~~
 
@@ -246,12 +249,15 @@ CMD.START requests a sector with the current LENGTH and TAPSEL. The write is
 held until the sequencer answers. It completes with OKAY if the sector starts
 and with ERROR if it is refused. STATUS.BUSY is high from the accepted start
 until the sector's status arrives, and STATUS.CAUSE then holds the cause of
-its end. IRQ_STATUS.DONE is set at the same time.
+its end. IRQ_STATUS.DONE is set at the same time. After ``hresetn``,
+STATUS.BUSY reads 0 until the next accepted start, also while the aborted
+sector waits for its closing beat to be taken, and a START in that time is
+refused.
 
 CMD.ABORT ends an active sector with cause 1. It completes with OKAY, also
-when no sector is active, in which case it has no effect. Writing both bits at
-once starts no sector and aborts an active one, and writing neither has no
-effect.
+when no sector is active, in which case it has no effect. A write of both
+bits is answered as an ABORT. It starts no sector and aborts an active one,
+and a write of neither bit has no effect.
 
 TAPCMD with WRITE = 1 writes TAPDATA0 to TAPDATA7 to the entry, and with
 WRITE = 0 reads the entry into them. The write is held until the access has
@@ -279,10 +285,10 @@ asserts is dropped, so such a sector also ends with cause 6 and FAULT is not
 set. ``hresetn`` and ``adc_rst_n`` abort a sector only until it leaves
 the sequencer's RUN state. A sector that has already taken its last beat or
 been aborted keeps its recorded cause, and FAULT follows that cause. Its
-status is reported once the AHB side is out of reset, unless the register
-file took it before ``hresetn`` asserted, in which case the reset clears it.
-A status that arrives in the cycle that ``hresetn`` asserts is reported
-both before and after the reset.
+status is reported once the AHB side is out of reset if the register file
+has not taken it yet. A status that the register file takes in the ``hclk``
+cycle in which ``hresetn`` asserts can be reported again after the reset,
+and one taken earlier is cleared.
 
 Between sectors
 ---------------

@@ -446,7 +446,8 @@ register. The sequencer reads the entry at sector start and, when write-back is
 enabled, writes the adapted taps back at the end. The write-back reads the
 entry again, replaces only the interference field ``[209:180]`` with
 ``ht`` (``Ht >>> 8``, saturated to 10 bits) and writes it, and no AHB access
-reaches the store between that read and that write. A TAPCMD access and the
+reaches the store between that read and that write. The write-back takes
+``ht`` after the updates of all ``L/2`` pairs. A TAPCMD access and the
 sequencer never use the store in the same cycle, and the sequencer goes first.
 An AHB write to the entry in use during a sector therefore keeps every field
 but the interference taps, which the write-back replaces.
@@ -471,7 +472,8 @@ Sequencer
    * - ``FLUSH``
      - on an abort, drops the output pipeline and sends the closing beat
    * - ``WRITEBACK``
-     - re-reads the entry and writes the adapted interference taps (normal end only)
+     - re-reads the entry and writes the adapted interference taps (cause 0
+       only, also when an abort met the last beat)
    * - ``REPORT``
      - sends the status to the register file and returns to ``IDLE``
 
@@ -578,10 +580,13 @@ resets pass through ordinary stages in the same way. The host link reset
 two ``core_clk`` stages, and an abort with cause 7 changes the state, the arm
 and the recorded cause at one edge. The core side of the command handshake
 stays in reset until these stages release. The core reset reaches the register
-file through one ``hclk`` stage, and STATUS.CORE_RESET, the end of STATUS.BUSY
-with cause 6 and the ERROR answers all follow from one edge. A second stage
-there would let the acknowledge toggle, which the core reset also clears,
-arrive before the register file has seen the reset.
+file through one ``hclk`` stage, because a second stage there would let the
+acknowledge toggle, which the core reset also clears, arrive before the
+register file has seen the reset. STATUS.CORE_RESET reads 1 from the first
+``hclk`` rising edge after ``core_rst_n`` falls until the third or fourth
+after it rises. STATUS.BUSY falls with cause 6 and IRQ_STATUS.DONE is set at
+the edge after CORE_RESET rises. START, ABORT and TAPCMD addressed while
+CORE_RESET reads 1, or waiting for the core when it rises, get ERROR.
 
 What a reset of one domain alone does:
 
@@ -600,7 +605,8 @@ What a reset of one domain alone does:
        it is in reset. The register file keeps its contents and reports
        STATUS.CORE_RESET. For an active sector it clears STATUS.BUSY, sets
        STATUS.CAUSE to 6 and sets IRQ_STATUS.DONE, leaving IRQ_STATUS.FAULT
-       as it was, and it answers START, ABORT and TAPCMD with ERROR. The
+       as it was, and it answers START, ABORT and TAPCMD with ERROR. A
+       sector ended with cause 6 leaves BEATS and PHASE as they were. The
        decision arrays and the tap store keep their contents, but the loaded
        marks are cleared.
      - ``dec_ready`` rises at the second ``core_clk`` rising edge after
@@ -614,12 +620,17 @@ What a reset of one domain alone does:
      - Returns the register file to its reset values, with both IRQ_STATUS
        bits at 0, and aborts a sector in LOAD, ARM or RUN with cause 7. Once the AHB side
        is out of reset, the sector's status shows cause 7 in STATUS and sets
-       IRQ_STATUS.DONE but not FAULT. The decision arrays and the tap store
-       keep their contents.
+       IRQ_STATUS.DONE but not FAULT. After ``hresetn``, STATUS.BUSY reads 0
+       until the next accepted start, also while the aborted sector waits
+       for its closing beat to be taken, and a START in that time is
+       refused. The decision arrays and the tap store keep their contents.
      - ``hreadyout`` is high in reset. The register file takes a transfer
-       whose address phase is at or after the second ``hclk`` rising edge
+       whose address is sampled at or after the third ``hclk`` rising edge
        after ``hresetn`` rises. An earlier transfer is ignored (a write has no
        effect, a read returns 0, both with OKAY).
+
+When ``core_rst_n`` and ``hresetn`` overlap, no status is reported for the
+active sector and the register file keeps its reset values.
 
 A core reset withdraws ``det_valid`` without ``det_last``. This is the one
 exception to the rule that valid holds until ready, and the detector must
