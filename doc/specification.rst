@@ -53,6 +53,8 @@ All arithmetic is two's complement and exact. The operators below have these
 meanings:
 
 - ``a >>> s`` is an arithmetic right shift, which rounds toward minus infinity.
+- ``rnd(a, s)`` is ``(a + 2^(s-1)) >>> s`` for ``s > 0`` and ``a`` for
+  ``s = 0``, a right shift that rounds to the nearest value, halves upward.
 - ``satN(v)`` limits ``v`` to the range of an ``N``-bit signed number, from
   ``-2^(N-1)`` to ``2^(N-1) - 1``.
 - ``a & m`` is the bitwise AND of the two's-complement value, so
@@ -210,7 +212,7 @@ The Mueller and Muller detector runs over both lanes of the pair, with
 
    m[j] = err[2j]*P[2j-1]   - err[2j-1]*P[2j]
         + err[2j+1]*P[2j]   - err[2j]*P[2j+1]             (26 bits)
-   q[j] = sat16(m[j] >>> 6)
+   q[j] = sat16(rnd(m[j], 6))
 
 A positive ``q`` means that the samples are taken early.
 
@@ -223,11 +225,14 @@ integrator ``v`` (24 bits) and ``tau`` start each sector at zero.
 
 .. code-block:: text
 
-   v      = sat24(v + (q[j] >>> ki))
-   u[j]   = sat10((q[j] >>> kp) + (v >>> 8))
+   v      = sat24(v + rnd(q[j], ki))
+   u[j]   = sat10(rnd(q[j], kp) + rnd(v, 8))
    tau[j+12] = sat16(tau[j+11] + u[j])
 
 The proportional path adds the integrator as already updated by pair ``j``.
+The shifts of the detector and the loop filter round, because a shift toward
+minus infinity adds a mean of half an LSB that the loop can only cancel with a
+phase error.
 ``kp``, ``ki`` and ``lms`` are unsigned. ``tau[j] = 0`` for ``j <= 11``. The correction computed from pair ``j`` first
 steers pair ``j + 12``. This delay is counted in pairs and does not depend on
 stalls: every stage of the loop advances only when a pair enters it, and the
@@ -349,9 +354,11 @@ bits) in the tap set:
 .. code-block:: text
 
    eps[k] = c[k] - P[k]                                   (14 bits)
-   Ht = sat18(Ht + ((eps[2j]*dn[2j+1-t] + eps[2j+1]*dn[2j+2-t]) >>> lms))
+   Ht = sat18(Ht + rnd(eps[2j]*dn[2j+1-t] + eps[2j+1]*dn[2j+2-t], lms))
 
-The taps that pair ``j`` uses hold the updates of pairs 0 to ``j - 4``. Like
+The step rounds for the same reason as the loop filter's shifts, so the taps
+settle at the interference rather than where the gradient balances a bias. The
+taps that pair ``j`` uses hold the updates of pairs 0 to ``j - 4``. Like
 the timing loop, this delay is counted in pairs and the taps change only for a
 real pair, so stalls do not move it.
 

@@ -48,11 +48,23 @@ Runs
      - late start (cause 4), capture gap (cause 5), and software aborts
        before the first sample, in mid-sector and with a beat on offer
    * - ``arithmetic``
-     - every saturation at both rails and every Booth digit value at every
-       equalizer tap position
+     - every saturation at both rails, every Booth digit value at every
+       equalizer tap position, a fixed sampling offset at ``kp`` 4, 5 and 6
+       and canceller taps that start at the interference at ``lms`` 4, 5 and
+       6, each sector exact
 
 The same bench, built with the design's EQ_TAPS set to 3, 4 and 6 (``make
 bench-eq-taps``), gives the same ``sector_cycles`` and ``burst_rate``.
+
+The case generator (``python3 model/generate_cases.py``) checks the model
+itself before it writes the cases. On the tracking cases the timing loop must
+follow the drift and the LMS taps must approach the least-squares taps. On a
+noise-free signal at a fixed offset, PHASE must end within 0.1 sample of the
+offset with the least first-pass error for every ``kp`` from 2 to 6 and ``ki``
+from 4 to 10 (worst 0.057 sample, at ``kp`` 6, where ``rnd(q, 6)`` is zero
+over that band). With the canceller started at the true interference taps,
+the taps written back must stay within 3 LSB of them at ``lms`` 4 to 6 and
+within 1 LSB for every ``lms`` from 0 to 8.
 
 A second bench (``tb/reset_phase_tb.sv``, ``make reset-phase``) asserts
 ``core_rst_n`` at fixed phases before a ``core_clk`` edge in mid-traffic, in

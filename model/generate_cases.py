@@ -3,7 +3,7 @@ import linecache
 import re
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -14,6 +14,12 @@ import limequat_model as model  # noqa: E402
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 DEFAULT_EQ_TAPS = 3
 FULL_SCALE = 16.0
+SINC_SPAN = 512
+MAIN_PULSE = {0: 1.0, 1: 2.0, 2: 1.0}
+NEIGHBOR_PULSE = {-1: 0.5, 0: 1.0, 1: -0.5}
+PHASE_LIMIT = 102
+TAP_LIMIT = 3
+SWEEP_TAP_LIMIT = 1
 
 
 @dataclass
@@ -31,6 +37,15 @@ class Channel:
 
 
 @dataclass
+class SincChannel:
+    offset: float
+    coupling: float
+    noise: float
+    seed: int
+    drift_ppm: float = 0.0
+
+
+@dataclass
 class Case:
     name: str
     length: int
@@ -41,6 +56,8 @@ class Case:
     extra_words: int = 0
     eq_variants: bool = False
     track_check: bool = False
+    phase_check: bool = False
+    tap_check: bool = False
 
 
 def booth_digits(value):
@@ -130,6 +147,82 @@ def read_back(length, words, channel):
     return readers[0], readers[1], neighbor_bits, previous
 
 
+def sinc_track(bits, pulse, offset, count):
+    # sample n sums (2 b[i] - 1) * weight[m] * sinc(n + offset - i - m) over bits i and pulse terms m, and the
+    # array starts at bit -SINC_SPAN
+    lag = np.arange(-SINC_SPAN, SINC_SPAN + 1)
+    kernel = sum(weight * np.sinc(lag + offset - m) for m, weight in pulse.items())
+    return np.convolve(2.0 * bits[:count + 2 * SINC_SPAN] - 1.0, kernel, mode="valid")
+
+
+def sinc_read_back(length, words, channel):
+    rng = np.random.default_rng(channel.seed)
+    count = length + model.CAPTURE_MARGIN
+    total = max(count, 128 * words) + 2 * SINC_SPAN
+    main = rng.integers(0, 2, total)
+    neighbor = rng.integers(0, 2, total)
+    signal = FULL_SCALE * sinc_track(main, MAIN_PULSE, channel.offset, count)
+    signal += FULL_SCALE * channel.coupling * sinc_track(neighbor, NEIGHBOR_PULSE, channel.offset, count)
+
+    readers = []
+    for _ in range(2):
+        analog = signal + rng.normal(0.0, channel.noise, count)
+        readers.append(np.clip(np.rint(analog), -128, 127).astype(np.int64).tolist())
+
+    previous = main[SINC_SPAN:SINC_SPAN + 128 * words].tolist()
+    neighbor_bits = neighbor[SINC_SPAN:SINC_SPAN + 128 * words].tolist()
+    return readers[0], readers[1], neighbor_bits, previous
+
+
+def sinc_interference(channel):
+    # h0, h1 and h2 multiply the neighbor symbols k + 1, k and k - 1, and the interpolator doubles the samples
+    return [round(2 * FULL_SCALE * channel.coupling * NEIGHBOR_PULSE[m]) for m in (-1, 0, 1)]
+
+
+def first_pass_errors(samples, neighbor_bits, previous_bits, taps, eq_taps, length, offsets):
+    # the first pass held at each fixed tau, on whole arrays
+    base = model.DECISION_PAD
+    k = np.arange(length)
+    dn = np.array(model.symbols(neighbor_bits, length))
+    g0, g1, g2 = taps.g
+    interference = g0 * dn[base + k + 1] + g1 * dn[base + k] + g2 * dn[base + k - 1]
+    target = np.array(model.targets(model.symbols(previous_bits, length), taps, length))
+
+    x = np.concatenate([np.zeros(model.WINDOW_PAD, dtype=np.int64), np.asarray(samples, dtype=np.int64)])
+    position = 1024 * k + offsets[:, None]
+    n = (position >> 10) + model.WINDOW_PAD
+    mu = position & 1023
+    z = model.farrow(x[n - 1], x[n], x[n + 1], x[n + 2], mu) - interference
+
+    acc = np.zeros_like(z)
+    for t in range(eq_taps):
+        acc[:, t:] += taps.wf[t] * z[:, :length - t]
+    e = np.clip(acc >> 8, -2048, 2047)
+    return np.sqrt(np.mean((e - target) ** 2.0, axis=1))
+
+
+def least_error_offset(samples, neighbor_bits, previous_bits, taps, eq_taps, length):
+    coarse = np.arange(-1024, 1025, 32)
+    errors = first_pass_errors(samples, neighbor_bits, previous_bits, taps, eq_taps, length, coarse)
+    centre = int(coarse[np.argmin(errors)])
+    fine = np.arange(centre - 32, centre + 33)
+    errors = first_pass_errors(samples, neighbor_bits, previous_bits, taps, eq_taps, length, fine)
+    best = int(np.argmin(errors))
+    return int(fine[best]), float(errors[best])
+
+
+def output_error(result, previous_bits, taps):
+    # rms of the output against half the target, over the second half of the sector
+    length = result.length
+    target = np.array(model.targets(model.symbols(previous_bits, length), taps, length))
+    settled = slice(length // 2, length)
+    return float(np.sqrt(np.mean((np.array(result.out[settled]) - target[settled] / 2) ** 2)))
+
+
+def written_taps(result):
+    return [model.signed(result.adapted >> (10 * t), 10) for t in range(3)]
+
+
 def true_offset(channel, pairs):
     j = np.arange(pairs)
     return 1024.0 * (channel.phase + 2.0 * j * channel.drift_ppm * 1e-6)
@@ -200,8 +293,9 @@ def check_tracking(case, result):
 
 
 def check_adaptation(case, result, wiener):
+    # the canceller uses Ht >> 8, on average half an LSB below Ht / 256 once Ht moves
     start = [value / 256 for value in result.taps_start]
-    final = [value / 256 for value in result.taps_final]
+    final = [value / 256 - 0.5 for value in result.taps_final]
     start_distance = max(abs(s - w) for s, w in zip(start, wiener))
     final_distance = max(abs(f - w) for f, w in zip(final, wiener))
     print(
@@ -210,6 +304,27 @@ def check_adaptation(case, result, wiener):
     )
     assert final_distance < start_distance / 3, "LMS taps do not move toward the coupling"
     assert final_distance <= 1.5, "LMS taps do not settle near the coupling"
+
+
+def check_phase(case, result, previous_bits, best, best_error):
+    miss = result.phase - best
+    print(
+        f"  phase {case.name}: offset {case.channel.offset} kp {case.taps.kp} ki {case.taps.ki}: PHASE {result.phase}, "
+        f"least error {best_error:.2f} at tau {best}, miss {miss:+d} ({miss / 1024:+.3f} sample), "
+        f"output error rms {output_error(result, previous_bits, case.taps):.2f}"
+    )
+    assert abs(miss) <= PHASE_LIMIT, "timing loop settles off the least-error phase"
+
+
+def check_taps(case, result, previous_bits):
+    truth = sinc_interference(case.channel)
+    taps = written_taps(result)
+    miss = max(abs(value - answer) for value, answer in zip(taps, truth))
+    print(
+        f"  taps {case.name}: lms {case.taps.lms}: written back {taps}, true {truth}, miss {miss}, "
+        f"output error rms {output_error(result, previous_bits, case.taps):.2f}"
+    )
+    assert miss <= TAP_LIMIT, "LMS taps drift away from the interference"
 
 
 def listing(values):
@@ -238,7 +353,8 @@ def write_case(case, xa, xb, neighbor_bits, previous_bits, results):
 
 
 def run_case(case, coverage):
-    xa, xb, neighbor_bits, previous_bits = read_back(case.length, decision_words(case), case.channel)
+    source = sinc_read_back if isinstance(case.channel, SincChannel) else read_back
+    xa, xb, neighbor_bits, previous_bits = source(case.length, decision_words(case), case.channel)
     entry = case.taps.pack()
     variants = (3, 4, 6) if case.eq_variants else (DEFAULT_EQ_TAPS,)
     results = {}
@@ -259,6 +375,11 @@ def run_case(case, coverage):
         if case.track_check:
             check_tracking(case, result)
             check_adaptation(case, result, wiener_taps(result, neighbor_bits, previous_bits, case.taps))
+        if case.phase_check:
+            best, best_error = least_error_offset(xa, neighbor_bits, previous_bits, case.taps, eq_taps, case.length)
+            check_phase(case, result, previous_bits, best, best_error)
+        if case.tap_check:
+            check_taps(case, result, previous_bits)
 
     write_case(case, xa, xb, neighbor_bits, previous_bits, results)
 
@@ -328,7 +449,39 @@ def cases():
             ),
             Channel(0, 0.0, 0.20, 0.50, 1.0, 111, gain_b=4.0, main_pattern=0x0F, neighbor_pattern=0x78),
         ),
-    ] + booth_cases()
+    ] + booth_cases() + fixed_offset_cases() + taps_at_answer_cases()
+
+
+def sinc_tap_set(channel, kp, lms):
+    # plain equalizers, with the default taps kept beyond EQ_TAPS
+    plain = tap_set()
+    unused = slice(DEFAULT_EQ_TAPS, model.MAX_TAPS)
+    zeros = [0] * (DEFAULT_EQ_TAPS - 1)
+    return tap_set(
+        wf=[256] + zeros + plain.wf[unused], wa=[128] + zeros + plain.wa[unused], wb=[128] + zeros + plain.wb[unused],
+        g=sinc_interference(channel), kp=kp, ki=10, lms=lms,
+    )
+
+
+def fixed_offset_cases():
+    cases = []
+    for index, (kp, offset) in enumerate(((4, 0.215), (5, 0.3), (6, 0.37))):
+        channel = SincChannel(offset, 0.0, 0.0, 130 + index)
+        cases.append(Case(
+            f"fixed_offset_kp{kp}", 8192, 50 + index, sinc_tap_set(channel, kp, 4), channel, phase_check=True,
+        ))
+    return cases
+
+
+def taps_at_answer_cases():
+    channel = SincChannel(0.0, 1.0, 1.5, 140)
+    return [
+        Case(
+            f"taps_at_answer_lms{lms}", 12000, 53 + index, sinc_tap_set(channel, 2, lms), channel,
+            writeback=True, tap_check=True,
+        )
+        for index, lms in enumerate((4, 5, 6))
+    ]
 
 
 def booth_cases():
@@ -346,6 +499,47 @@ def booth_cases():
             Channel(300 * (index - 2), 0.1 * index, 0.20, 0.50, 1.0, 120 + index, gain_a=0.25, gain_b=0.25),
         ))
     return cases
+
+
+def sweep_loop_gains(case_list):
+    # the model alone, on the signals of the fixed-offset cases
+    worst = 0
+    for case in case_list:
+        if not case.phase_check:
+            continue
+        xa, xb, neighbor_bits, previous_bits = sinc_read_back(case.length, decision_words(case), case.channel)
+        best, _ = least_error_offset(xa, neighbor_bits, previous_bits, case.taps, DEFAULT_EQ_TAPS, case.length)
+        misses = {}
+        for kp in range(2, 7):
+            for ki in range(4, 11):
+                entry = replace(case.taps, kp=kp, ki=ki).pack()
+                result = model.run_sector(xa, xb, neighbor_bits, previous_bits, entry, DEFAULT_EQ_TAPS, case.length)
+                misses[kp, ki] = result.phase - best
+        kp, ki = max(misses, key=lambda gains: abs(misses[gains]))
+        worst = max(worst, abs(misses[kp, ki]))
+        print(
+            f"  gain sweep at offset {case.channel.offset}: least error at tau {best}, worst miss "
+            f"{misses[kp, ki]:+d} ({misses[kp, ki] / 1024:+.3f} sample) at kp {kp} ki {ki}"
+        )
+    assert worst <= PHASE_LIMIT, "timing loop settles off the least-error phase for some kp and ki"
+
+
+def sweep_lms_steps(case_list):
+    case = next(case for case in case_list if case.tap_check)
+    xa, xb, neighbor_bits, previous_bits = sinc_read_back(case.length, decision_words(case), case.channel)
+    truth = sinc_interference(case.channel)
+    worst = 0
+    for lms in range(9):
+        entry = replace(case.taps, lms=lms).pack()
+        result = model.run_sector(xa, xb, neighbor_bits, previous_bits, entry, DEFAULT_EQ_TAPS, case.length)
+        taps = written_taps(result)
+        miss = max(abs(value - answer) for value, answer in zip(taps, truth))
+        worst = max(worst, miss)
+        print(
+            f"  lms sweep: lms {lms}: written back {taps}, miss {miss}, "
+            f"output error rms {output_error(result, previous_bits, case.taps):.2f}"
+        )
+    assert worst <= SWEEP_TAP_LIMIT, "LMS taps leave the interference for some lms"
 
 
 def check_booth_digits(case_list):
@@ -368,16 +562,31 @@ def write_readme(case_list):
         f"     - {case.entry_index}\n"
         f"     - {case.channel.drift_ppm:+.0f}\n"
         f"     - {'yes' if case.writeback else 'no'}\n"
-        f"     - {'3, 4, 6' if case.eq_variants else '4'}\n"
+        f"     - {'3, 4, 6' if case.eq_variants else DEFAULT_EQ_TAPS}\n"
         for case in case_list
     )
     (CASES / "README.rst").write_text(
         "Test cases\n"
         "==========\n"
         "\n"
-        "Every file in this directory is generated by ``python3 model/generate_cases.py``\n"
-        "from fixed seeds and must not be edited by hand. Change the generator or the\n"
-        "reference model and run it again instead.\n"
+        "The sector cases in this directory are generated by\n"
+        "``python3 model/generate_cases.py`` from fixed seeds and must not be edited by\n"
+        "hand. Change the generator or the reference model and run it again instead.\n"
+        "The bad inputs of the project's own checks are written by hand:\n"
+        "``eq_taps_moved``, ``scan_shift_wrong_length``, ``scan_shift_enable_low``,\n"
+        "``reset_check_det_last_no_reset``, ``skew_missing_sink``,\n"
+        "``skew_offset_unreachable``, ``skew_unparsed``, ``skew_clock_slew``, ``idle_gate_open``,\n"
+        "``idle_sim_workload_window``, ``skew_schedule_missing_corner``,\n"
+        "``skew_schedule_unparsed``, ``eco_report_unparsed``,\n"
+        "``eco_report_truncated``, ``abstract_pin_wrong_edge``,\n"
+        "``abstract_obstruction_missing``, ``abstract_supply_on_m8``,\n"
+        "``abstract_timing_pin_renamed``, ``reset_phase_async_units``,\n"
+        "``floorplan_scan_input_tied``, ``floorplan_spare_cluster_removed`` and\n"
+        "``floorplan_spare_input_floating``. Each is\n"
+        "run by a make target that passes only when its check fails.\n"
+        "``skew_clock_slew`` holds settings in place of a skew schedule: it runs the\n"
+        "clock skew check at TT against a clock slew limit of 20 ps, which every\n"
+        "clock tree of the design exceeds.\n"
         "\n"
         "Each case directory holds one sector. The samples are a synthetic two-reader\n"
         "read-back made by the generator: a partial-response channel on random track\n"
@@ -443,6 +652,17 @@ def write_readme(case_list):
         "+2). Their channel is weak, which keeps the output away from its limits so that\n"
         "a wrong partial product changes it. ``writeback_short`` is a short sector with\n"
         "write-back for the tests that end a sector many times.\n"
+        "\n"
+        "The ``fixed_offset_`` and ``taps_at_answer_`` cases read a partial-response\n"
+        "(1, 2, 1) signal built from sinc pulses, with no drift and one equalizer tap\n"
+        "in use (``wf`` 256, ``wa`` and ``wb`` 128). In ``fixed_offset_kpN`` the signal is\n"
+        "noise-free and the same on both readers, the sampling offset is fixed and\n"
+        "``ki`` is 10, and the generator checks that PHASE ends within\n"
+        f"{PHASE_LIMIT / 1024:.1f} sample of the fixed tau with the least first-pass error.\n"
+        "In ``taps_at_answer_lmsN`` the offset is zero, neighbor-track interference\n"
+        "and 1.5 LSB rms of noise on each reader are added, the canceller starts at\n"
+        "the true interference taps (16, 32, -16), and the generator checks\n"
+        f"that the taps written back stay within {TAP_LIMIT} LSB of them.\n"
     )
 
 
@@ -467,6 +687,9 @@ def main():
         if not rails.counts.get((name, rail))
     ]
     assert not missed, f"no case reaches the rail of {missed}"
+
+    sweep_loop_gains(case_list)
+    sweep_lms_steps(case_list)
     print(f"total {time.perf_counter() - began:.1f} s")
 
 

@@ -26,6 +26,11 @@ def saturate(value, bits):
     return low if value < low else high if value > high else value
 
 
+def round_shift(value, shift):
+    # right shift to the nearest value, halves upward
+    return (value + (1 << (shift - 1))) >> shift if shift else value
+
+
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -161,17 +166,18 @@ def first_pass(xa, dn, target, taps, eq_taps, length, saturations):
         err0 = e0 - p0
         err1 = e1 - p1
         m = err0 * target_last - err_last * p0 + err1 * p0 - err0 * p1
-        q = saturate(m >> 6, 16)
-        hits["q"] += q != m >> 6
+        raw = round_shift(m, 6)
+        q = saturate(raw, 16)
+        hits["q"] += q != raw
         err_last = err1
         target_last = p1
 
         # loop filter and accumulator
         # the proportional path adds to the integrator as already updated by this pair
-        raw = v + (q >> ki)
+        raw = v + round_shift(q, ki)
         v = saturate(raw, 24)
         hits["v"] += v != raw
-        raw = (q >> kp) + (v >> 8)
+        raw = round_shift(q, kp) + round_shift(v, 8)
         u = saturate(raw, 10)
         hits["u"] += u != raw
         raw = tau[j + LOOP_DELAY - 1] + u
@@ -248,7 +254,7 @@ def cancel_and_adapt(s, dn, target, taps, length, saturations):
         eps0 = c0 - target[k]
         eps1 = c1 - target[k + 1]
         for t in range(3):
-            raw = adapted[t] + ((eps0 * dn[d + 1 - t] + eps1 * dn[d + 2 - t]) >> lms)
+            raw = adapted[t] + round_shift(eps0 * dn[d + 1 - t] + eps1 * dn[d + 2 - t], lms)
             adapted[t] = saturate(raw, 18)
             hits["Ht"] += adapted[t] != raw
         history[j % LMS_DELAY] = tuple(adapted)

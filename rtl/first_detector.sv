@@ -193,12 +193,13 @@ module first_detector (
     .carry_row (detector_carry_row)
   );
 
+  // the carry adds half an LSB of q, so the halving below rounds
   prefix_adder #(
     .WIDTH (21)
   ) detector_adder (
     .a        (detector_sum_row),
     .b        (detector_carry_row),
-    .carry_in (1'b0),
+    .carry_in (1'b1),
     .sum      (detector_sum)
   );
 

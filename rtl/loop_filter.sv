@@ -10,13 +10,19 @@ module loop_filter (
   output logic signed [9:0]  u
 );
 
-  // the gains arrive as one-hot shift selects, so each shift is one and-or level
+  // The gains arrive as one-hot shift selects, so each shift is one and-or
+  // level. Each shift rounds, by adding the last bit shifted out as a carry
+  // further on, because a floor biases the loop off the sampling phase.
   logic signed [15:0] proportional;
   logic signed [15:0] integral;
+  logic               proportional_round;
+  logic               integral_round;
 
   always_comb begin
     proportional = '0;
     integral = '0;
+    proportional_round = 1'b0;
+    integral_round = 1'b0;
     for (int shift = 0; shift < 16; shift++) begin
       if (proportional_select[shift]) begin
         proportional = proportional | (q >>> shift);
@@ -24,6 +30,10 @@ module loop_filter (
       if (integral_select[shift]) begin
         integral = integral | (q >>> shift);
       end
+    end
+    for (int shift = 1; shift < 16; shift++) begin
+      proportional_round = proportional_round | (proportional_select[shift] & q[shift - 1]);
+      integral_round = integral_round | (integral_select[shift] & q[shift - 1]);
     end
   end
 
@@ -37,7 +47,7 @@ module loop_filter (
   ) lower_adder (
     .a        ({1'b0, integrator[7:0]}),
     .b        ({1'b0, integral[7:0]}),
-    .carry_in (1'b0),
+    .carry_in (integral_round),
     .sum      (lower_sum)
   );
 
@@ -71,17 +81,20 @@ module loop_filter (
     end
   end
 
-  // u from the unlimited integrator sum: the integrator only limits when q has the same sign, and u then limits as well
-  logic [2:0][17:0] correction_rows;
+  // u from the unlimited integrator sum: the integrator only limits when q has the same sign, and u then limits as well.
+  // The late rounding bit of v enters the free carry row bit after the tree.
+  logic [3:0][17:0] correction_rows;
   logic [17:0]      correction_sum_row;
   logic [17:0]      correction_carry_row;
   logic [17:0]      correction_sum;
 
-  assign correction_rows = {18'(proportional), 18'($signed(integrator[23:8])), 18'($signed(integral[15:8]))};
+  assign correction_rows = {
+    18'(proportional_round), 18'(proportional), 18'($signed(integrator[23:8])), 18'($signed(integral[15:8]))
+  };
 
   carry_save_tree #(
     .WIDTH (18),
-    .ROWS  (3)
+    .ROWS  (4)
   ) correction_tree (
     .rows      (correction_rows),
     .sum_row   (correction_sum_row),
@@ -92,7 +105,7 @@ module loop_filter (
     .WIDTH (18)
   ) correction_adder (
     .a        (correction_sum_row),
-    .b        (correction_carry_row),
+    .b        ({correction_carry_row[17:1], lower_sum[7]}),
     .carry_in (lower_carry),
     .sum      (correction_sum)
   );

@@ -131,9 +131,12 @@ module second_canceller (
     end
   end
 
-  // stage 3: outputs and gradients eps[2j]*dn[2j+1-t] + eps[2j+1]*dn[2j+2-t]
+  // stage 3: outputs and gradients eps[2j]*dn[2j+1-t] + eps[2j+1]*dn[2j+2-t]. The step
+  // rounds, by keeping the last bit shifted out for the update's carry, because a floor
+  // biases the taps away from the interference.
   logic signed [14:0] gradient_sum [3];
   logic signed [14:0] gradient [3];
+  logic               gradient_round [3];
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
@@ -146,6 +149,7 @@ module second_canceller (
     if (advance) begin
       for (int t = 0; t < 3; t++) begin
         gradient[t] <= gradient_sum[t] >>> step_shift;
+        gradient_round[t] <= (step_shift != 4'd0) && gradient_sum[t][step_shift - 4'd1];
       end
       beat_data <= {round8(cancelled1), round8(cancelled0)};
       beat_last <= last2;
@@ -157,7 +161,7 @@ module second_canceller (
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      updated[t] = 19'(taps[t]) + 19'(gradient[t]);
+      updated[t] = 19'(taps[t]) + 19'(gradient[t]) + 19'(gradient_round[t]);
     end
   end
 
