@@ -585,8 +585,10 @@ The sequencer and the register file also act on a reset as data, so their
 resets pass through ordinary stages in the same way. The host link reset
 (``hresetn``, or the core reset seen on ``hclk``) reaches the sequencer through
 two ``core_clk`` stages, and an abort with cause 7 changes the state, the arm
-and the recorded cause at one edge. The core side of the command handshake
-stays in reset until these stages release. The core reset reaches the register
+and the recorded cause at one edge. The host bridge, the core side of the
+command handshake, is reset from the first of these stages and stays in reset
+until the second releases, so its reset also changes only at a ``core_clk``
+edge. The core reset reaches the register
 file through one ``hclk`` stage, because a second stage there would let the
 acknowledge toggle, which the core reset also clears, arrive before the
 register file has seen the reset. STATUS.CORE_RESET reads 1 from the first
@@ -685,8 +687,8 @@ reset, and each uses the address and data that its unit had already set up.
        the tap store's state, the sequencer's and the bridge's requests and the
        registered entry and data. The tap store and the sequencer see the reset
        at the same edge, so their state takes no mixed value. The bridge's
-       request flops may see the reset an edge earlier, through the host link
-       synchronizers, but the entry and data of a TAPCMD access are held from
+       request flops see the reset an edge earlier, through the host link
+       synchronizers and one plain stage, but the entry and data of a TAPCMD access are held from
        the start of the command, so only that entry can be written. A TAPCMD
        write answered with ERROR leaves its entry with its old or its new
        contents, and a write-back cut by the reset leaves its entry as it was

@@ -22,10 +22,9 @@ module decision_store (
   input  logic [8:0]   second_previous_addr,
   output logic         second_previous_gnt,
   output logic [127:0] second_previous_rdata,
-  output logic         neighbor_loaded,
-  output logic         previous_loaded,
-  output logic [9:0]   neighbor_count,
-  output logic [9:0]   previous_count,
+  input  logic [9:0]   words_needed,
+  output logic         neighbor_ready,
+  output logic         previous_ready,
   output logic         busy
 );
 
@@ -80,11 +79,21 @@ module decision_store (
     end
   end
 
-  // a word taken in this cycle starts or continues a load, and the start check must see the array as not ready
-  assign neighbor_loaded = loaded[0] & ~(take & ~dec_kind);
-  assign previous_loaded = loaded[1] & ~(take & dec_kind);
-  assign neighbor_count = count[0];
-  assign previous_count = count[1];
+  // The start check sees each array as it stands after a word taken in this
+  // cycle. Both outcomes are compared from registers, so that the decision
+  // port only selects between them.
+  logic [1:0] held_ready;
+  logic [1:0] taken_ready;
+  logic [9:0] taken_count [0:1];
+
+  for (genvar k = 0; k < 2; k++) begin : g_ready
+    assign taken_count[k] = !in_load[k] ? 10'd1 : pointer[k][9] ? pointer[k] : pointer[k] + 10'd1;
+    assign held_ready[k] = loaded[k] && count[k] >= words_needed;
+    assign taken_ready[k] = taken_count[k] >= words_needed;
+  end
+
+  assign neighbor_ready = (take && !dec_kind) ? dec_last && taken_ready[0] : held_ready[0];
+  assign previous_ready = (take && dec_kind) ? dec_last && taken_ready[1] : held_ready[1];
 
   // words are written a cycle after they are taken, and words past the 512th are dropped
   always_ff @(posedge clk) begin

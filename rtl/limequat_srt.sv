@@ -45,6 +45,7 @@ module limequat_srt #(
   logic host_link_n;
   logic host_link_in_core_n;
   logic host_reset;
+  logic host_reset_edge;
   logic host_reset_staged;
   logic core_reset_in_host_staged;
   logic adc_capture_reset;
@@ -156,10 +157,9 @@ module limequat_srt #(
   logic [8:0]   second_previous_addr;
   logic         second_previous_gnt;
   logic [127:0] second_previous_rdata;
-  logic         neighbor_loaded;
-  logic         previous_loaded;
-  logic [9:0]   neighbor_count;
-  logic [9:0]   previous_count;
+  logic [9:0]   words_needed;
+  logic         neighbor_ready;
+  logic         previous_ready;
   logic         decision_busy;
 
   // tap store
@@ -254,14 +254,22 @@ module limequat_srt #(
   assign core_reset = core_reset_edge & ~core_rst_sync_n;
   assign host_reset = ~host_link_in_core_n;
 
-  // The sequencer and the register file take these resets as data. Plain
-  // stages make each change at a clock edge, so every register of the
-  // machine sees it in the same cycle.
+  // The sequencer, the register file and the host bridge take these resets
+  // as data. Plain stages make each change at a clock edge, so every register
+  // of the machine sees it in the same cycle.
   reset_stages #(
-    .STAGES (2)
-  ) u_host_reset_stages (
+    .STAGES (1)
+  ) u_host_reset_edge (
     .clk       (core_clk),
     .reset_in  (host_reset),
+    .reset_out (host_reset_edge)
+  );
+
+  reset_stages #(
+    .STAGES (1)
+  ) u_host_reset_stages (
+    .clk       (core_clk),
+    .reset_in  (host_reset_edge),
     .reset_out (host_reset_staged)
   );
 
@@ -595,10 +603,9 @@ module limequat_srt #(
     .second_previous_addr  (second_previous_addr),
     .second_previous_gnt   (second_previous_gnt),
     .second_previous_rdata (second_previous_rdata),
-    .neighbor_loaded       (neighbor_loaded),
-    .previous_loaded       (previous_loaded),
-    .neighbor_count        (neighbor_count),
-    .previous_count        (previous_count),
+    .words_needed          (words_needed),
+    .neighbor_ready        (neighbor_ready),
+    .previous_ready        (previous_ready),
     .busy                  (decision_busy)
   );
 
@@ -631,10 +638,9 @@ module limequat_srt #(
     .request_writeback    (request_writeback),
     .command_done         (command_done),
     .command_refused      (command_refused),
-    .neighbor_loaded      (neighbor_loaded),
-    .previous_loaded      (previous_loaded),
-    .neighbor_count       (neighbor_count),
-    .previous_count       (previous_count),
+    .words_needed         (words_needed),
+    .neighbor_ready       (neighbor_ready),
+    .previous_ready       (previous_ready),
     .load_request         (tap_load_request),
     .writeback_request    (tap_writeback_request),
     .tap_entry            (tap_entry),
@@ -660,12 +666,13 @@ module limequat_srt #(
     .report_done          (report_done)
   );
 
-  // The bridge stays in reset until the staged copy releases. After a short
-  // core reset the register file clears its request toggle as late as the
-  // hclk edge that releases the link, and the bridge must not take the old one.
+  // The bridge's reset asserts at the first edge after the link reset and
+  // stays until the staged copy releases. After a short core reset the
+  // register file clears its request toggle as late as the hclk edge that
+  // releases the link, and the bridge must not take the old one.
   host_bridge u_host_bridge (
     .clk               (core_clk),
-    .rst               (core_reset | host_reset | host_reset_staged),
+    .rst               (core_reset | host_reset_edge | host_reset_staged),
     .command_toggle    (command_toggle),
     .command_kind      (command_kind),
     .command_length    (command_length),

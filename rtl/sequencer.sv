@@ -8,10 +8,9 @@ module sequencer (
   input  logic         request_writeback,
   output logic         command_done,
   output logic         command_refused,
-  input  logic         neighbor_loaded,
-  input  logic         previous_loaded,
-  input  logic [9:0]   neighbor_count,
-  input  logic [9:0]   previous_count,
+  output logic [9:0]   words_needed,
+  input  logic         neighbor_ready,
+  input  logic         previous_ready,
   output logic         load_request,
   output logic         writeback_request,
   output logic [5:0]   tap_entry,
@@ -58,7 +57,6 @@ module sequencer (
   state_t     state;
   logic       writeback_enable;
   logic       abort_pending;
-  logic [9:0] words_needed;
   logic       length_legal;
   logic       decisions_ready;
   logic       start_legal;
@@ -70,7 +68,7 @@ module sequencer (
   // start checks
   assign words_needed = request_length[16:7] + {9'd0, request_length[6:0] != 7'd0};
   assign length_legal = !request_length[0] && request_length >= 17'd64 && request_length <= 17'd65536;
-  assign decisions_ready = neighbor_loaded && previous_loaded && neighbor_count >= words_needed && previous_count >= words_needed;
+  assign decisions_ready = neighbor_ready && previous_ready;
   assign start_legal = length_legal && decisions_ready;
 
   // requests are answered in the cycle they are seen
