@@ -160,6 +160,16 @@ set_false_path -hold -from [get_clocks core_clk] -to $reset_clears
 set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to $reset_clears
 set_false_path -hold -from [get_clocks hclk] -to $reset_clears
 
+# With the clear arcs timed, a path from one clock's synchronizer through the
+# other clock's synchronizer clear reaches that synchronizer's second stage
+# and the plain stages behind it. Such a path has no clock relation, because
+# a synchronizer output falls only through its own clear, and it is bounded
+# like the crossings above.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -through $reset_clears -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -through $reset_clears -to [get_clocks hclk]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -through $reset_clears -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -through $reset_clears -to [get_clocks core_clk]
+
 # resets, each timed from its own clock
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival adc_clk] 0 [get_ports adc_rst_n]
@@ -168,8 +178,17 @@ set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
 
 # Each reset asserts asynchronously and is released through a two-flop reset
 # synchronizer in every domain that it reaches, so it has no hold relation
-# and is bounded to one core_clk cycle past its own budget.
+# and is bounded to one core_clk cycle past its own budget. The bounds reach
+# through the synchronizers' clear arcs, which OpenSTA times only when asked.
+set sta_preset_clear_arcs_enabled 1
 set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
 set_max_delay 3089 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
+
+# hresetn reaches hreadyout and hresp through a synchronizer's clear and
+# logic alone. Each output carries the AHB budget of 2,200 ps, which a
+# bound of 3,089 ps would charge on top of the input's, so this bound adds
+# it back: both outputs must change within 3,089 ps of the hclk edge, as
+# every other endpoint of hresetn.
+set_max_delay 5289 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]

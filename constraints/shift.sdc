@@ -148,7 +148,8 @@ set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
 
 # The resets stay inactive while a chain shifts and reach every domain through
 # transparent synchronizers, so they need one shift cycle only and have no
-# hold relation.
+# hold relation. Their clear arcs are timed as in functional mode.
 set resets [get_ports {core_rst_n adc_rst_n hresetn}]
+set sta_preset_clear_arcs_enabled 1
 set_max_delay 10000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -322,7 +322,8 @@ every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
    * -
      - ``hresetn``
      - hclk
-     - 2,200 / 0, and at most 3,089 ps from the pin
+     - 2,200 / 0, and at most 3,089 ps from the pin, also to ``hreadyout``
+       and ``hresp``
      -
    * - Scan ports
      - ``scan_in[c]``, ``scan_out[c]``
@@ -386,9 +387,11 @@ effects, which the specification gives in full in its section on resets:
 The chip must meet these rules:
 
 - The detector must treat ``core_rst_n`` as the end of a sector.
-  ``core_rst_n`` reaches ``dec_ready`` and ``det_valid`` through logic alone,
-  so they fall within the 889 ps that the constraints allow from the pin, not
-  at a clock edge. The decision source and the detector must take
+  ``core_rst_n`` reaches ``dec_ready`` and ``det_valid`` through the core
+  reset synchronizer's clear and logic alone, so they fall within the 889 ps
+  that the constraints allow from the pin, less the outputs' own budget, and
+  not at a clock edge. The constraints time these paths through the clear
+  arc. The decision source and the detector must take
   ``core_rst_n`` as a reset of their own side instead of sampling these
   outputs in that cycle.
 - After a core reset the decision source must load both arrays again from
