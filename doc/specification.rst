@@ -775,7 +775,11 @@ own enable. Every clock gate opens when ``scan_en`` is high.
 Each of the six cells at the entry starts a branch, and the clock-tree
 script builds every branch to the same rules, so that the flops of all
 branches arrive together. The tree builder builds only the ``adc_clk`` and
-``hclk`` trees. The last column counts the cells of run F10.
+``hclk`` trees. It gives the ungated flops of a clock a register tree of
+their own, one gate stage shorter than the flops behind the clock gates, so
+on ``adc_clk`` each subtree that holds only ungated flops gets a BUFx4f pad
+at its input for each 15 ps that its flops arrive before the gated flops'
+mean. The last column counts the cells of run F10.
 
 .. list-table::
    :header-rows: 1

@@ -80,6 +80,7 @@ hang_direct_leaves $block
 detailed_placement
 estimate_parasitics -placement
 pad_early_subtrees $block $unit_gates
+pad_ungated_subtrees $block [$block findNet clkroot_adc_net]
 
 # The macro clock pins stay off the tree until the schedule stage hangs
 # them; their nets' names go with the database.

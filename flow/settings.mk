@@ -154,9 +154,10 @@ export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_
 # is allowed. The rounds stop as soon as every check is met.
 export ECO_ROUNDS = 3
 # The setup session estimates its slack on the round's SPEF with the changed
-# nets unrouted. In run F10 it saw +0.9 and +0.5 ps after a pin swap, and
-# the next extraction gave -1.0 and -0.9 ps, so it repairs to a margin.
-export ECO_SETUP_MARGIN_PS = 5
+# nets unrouted, so it repairs to a margin. In run R17 it estimated +5.2 and
+# +2.6 ps, and the next extractions gave -10.3 and -12.6 ps, about 15 ps
+# less in both rounds.
+export ECO_SETUP_MARGIN_PS = 20
 # A round whose router finds a pin without access point is repeated with
 # that cell and its row neighbours within the margin kept in place and the
 # pin's net unrouted. Pins named in ECO_UNROUTE_PINS have their nets

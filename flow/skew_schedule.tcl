@@ -546,6 +546,22 @@ proc hang_direct_leaves {block} {
   puts "$removed tree buffers left without loads removed"
 }
 
+# pad buffers in a chain at a tree buffer's input, the count returned
+proc pad_input {block master inst round stages} {
+  set input [$inst findITerm A]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set pad [odb::dbInst_create $block $master clkpad_[$inst getName]_${round}_$stage]
+    set net [odb::dbNet_create $block [$pad getName]_net]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect [$input getNet]
+    [$pad findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    place_at $pad [lrange [$input getAvgXY] 1 2]
+  }
+  return [expr {max($stages, 0)}]
+}
+
 # Every branch has the same number of tree levels, but a first-level tree
 # buffer with few loads is faster than its neighbours, so its flops arrive
 # early: at trial T6's clock-tree stage the second branch's flop arrivals
@@ -580,19 +596,7 @@ proc pad_early_subtrees {block unit_gates} {
           continue
         }
         set early [expr {$branch - [mean [lmap item $flops {iterm_arrival [lindex $item 0]}]]}]
-        set stages [expr {int(round($early / $::env(CTS_PAD_PS)))}]
-        set input [$inst findITerm A]
-        for {set stage 1} {$stage <= $stages} {incr stage} {
-          set pad [odb::dbInst_create $block $master clkpad_[$inst getName]_${round}_$stage]
-          set net [odb::dbNet_create $block [$pad getName]_net]
-          $net setSigType CLOCK
-          [$pad findITerm A] connect [$input getNet]
-          [$pad findITerm Y] connect $net
-          $input disconnect
-          $input connect $net
-          place_at $pad [lrange [$input getAvgXY] 1 2]
-          incr padded
-        }
+        incr padded [pad_input $block $master $inst $round [expr {int(round($early / $::env(CTS_PAD_PS)))}]]
       }
       puts [format "round %d: branch %s flops at %.1f ps, %d pad buffers added" $round $name $branch $padded]
       incr inserted $padded
@@ -600,6 +604,55 @@ proc pad_early_subtrees {block unit_gates} {
     detailed_placement
     estimate_parasitics -placement
     if {!$inserted} {
+      break
+    }
+  }
+}
+
+# The tree builder gives a clock's ungated flops a register tree of their
+# own, one bank gate stage shorter than the flops behind the gates: in run
+# R17 the ungated adc_clk flops arrived at about 108 ps at SS against 180 ps
+# for the port registers behind the capture gates. Each top of a subtree
+# that holds only ungated flops gets pad buffers at its input, one for each
+# CTS_PAD_PS that its flops are early against the gated flops' mean.
+proc ungated_tops {net} {
+  set tops {}
+  foreach iterm [load_iterms $net] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set flops [flops_below $output 0]
+    if {![llength $flops]} {
+      continue
+    }
+    if {[llength [lmap item $flops {expr {[lindex $item 1] ? 1 : [continue]}}]]} {
+      lappend tops {*}[ungated_tops $output]
+    } else {
+      lappend tops $inst
+    }
+  }
+  return $tops
+}
+
+proc pad_ungated_subtrees {block net} {
+  set master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
+  for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
+    update_arrivals
+    set flops [flops_below $net 0]
+    set gated [mean [lmap item $flops {expr {[lindex $item 1] ? [iterm_arrival [lindex $item 0]] : [continue]}}]]
+    set padded 0
+    foreach inst [ungated_tops $net] {
+      set arrival [mean [lmap item [flops_below [[$inst findITerm Y] getNet] 0] {iterm_arrival [lindex $item 0]}]]
+      set stages [expr {int(round(($gated - $arrival) / $::env(CTS_PAD_PS)))}]
+      puts [format "round %d: %s ungated flops at %.1f ps, gated at %.1f ps, %d pad buffers added" $round \
+        [$inst getName] $arrival $gated [expr {max($stages, 0)}]]
+      incr padded [pad_input $block $master $inst $round $stages]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    if {!$padded} {
       break
     }
   }
