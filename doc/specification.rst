@@ -731,7 +731,11 @@ pointers are cleared, that a one-period pulse reaches the units, and that no
 macro enable is high behind a closed clock gate in any cycle of the run. A
 zero-delay simulation cannot show a reset that reaches the flops of one
 register at different edges, so the run models it for the tap store's state
-register whenever ``core_reset`` changes between edges.
+register whenever ``core_reset`` changes between edges. In every run it also
+checks that the host bridge's reset changes only at rising edges of
+``core_clk``, and a run of its own asserts ``hresetn`` at swept phases of both
+clocks while a status is reported, as the register file takes it and in
+mid-sector, and checks the status reported after the reset.
 
 Clocks and skew schedule
 ------------------------

@@ -39,6 +39,11 @@ Runs
        access and the write-back merge
    * - ``decisions``
      - interleaved loads, a start during a load, a short load, a reload
+   * - ``start_reload``
+     - a one-word decision reload with ``dec_last`` taken 1 to 12
+       ``core_clk`` edges after a START's address phase, for each array and
+       both hclk phases of the START, so that one meets the start check:
+       START answered OKAY, the sector exact, the word counts kept
    * - ``lengths``
      - lengths 64, 1,000, 1,002 and 4,000, an odd length, negative drift
    * - ``back_to_back``
@@ -68,9 +73,10 @@ within 1 LSB for every ``lms`` from 0 to 8.
 
 A second bench (``tb/reset_phase_tb.sv``, ``make reset-phase``) asserts
 ``core_rst_n`` at fixed phases before a ``core_clk`` edge in mid-traffic, in
-five runs (``tapcmd``, ``idle``, ``load``, ``writeback`` and ``sector``). Its
-offsets and checks are listed in the specification (Resets, Core reset
-assertion and retained state). ``make reset-phase-bad`` runs it on the RTL
+five runs (``tapcmd``, ``idle``, ``load``, ``writeback`` and ``sector``), and
+``hresetn`` at swept phases in a sixth (``host``). Its offsets and checks are
+listed in the specification (Resets, Core reset assertion and retained
+state). ``make reset-phase-bad`` runs it on the RTL
 with the core reset taken straight from the synchronizer, where it must
 fail.
 

@@ -2007,11 +2007,15 @@ module limequat_srt_tb;
   endtask
 
   task automatic test_arithmetic();
-    string names [0:6];
+    string names [0:12];
     names[0] = "saturation";
     names[1] = "saturation_negative";
     for (int i = 0; i < 5; i++)
       names[2 + i] = $sformatf("booth_%0d", i);
+    for (int i = 0; i < 3; i++) begin
+      names[7 + i] = $sformatf("fixed_offset_kp%0d", 4 + i);
+      names[10 + i] = $sformatf("taps_at_answer_lms%0d", 4 + i);
+    end
     junk_past_sector = 1'b1;
     ready_mode = READY_RANDOM;
     stall_percent = 10;
@@ -2576,6 +2580,176 @@ module limequat_srt_tb;
       adc_reset_after_last_beat(edges);
   endtask
 
+  // one-word reload against a START, served by one process
+  localparam int RELOAD_FIRST = 1;
+  localparam int RELOAD_LAST = 12;
+
+  bit reload_request = 1'b0;
+  bit reload_kind = 1'b0;
+  int reload_offset = 0;
+  bit reload_answered = 1'b0;
+  bit reload_abandon = 1'b0;
+  int reload_edge = -1;
+  int reload_check_edge = -1;
+  longint reload_taken_ps = -1;
+
+  initial begin
+    int edges;
+    int ready_edge;
+    bit offered;
+    forever begin
+      wait (reload_request);
+      @(address_taken);
+      edges = 0;
+      ready_edge = -1;
+      offered = 1'b0;
+      while (!reload_abandon && (reload_edge < 0 || reload_check_edge < 0 && !reload_answered)) begin
+        if (edges == reload_offset - 1) begin
+          #SKEW;
+          dec_valid = 1'b1;
+          dec_kind = reload_kind;
+          dec_last = 1'b1;
+          dec_data = reload_kind ? previous_word[0][127:0] : neighbor_word[0][127:0];
+          offered = 1'b1;
+        end
+        @(posedge core_clk);
+        edges++;
+
+        // the start is checked in the last cycle that still has dec_ready high
+        if (core_rst_n && dec_ready) begin
+          ready_edge = edges;
+          if (offered && reload_edge < 0) begin
+            reload_edge = edges;
+            reload_taken_ps = now_ps();
+            #SKEW;
+            random_decision = next_random(random_decision);
+            dec_valid = 1'b0;
+            dec_data = {4{random_decision}};
+            dec_last = random_decision[3];
+            dec_kind = random_decision[4];
+          end
+        end else if (reload_check_edge < 0) begin
+          reload_check_edge = ready_edge;
+        end
+      end
+      if (dec_valid) begin
+        #SKEW;
+        dec_valid = 1'b0;
+      end
+      reload_request = 1'b0;
+    end
+  end
+
+  // hclk edges, to place the START's address phase at an even or an odd edge
+  longint hclk_count = 0;
+
+  always @(posedge hclk)
+    hclk_count++;
+
+  task automatic test_start_reload();
+    string array_name;
+    string what;
+    bit refused;
+    int limit;
+    int early [0:1];
+    int at_check [0:1];
+    int late [0:1];
+    int refusals [0:1];
+
+    load_case("short64");
+    ready_mode = READY_HIGH;
+    write_tap_entry(case_entry, case_taps);
+    load_case_arrays(0);
+    write_sector_registers();
+    bus_write(ADDR_IRQ_ENABLE, IRQ_DONE);
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0)
+        array_name = "neighbor";
+      else
+        array_name = "previous-attempt";
+      early[kind] = 0;
+      at_check[kind] = 0;
+      late[kind] = 0;
+      refusals[kind] = 0;
+
+      // At the bench's periods two hclk cycles are within 1 ps of nine core_clk cycles, so the core_clk edges keep
+      // nearly one phase to address phases at even hclk edges and the opposite phase at odd ones. Each offset runs
+      // at both, because that phase decides whether the start is checked at one edge or the next.
+      for (int offset = RELOAD_FIRST; offset <= RELOAD_LAST; offset++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          what = $sformatf("START with a one-word %s reload offered for core_clk edge %0d after its address phase (%0s hclk edge)",
+                           array_name, offset, parity ? "odd" : "even");
+          reload_kind = kind[0];
+          reload_offset = offset;
+          reload_answered = 1'b0;
+          reload_abandon = 1'b0;
+          reload_edge = -1;
+          reload_check_edge = -1;
+          reload_taken_ps = -1;
+          irq_rise_ps = -1;
+          reload_request = 1'b1;
+          open_output(1'b0);
+          do begin
+            @(posedge hclk);
+            #SKEW;
+          end while (hclk_count % 2 != parity);
+          expect_command(ADDR_CMD, CMD_START, 1'b0, what);
+          reload_answered = 1'b1;
+          refused = bus_result_error;
+
+          // after a refusal the arrays are loaded all the same, so the sector is started again
+          if (refused) begin
+            wait (!reload_request);
+            refusals[kind]++;
+            $display("%s: refused, word taken at edge %0d", what, reload_edge);
+            expect_command(ADDR_CMD, CMD_START, 1'b0, {what, ", START again after the refusal"});
+            if (bus_result_error)
+              finish_run();
+          end
+          start_done_ps = now_ps();
+          sector_running = output_open;
+          start_samples(-1, 0);
+          wait_output_closed();
+          wait_samples_done();
+          check_end(case_cause, case_beats, 1'b1, 1'b1);
+
+          // a word offered after the accepted start waits until the sector's status is reported
+          limit = 0;
+          while (reload_request && limit < 64) begin
+            @(posedge core_clk);
+            limit++;
+          end
+          if (reload_request) begin
+            report_error({what, ": word still not taken 64 core_clk cycles after the sector's status was read"});
+            reload_abandon = 1'b1;
+            wait (!reload_request);
+          end else if (!refused) begin
+            $display("%s: word taken at edge %0d, start checked at edge %0d", what, reload_edge, reload_check_edge);
+            if (reload_edge < reload_check_edge)
+              early[kind]++;
+            else if (reload_edge == reload_check_edge)
+              at_check[kind]++;
+            else
+              late[kind]++;
+            if (reload_edge > reload_check_edge && !(irq_rise_ps >= 0 && reload_taken_ps > irq_rise_ps))
+              report_error($sformatf("%s: word taken at %0d ps, before the status set IRQ_STATUS.DONE (irq rose at %0d ps)",
+                                     what, reload_taken_ps, irq_rise_ps));
+          end
+
+          // the reload leaves one word in each array
+          bus_write(ADDR_LENGTH, 32'(128 * case_neighbor_words + 2));
+          expect_command(ADDR_CMD, CMD_START, 1'b1, {what, ", then a START one pair past the loaded words"});
+          bus_write(ADDR_LENGTH, 32'(case_length));
+        end
+      end
+      $display("START against a one-word %s reload: word taken before the start check %0d times, in its cycle %0d, after the sector %0d, START refused %0d",
+               array_name, early[kind], at_check[kind], late[kind], refusals[kind]);
+      if (early[kind] == 0 || at_check[kind] + refusals[kind] == 0 || late[kind] == 0)
+        report_error($sformatf("one-word %s reload: the sweep did not place the word before, in and after the start check",
+                               array_name));
+    end
+  endtask
+
   // main
   initial begin
     #0.01;
@@ -2600,6 +2774,7 @@ module limequat_srt_tb;
         test_fault_irq();
       end
       "decisions": test_decisions();
+      "start_reload": test_start_reload();
       "lengths": test_lengths();
       "back_to_back": test_back_to_back();
       "capture_faults": test_capture_faults();

@@ -1,6 +1,6 @@
 RESET_PHASE_DIR := build/reset_phase
 RESET_PHASE_THREADS := 2
-RESET_PHASE_RUNS := tapcmd idle load writeback sector
+RESET_PHASE_RUNS := tapcmd idle load writeback sector host
 RESET_PHASE_BAD := tests/cases/reset_phase_async_units
 
 .PHONY: reset-phase reset-phase-build reset-phase-bad

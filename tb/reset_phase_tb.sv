@@ -202,10 +202,15 @@ module reset_phase_tb;
   int off_edge_count = 0;
   int skew_applied = 0;
   int tap_changed = 0;
+  int host_reset_count = 0;
+  int bridge_changes = 0;
+  int bridge_off_edge_count = 0;
 
   function automatic void finish_run();
     $display("resets %0d, units' reset changes between core_clk edges %0d, tap store state bits split by the skew model %0d, tap entries changed %0d",
              reset_count, off_edge_count, skew_applied, tap_changed);
+    $display("host resets %0d, host bridge's reset changes %0d, of them between core_clk edges %0d", host_reset_count,
+             bridge_changes, bridge_off_edge_count);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -243,6 +248,22 @@ module reset_phase_tb;
                              now_ps() - core_edge_ps));
       if (unit_reset && skew_model)
         skew_pending = 1'b1;
+    end
+  end
+
+  // host bridge's reset: the same rule, whichever reset drives it
+  logic bridge_reset;
+
+  assign bridge_reset = dut.u_host_bridge.rst;
+
+  always @(bridge_reset) begin
+    if (monitor_on) begin
+      bridge_changes++;
+      if (now_ps() != core_edge_ps) begin
+        bridge_off_edge_count++;
+        report_error($sformatf("host bridge's reset %s %0d ps after a core_clk edge", bridge_reset ? "asserted" : "released",
+                               now_ps() - core_edge_ps));
+      end
     end
   end
 
@@ -558,12 +579,19 @@ module reset_phase_tb;
 
   // detector, always ready, checking beats while a sector is expected
   bit output_open = 1'b0;
+  bit closing_allowed = 1'b0;
+  bit closing_taken = 1'b0;
   int beat_index = 0;
 
   always @(posedge core_clk) begin
     if (det_valid && det_ready) begin
       if (!output_open) begin
         report_error($sformatf("detector beat 0x%04h taken with no sector output expected", det_data));
+      end else if (closing_allowed && det_last && beat_index != case_beats - 1) begin
+        if (det_data != 16'h0000)
+          report_error($sformatf("%s closing beat after %0d beats: 0x%04h, expected 0x0000", case_name, beat_index, det_data));
+        closing_taken = 1'b1;
+        output_open = 1'b0;
       end else begin
         if (det_data != expected_beat[beat_index][15:0] || det_last != (beat_index == case_beats - 1))
           report_error($sformatf("%s beat %0d: 0x%04h last %0d, expected 0x%04h last %0d", case_name, beat_index,
@@ -807,6 +835,98 @@ module reset_phase_tb;
     wait_core_reset_seen(1'b0, what);
   endtask
 
+  // where a host reset meets the sector and its status report
+  localparam int STAGE_SECTOR = 0;
+  localparam int STAGE_REPORT = 1;
+  localparam int STAGE_STATUS = 2;
+  localparam int STAGE_ACKNOWLEDGE = 3;
+  localparam int STAGE_IDLE = 4;
+
+  string stage_names [5] = '{"in a sector", "in REPORT before the bridge took the status",
+                             "with the status on its way to hclk", "with the acknowledge on its way back",
+                             "after the report"};
+  int stage_count [5] = '{0, 0, 0, 0, 0};
+  int hclk_quarters [4] = '{0, 0, 0, 0};
+  longint hclk_edge_ps = -1;
+  bit done_before_edge = 1'b0;
+  bit host_status_taken = 1'b0;
+  bit host_status_taken_earlier = 1'b0;
+
+  always @(posedge hclk) begin
+    hclk_edge_ps = now_ps();
+    done_before_edge = dut.u_register_file.done_flag;
+  end
+
+  function automatic int report_stage();
+    if (dut.u_sequencer.state == 0)
+      return STAGE_IDLE;
+    if (!dut.report_valid)
+      return STAGE_SECTOR;
+    if (!dut.u_host_bridge.status_pending)
+      return STAGE_REPORT;
+    if (!dut.u_register_file.done_flag)
+      return STAGE_STATUS;
+    return STAGE_ACKNOWLEDGE;
+  endfunction
+
+  // hresetn falls a given number of ps before the core_clk edge that follows
+  // a given count of edges, is held for four hclk cycles and rises in mid-cycle
+  task automatic host_reset_before(int edges, int offset_ps);
+    longint edge_ps;
+    int hclk_phase;
+    int stage;
+    repeat (edges) @(posedge core_clk);
+    #0.001;
+    edge_ps = now_ps() - 1 + core_period_ps;
+    #((edge_ps - offset_ps - now_ps()) / 1000.0);
+    stage = report_stage();
+    host_status_taken = dut.u_register_file.done_flag;
+    host_status_taken_earlier = host_status_taken && done_before_edge;
+    hresetn = 1'b0;
+    host_reset_count++;
+    stage_count[stage]++;
+    hclk_phase = int'(now_ps() - hclk_edge_ps);
+    hclk_quarters[(hclk_phase * 4 / int'(HCLK_PERIOD * 1000.0)) % 4]++;
+    $display("host reset %0d at %0.3f ns, %0d ps before a core_clk edge and %0d ps after an hclk edge, %0s", host_reset_count,
+             $realtime, offset_ps, hclk_phase, stage_names[stage]);
+    repeat (4) @(posedge hclk);
+    #1.3 hresetn = 1'b1;
+    repeat (3) @(posedge hclk);
+  endtask
+
+  // A status that the register file took in the hclk cycle in which hresetn
+  // asserted may be reported again, one taken earlier must stay cleared, and
+  // any other must set DONE once the AHB side is out of reset.
+  task automatic check_host_report(int cause, int beats, string what);
+    int limit;
+    logic [31:0] value;
+    limit = 0;
+    while (dut.u_sequencer.state != 0 && limit < 4000) begin
+      @(posedge core_clk);
+      limit++;
+    end
+    if (dut.u_sequencer.state != 0) begin
+      report_error($sformatf("%s: sequencer still in state %0d after hresetn", what, dut.u_sequencer.state));
+      finish_run();
+    end
+    bus_call(BUS_OKAY, 1'b0, ADDR_IRQ_STATUS, 32'h0, 1'b0, 32'h0, {what, ", IRQ_STATUS"});
+    value = bus_result_data;
+    $display("%s: IRQ_STATUS 0x%08h after hresetn, status %0s", what, value,
+             host_status_taken_earlier ? "taken by the register file in an earlier hclk cycle"
+             : (host_status_taken ? "taken by the register file in the hclk cycle of the reset" : "not taken before it"));
+    if (value == 32'h1 && !host_status_taken_earlier) begin
+      check_register(ADDR_STATUS, 32'(cause << 4), {what, ", STATUS"});
+      check_register(ADDR_BEATS, 32'(beats), {what, ", BEATS"});
+      bus_write(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS clear");
+    end else if (value == 32'h0 && host_status_taken) begin
+      check_register(ADDR_STATUS, 32'h0, {what, ", STATUS with the status taken before hresetn"});
+    end else begin
+      report_error($sformatf("%s: IRQ_STATUS 0x%08h once the AHB side was out of reset, expected %0s", what, value,
+                             host_status_taken_earlier ? "0" : (host_status_taken ? "DONE alone or 0" : "DONE alone")));
+      bus_write(ADDR_IRQ_STATUS, 32'h3, "IRQ_STATUS clear");
+    end
+  endtask
+
   // runs
   task automatic test_tapcmd();
     logic [255:0] value;
@@ -929,6 +1049,88 @@ module reset_phase_tb;
     run_sector("b2b_0");
   endtask
 
+  // short sector up to REPORT, or up to the register file taking its status
+  task automatic run_to_report(bit taken);
+    int limit;
+    read_case("short64");
+    start_sector();
+    limit = 0;
+    do begin
+      @(posedge core_clk);
+      #0.001;
+      limit++;
+    end while (!(dut.report_valid && (!taken || dut.u_register_file.done_flag)) && limit < 20000);
+    if (limit >= 20000) begin
+      report_error($sformatf("%s: the sequencer did not reach REPORT%s", case_name, taken ? " with the status taken" : ""));
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_report(string what);
+    wait (!sample_request);
+    if (output_open)
+      report_error($sformatf("%s: %0d beats before REPORT, expected %0d", what, beat_index, case_beats));
+    output_open = 1'b0;
+    check_host_report(0, case_beats, what);
+    check_taps(what, -1, '0);
+  endtask
+
+  // hresetn from the first REPORT cycle on, as the register file takes the status, and with beats flowing
+  task automatic test_host();
+    int limit;
+    string what;
+    for (int i = 0; i < 20; i++) begin
+      run_to_report(1'b0);
+      host_reset_before(i, offsets[i % $size(offsets)]);
+      finish_report($sformatf("hresetn %0d core_clk edges into REPORT", i));
+    end
+
+    foreach (offsets[k]) begin
+      run_to_report(1'b1);
+      host_reset_before(0, offsets[k]);
+      finish_report($sformatf("hresetn %0d ps before the core_clk edge after the register file took the status", offsets[k]));
+    end
+
+    foreach (offsets[k]) begin
+      what = $sformatf("hresetn %0d ps before a core_clk edge in a sector", offsets[k]);
+      read_case("b2b_0");
+      closing_allowed = 1'b1;
+      closing_taken = 1'b0;
+      start_sector();
+      do begin
+        @(posedge core_clk);
+        #0.001;
+      end while (beat_index < 20 + 29 * k && output_open);
+      host_reset_before(0, offsets[k]);
+      sample_stop = 1'b1;
+      limit = 0;
+      while (output_open && limit < 4000) begin
+        @(posedge core_clk);
+        limit++;
+      end
+      if (!closing_taken)
+        report_error({what, ": no closing beat"});
+      output_open = 1'b0;
+      closing_allowed = 1'b0;
+      wait (!sample_request);
+      check_host_report(7, beat_index, what);
+      check_taps(what, -1, '0);
+    end
+    run_sector("b2b_0");
+
+    $display("host resets by stage: %0d %0s, %0d %0s, %0d %0s, %0d %0s, %0d %0s", stage_count[0], stage_names[0],
+             stage_count[1], stage_names[1], stage_count[2], stage_names[2], stage_count[3], stage_names[3],
+             stage_count[4], stage_names[4]);
+    $display("host resets by quarter of the hclk cycle: %0d %0d %0d %0d", hclk_quarters[0], hclk_quarters[1],
+             hclk_quarters[2], hclk_quarters[3]);
+    for (int i = 0; i < STAGE_IDLE; i++)
+      if (stage_count[i] == 0)
+        report_error($sformatf("no host reset %0s", stage_names[i]));
+    foreach (hclk_quarters[i])
+      if (hclk_quarters[i] == 0)
+        report_error($sformatf("no host reset in quarter %0d of the hclk cycle", i));
+  endtask
+
   // main
   initial begin
     for (int i = 0; i < ENTRIES; i++)
@@ -955,10 +1157,15 @@ module reset_phase_tb;
       "load": test_load();
       "writeback": test_writeback();
       "sector": test_sector();
+      "host": test_host();
       default: report_error($sformatf("unknown test '%s'", test_name));
     endcase
-    if (reset_count == 0)
+    if (test_name != "host" && reset_count == 0)
       report_error("no core reset was applied");
+    if (test_name == "host" && host_reset_count == 0)
+      report_error("no host reset was applied");
+    if (bridge_changes == 0)
+      report_error("the host bridge's reset never changed, so its check did not run");
     repeat (20) @(posedge core_clk);
     finish_run();
   end
