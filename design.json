@@ -88,7 +88,6 @@
       "+test=reset_host +seed=13",
       "+test=registers +seed=17",
       "+test=decisions +seed=19",
-      "+test=start_reload +seed=41",
       "+test=lengths +seed=23",
       "+test=back_to_back +seed=29",
       "+test=capture_faults +seed=31",

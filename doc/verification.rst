@@ -38,12 +38,11 @@ Runs
      - register map, access types, ERROR cases, refused starts, tap store
        access and the write-back merge
    * - ``decisions``
-     - interleaved loads, a start during a load, a short load, a reload
-   * - ``start_reload``
-     - a one-word decision reload with ``dec_last`` taken 1 to 12
-       ``core_clk`` edges after a START's address phase, for each array and
-       both hclk phases of the START, so that one meets the start check:
-       START answered OKAY, the sector exact, the word counts kept
+     - interleaved loads, a start during a load, a short load, a reload,
+       and a one-word reload with ``dec_last`` taken 1 to 12 ``core_clk``
+       edges after a START's address phase, for each array and both hclk
+       phases of the START, so that one meets the start check: START
+       answered OKAY, the sector exact, the word counts kept
    * - ``lengths``
      - lengths 64, 1,000, 1,002 and 4,000, an odd length, negative drift
    * - ``back_to_back``

@@ -449,6 +449,15 @@ def cases():
             ),
             Channel(0, 0.0, 0.20, 0.50, 1.0, 111, gain_b=4.0, main_pattern=0x0F, neighbor_pattern=0x78),
         ),
+        # the largest gains, where only the last bit shifted out moves the loop
+        Case(
+            "saturation_gain_limits", 768, 32,
+            tap_set(
+                wf=[511, 0, 0, 0, 9, -9], wa=[511, 511, 511, 511, 5, 5], wb=[511, 511, 511, 511, -7, 7],
+                g=[511, 511, 511], p=[-8, -8, -8], kp=15, ki=15, lms=15,
+            ),
+            Channel(0, 0.0, 0.20, 0.50, 1.0, 113, gain_b=4.0, main_pattern=0x0F, neighbor_pattern=0x78),
+        ),
     ] + booth_cases() + fixed_offset_cases() + taps_at_answer_cases()
 
 

@@ -1835,6 +1835,9 @@ module limequat_srt_tb;
 
     // same sector again on the reloaded array
     run_sector(1'b0, 1'b0, 0, 0, 1'b0);
+
+    // a one-word reload against the start check
+    test_start_reload();
   endtask
 
   task automatic test_lengths();
@@ -2007,7 +2010,7 @@ module limequat_srt_tb;
   endtask
 
   task automatic test_arithmetic();
-    string names [0:12];
+    string names [0:13];
     names[0] = "saturation";
     names[1] = "saturation_negative";
     for (int i = 0; i < 5; i++)
@@ -2016,6 +2019,7 @@ module limequat_srt_tb;
       names[7 + i] = $sformatf("fixed_offset_kp%0d", 4 + i);
       names[10 + i] = $sformatf("taps_at_answer_lms%0d", 4 + i);
     end
+    names[13] = "saturation_gain_limits";
     junk_past_sector = 1'b1;
     ready_mode = READY_RANDOM;
     stall_percent = 10;
