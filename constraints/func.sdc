@@ -106,6 +106,11 @@ set_max_delay 4000 -to [get_ports {scan_out[17]}]
 
 # crossings
 
+# The preset and clear arcs of the reset synchronizers are timed, which
+# OpenSTA does only when asked, so that the bounds on the resets and on the
+# crossings reach through them.
+set sta_preset_clear_arcs_enabled 1
+
 # Every crossing ends in the first stage of a synchronizer or on data that a
 # synchronized toggle qualifies. Each is bounded by one core_clk cycle,
 # the shortest period, and has no hold relation.
@@ -162,25 +167,28 @@ set_false_path -hold -from [get_clocks hclk] -to $reset_clears
 
 # With the clear arcs timed, a path from one clock's synchronizer through the
 # other clock's synchronizer clear reaches that synchronizer's second stage
-# and the plain stages behind it. Such a path has no clock relation, because
+# and the plain stage behind it. Such a path has no clock relation, because
 # a synchronizer output falls only through its own clear, and it is bounded
 # like the crossings above.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -through $reset_clears -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks core_clk] -through $reset_clears -to [get_clocks hclk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -through $reset_clears -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks hclk] -through $reset_clears -to [get_clocks core_clk]
+set host_clear_stages [data_pins [concat [registers *u_core_reset_in_host.stage2*] [registers *u_core_reset_in_host_stages.*]]]
+set core_clear_stages [data_pins [concat [registers *u_host_link_in_core.stage2*] [registers *u_host_reset_edge.*]]]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $host_clear_stages
+set_false_path -hold -from [get_clocks core_clk] -to $host_clear_stages
+set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to $core_clear_stages
+set_false_path -hold -from [get_clocks hclk] -to $core_clear_stages
 
-# resets, each timed from its own clock
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival adc_clk] 0 [get_ports adc_rst_n]
+# Resets, each timed from its own clock. core_rst_n and adc_rst_n have no
+# budget, and their delay counts from the clock edge at the port, so that
+# the bounds below hold from the pin, also to an output whose budget counts
+# from the clock's mean arrival.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock adc_clk 0 [get_ports adc_rst_n]
 set_input_delay {*}[at_mean_arrival hclk] -max 2200 [get_ports hresetn]
 set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
 
 # Each reset asserts asynchronously and is released through a two-flop reset
 # synchronizer in every domain that it reaches, so it has no hold relation
-# and is bounded to one core_clk cycle past its own budget. The bounds reach
-# through the synchronizers' clear arcs, which OpenSTA times only when asked.
-set sta_preset_clear_arcs_enabled 1
+# and is bounded to one core_clk cycle past its own budget.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
 set_max_delay 3089 -ignore_clock_latency -from [get_ports hresetn]
