@@ -750,7 +750,33 @@ with extracted parasitics where the record says so.
      - n/a
      - n/a
      - `R17`_
+   * - T9
+     - ``53811cc`` placed, clock tree from ``56515e8``
+     - 3
+     - clock tree only, 8 and 4 threads: adc_clk subtree padded, port
+       registers 2.1 ps from their mean at SS (T8 70.8 ps); kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `T9, R18 and R19`_
+   * - R18
+     - ``56515e8``, release 1.4 rework
+     - 3
+     - ``make signoff`` from a clean clone, 12 threads; stopped in global
+       routing, since the reset constraints counted core_rst_n from the
+       mean clock arrival (dec_ready -62.3 ps after the tree's repair)
+     - -75.6 (clock-tree stage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `T9, R18 and R19`_
 
+.. _T9, R18 and R19: r19_rework.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst

@@ -1,0 +1,67 @@
+Runs T9, R18 and R19: release 1.4 rework
+========================================
+
+The rework rounds the shifts of the timing loop and the LMS update, lets the
+start check see a decision word taken in its cycle, stages the host bridge's
+reset, and times the reset assertion paths through the synchronizers' clear
+arcs. It also pads the ungated adc_clk subtree of the clock tree and raises
+the ECO's setup margin from 5 to 20 ps. Every figure that involves a memory
+rests on its typical-only view and is an estimate.
+
+T9: the adc_clk pads at the clock-tree stage
+--------------------------------------------
+
+T9 ran ``make place`` at 8 threads on a clone of ``53811cc`` (release 1.4's
+RTL and constraints) and then ``make cts`` at 4 threads with the flow
+scripts of ``56515e8``. In R17 the tree builder had given the ungated
+adc_clk flops a register tree of their own, one capture gate stage shorter
+than the flops behind the gates. The new stage found that subtree and padded
+it in one round:
+
+.. code-block:: text
+
+   round 0: clkbuf_regs_1_ ungated flops at 110.3 ps, gated at 184.3 ps, 5 pad buffers added
+   round 1: clkpad_clkbuf_regs_1__0_1 ungated flops at 186.0 ps, gated at 182.9 ps, 0 pad buffers added
+
+``make clock-skew CORNER=slow`` on the clock-tree database (estimated
+parasitics) then gave the adc_clk port registers 2.1 ps from their mean of
+183.0 ps, where trial T8 had 70.8 ps on R17's tree:
+
+.. code-block:: text
+
+   PASS port registers on adc_clk 2.1 ps from the mean 183.0, at most 30, at u_capture_control.late_start_reg/CLK (34 registers)
+   PASS port registers on core_clk 13.3 ps from the mean 248.6, at most 30, at u_decision_store.write_address[4]_reg/CLK (230 registers)
+
+R18: stopped at global route
+----------------------------
+
+R18 was ``make signoff THREADS=12`` in a fresh clone of ``56515e8`` with an
+empty build folder and HOME. After the clock tree's repair its worst setup
+paths at SS (estimated parasitics) were these:
+
+.. code-block:: text
+
+   dec_ready (output)                           444.00  506.32  -62.32 (VIOLATED)   path delay
+   u_second_pass.clock_gate_0_part6/ENA        1048.28 1123.86  -75.58 (VIOLATED)   core_clk
+   u_second_pass.u_equalizer.sums[100]_reg/D   1076.05 1136.75  -60.70 (VIOLATED)   core_clk
+
+The first was the constraints' doing. core_rst_n's input delay counted from
+core_clk's mean arrival (259 ps), and the bound from the port ignores clock
+latency, so it counted none at the output: the path had 185 ps where the
+integration notes give 444 ps. The same reference left the paths from
+core_rst_n through the synchronizer's clear into the units' reset logic
+259 ps tighter than the pin bound, at -5.5 ps on about 600 endpoints. Sign-off's
+early check on R18's placement also found that the crossing exceptions
+written with ``-through`` the clear pins matched no path there. Commit
+``22f4bb5`` counts core_rst_n and adc_rst_n from the clock edge at the port
+and bounds the clear-arc crossings at the stages that they reach. On R18's
+tree-stage database every path from a reset port then had at least 196 ps
+of slack (core_rst_n to dec_ready 247 ps against 444 ps), and
+``signoff run --early`` on R18's placement passed sdc, constrained and
+exceptions. R18 was stopped in global routing, and R19 started from a fresh
+clone.
+
+The two core_clk paths are not the constraints': R18's placement already
+ended at -49.0 ps on the equalizer's ``sums[100]_reg``, where T9's placement
+of release 1.4's netlist ended at -2.9 ps, and R19's placement started its
+repair from the same figures as R18's (-148.4 ps, TNS -12,848 ps).
