@@ -65,3 +65,46 @@ The two core_clk paths are not the constraints': R18's placement already
 ended at -49.0 ps on the equalizer's ``sums[100]_reg``, where T9's placement
 of release 1.4's netlist ended at -2.9 ps, and R19's placement started its
 repair from the same figures as R18's (-148.4 ps, TNS -12,848 ps).
+
+R19: the rework from a clean clone
+----------------------------------
+
+R19 is ``make signoff THREADS=12 ECO_ROUNDS=2`` with an empty HOME in a
+fresh clone of ``22f4bb5`` with an empty build folder, on this machine.
+Every OpenROAD session ran at 12 threads. The ECO was limited to two rounds
+on the command line to fit the session, and when detailed routing ended
+later than planned, make was stopped as the ECO began and started again in
+the clone with ``ECO_ROUNDS=1``, so the ECO ran from its round 0 with one
+repair round. The stages before it were R19's own and up to date by their
+stamps.
+
+.. code-block:: text
+
+   stage                    setup WNS (ps)   TNS (ps)   endpoints   other
+   synthesis                      -               -          -      56,180 cells, 52,053 logic, 17.2% SLVT
+   placement                    -49.0         -298.7         -      58% utilization
+   clock tree, after repair     -69.7        -5,527          -      adc_clk subtree 113.9 -> 189.4 ps (gated 185.8)
+   global route, after repair  -101.0       -13,229          -      overflow 0
+   detailed route                 -              -           -      0 violations
+   ECO round 0, extracted       -61.1        -3,923.6      224      hold +1.7 SS, -8.8 FF (24); slew 212
+
+The worst setup endpoints after detailed routing, at SS in ``func``:
+
+.. code-block:: text
+
+   u_second_pass.u_smoother.summed_word[22]_reg    -61.1 ps
+   u_second_pass.u_position.pair_index[13]_reg      -56.8 ps
+   u_second_pass.u_equalizer.sums[100]_reg          -56.0 ps
+   u_second_pass.u_equalizer.history_a[0][5]_reg    -46.9 ps
+
+core_rst_n reached ``dec_ready`` with 100.1 ps of slack there.
+
+The setup misses come from synthesis. The equalizer's RTL is release 1.4's,
+but ABC maps the flat design as a whole, and in R19's netlist it built the
+path from ``products[231]_reg`` to ``sums[100]_reg`` in 25 cells and
+837.0 ps (no wires, SS), against 22 cells and 722.4 ps in release 1.4's
+netlist (T9's floorplan database). The same netlist has 313 fewer cells and
+1,074 fewer SLVT cells. T9's placement of release 1.4's netlist ended at
+-2.9 ps, as T6's did, R19's at -49.0 ps, and the gap grew through the stages.
+The next step is a synthesis that holds the datapath adders' structure, or a
+tighter delay target for ABC, judged at placement; no run has tried either.
