@@ -775,6 +775,18 @@ with extracted parasitics where the record says so.
      - n/a
      - n/a
      - `T9, R18 and R19`_
+   * - R19
+     - ``22f4bb5``, release 1.4 rework
+     - 3
+     - ``make signoff`` from a clean clone, 12 threads, ECO restarted with
+       one round; sign-off failed on setup at SS and ``rebuilt``, 25 passed
+     - -77.2
+     - -2,471
+     - +2.5
+     - 0
+     - 0
+     - 9,253.9
+     - `T9, R18 and R19`_
 
 .. _T9, R18 and R19: r19_rework.rst
 .. _P1 and P2: p1_p2_first_placement.rst

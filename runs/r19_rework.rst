@@ -87,6 +87,7 @@ stamps.
    global route, after repair  -101.0       -13,229          -      overflow 0
    detailed route                 -              -           -      0 violations
    ECO round 0, extracted       -61.1        -3,923.6      224      hold +1.7 SS, -8.8 FF (24); slew 212
+   ECO round 1, extracted       -77.2        -2,471.3      173      hold +15.5 SS, +2.5 FF; slew 0; 455 cells resized, 7 buffers
 
 The worst setup endpoints after detailed routing, at SS in ``func``:
 
@@ -97,7 +98,11 @@ The worst setup endpoints after detailed routing, at SS in ``func``:
    u_second_pass.u_equalizer.sums[100]_reg          -56.0 ps
    u_second_pass.u_equalizer.history_a[0][5]_reg    -46.9 ps
 
-core_rst_n reached ``dec_ready`` with 100.1 ps of slack there.
+core_rst_n reached ``dec_ready`` with 100.1 ps of slack there. The round's
+setup session estimated -40.0 ps at 25 endpoints, and its extraction gave
+-77.2 ps (``summed_word[22]_reg``, then ``sums[100]_reg`` at -68.3 ps), so
+the estimate was 37 ps optimistic, where R17's was 15 ps. Round 1 fixed
+every hold and slew miss.
 
 The setup misses come from synthesis. The equalizer's RTL is release 1.4's,
 but ABC maps the flat design as a whole, and in R19's netlist it built the
@@ -108,3 +113,58 @@ netlist (T9's floorplan database). The same netlist has 313 fewer cells and
 -2.9 ps, as T6's did, R19's at -49.0 ps, and the gap grew through the stages.
 The next step is a synthesis that holds the datapath adders' structure, or a
 tighter delay target for ABC, judged at placement; no run has tried either.
+
+Sign-off and own checks
+-----------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL limequat_srt (not signed off): 25 passed; failed: clocks, rebuilt; open: slack; not applicable: lock, frozen, antenna, levels, faults, record
+   fail setup/func/SS: -0.077182 ns (at least 0), u_second_pass.last_pair[4]_reg/QN to u_second_pass.u_smoother.summed_word[22]_reg/D; 173 of 16533 endpoints miss, by 2.471 ns in all
+   fail pending/port_skew/func/*/adc_clk: nothing fails under the pending row limequat_srt:clocks:port_skew/func/*/adc_clk: remove the row
+   FAIL clock slew 71.0 ps at clktree_u_gate_first_2_5/A, at most 60 at TT (5 of 8526 clock inputs above)
+
+The clocks check failed only because the adc_clk port skew now passes under
+its pending row, which is removed. ``rebuilt`` failed because ``views/``
+held R17's abstract and models; R19's have replaced them. Equivalence, RTL,
+structure, crossings, bench (15 of 15), gatesim (24 of 24), coverage,
+mutants (the three known survivors only), DRC, LVS, power, IR, electrical,
+sdc, constrained and exceptions passed. Hold was met at +2.5 ps (worst,
+sign-off). Power on the workload was 75.6 mW (estimate), cell area
+9,253.9 um2, synth_cells 56,170.
+
+The own clock checks passed the adc_clk port registers at every corner
+(7.3, 7.9 and 7.4 ps from their mean at SS, TT and FF, where R17 had 72.5,
+57.2 and 49.5 ps) and failed only the clock slew of the tree's inputs at TT,
+71.0 ps at 5 inputs (R17 56.9 ps). Idle power was 4.1% of full load. The
+other own checks (floorplan, targets, abstract, scan shift, reset check)
+passed. The skew schedule document was not regenerated from R19, and the
+layout picture in ``runs/routed.png`` is R19's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R17 (release 1.4)
+     - R19 (rework)
+   * - Setup, func SS
+     - -12.6 ps, 2 endpoints
+     - -77.2 ps, 173 endpoints
+   * - Hold, worst
+     - +5.0 ps
+     - +2.5 ps
+   * - adc_clk port skew, SS
+     - 66.2 ps
+     - passed
+   * - adc_clk port registers from their mean, SS
+     - 72.5 ps
+     - 7.3 ps
+   * - Clock slew of tree inputs, TT
+     - 56.9 ps
+     - 71.0 ps (5 inputs)
+   * - Power, workload, TT
+     - 75.05 mW
+     - 75.6 mW
+   * - synth_cells
+     - 56,483
+     - 56,170
