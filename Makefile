@@ -40,9 +40,9 @@ all: place timing
 
 # synthesis
 SYNTH_SETTINGS = TOP SYNTH_FILES SYNTH_INCLUDES SLOW_LIBS MACRO_LIBS MACRO_NAMES FLOP_LIB DONT_USE_CELLS \
-  SYNTH_CLOCK_PS CLOCK_GATE_CELL TIE_LO_CELL TIE_HI_CELL ABC_DRIVER_CELL ABC_LOAD_FF ADDER_MAP
+  SYNTH_KEEP_MODULES CLOCK_GATE_CELL TIE_LO_CELL TIE_HI_CELL ABC_DRIVER_CELL ABC_LOAD_FF ADDER_MAP
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(SYNTH_FILES) $(DESIGN_JSON) flow/synth.tcl flow/abc.script flow/array_names.py,$(SYNTH_SETTINGS))
+	$(call stamp,$(SYNTH_FILES) $(DESIGN_JSON) flow/synth.tcl flow/abc.script flow/abc_kept.script flow/array_names.py,$(SYNTH_SETTINGS))
 
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth

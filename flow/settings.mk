@@ -25,11 +25,15 @@ export FLOP_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # synthesis
-export SYNTH_CLOCK_PS = 889
+# Flat ABC trades every path's delay for area up to that of its worst path,
+# which left the equalizer sums slow. The adders are mapped alone and sized
+# at placement.
+export SYNTH_KEEP_MODULES = prefix_adder
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export TIE_LO_CELL = TIELOx1_ASAP7_75t_L
 export TIE_HI_CELL = TIEHIx1_ASAP7_75t_L
 export ABC_SCRIPT = flow/abc.script
+export ABC_KEPT_SCRIPT = flow/abc_kept.script
 export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
 export ABC_LOAD_FF = 3.898
 export ADDER_MAP = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

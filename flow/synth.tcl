@@ -39,7 +39,11 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE
 yosys rename -enumerate -pattern clock_gate_% {t:ICG*}
 
 # registers named after their outputs inside their own module, then flat
+# but for the adders
 yosys rename -wire -suffix _reg {t:$_*DFF*}
+foreach module $::env(SYNTH_KEEP_MODULES) {
+  setattr -mod -set keep_hierarchy 1 $module\$*
+}
 flatten
 opt -fast -full
 opt_clean -purge
@@ -91,7 +95,14 @@ set constraints [open $reports/synth_abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_FF)"
 close $constraints
-abc -script $::env(ABC_SCRIPT) {*}$liberty_args {*}$dont_use -constr $reports/synth_abc.constr -D $::env(SYNTH_CLOCK_PS)
+# Each adder is mapped for its own depth, without sizing, since ABC sizes for
+# the worst path of the module that it maps. The rest is mapped flat.
+set kept [lmap module $::env(SYNTH_KEEP_MODULES) {string cat $module {$*}}]
+abc -script $::env(ABC_KEPT_SCRIPT) {*}$liberty_args {*}$dont_use -constr $reports/synth_abc.constr {*}$kept
+abc -script $::env(ABC_SCRIPT) {*}$liberty_args {*}$dont_use -constr $reports/synth_abc.constr $top
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
 
 # clean up and tie constants
 setundef -zero
