@@ -787,8 +787,21 @@ with extracted parasitics where the record says so.
      - 0
      - 9,253.9
      - `T9, R18 and R19`_
+   * - T10 to T16
+     - ``4c771b2`` with one synthesis change each
+     - 3
+     - placement, 3 to 5 threads: ABC's delay target (T10 to T12), modules
+       mapped alone (T14 to T16); T16 kept (``f8a557d``)
+     - +10.0 (T16)
+     - 0 (T16)
+     - n/a
+     - n/a
+     - n/a
+     - 8,763 (T16, synthesis)
+     - `T10 to T16`_
 
 .. _T9, R18 and R19: r19_rework.rst
+.. _T10 to T16: t10_t16_synthesis.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst
