@@ -799,9 +799,23 @@ with extracted parasitics where the record says so.
      - n/a
      - 8,763 (T16, synthesis)
      - `T10 to T16`_
+   * - T19 and T20
+     - ``f8a557d`` with ``runs/t19_t20_clock_slew.patch``
+     - 3
+     - clock tree only, from T16's placement, 2 and 3 threads: slow tree
+       nets split; T20 0 of 8,512 clock inputs above 60 ps at SS (estimate,
+       30 without); not in the flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `T19 and T20`_
 
 .. _T9, R18 and R19: r19_rework.rst
 .. _T10 to T16: t10_t16_synthesis.rst
+.. _T19 and T20: t19_t20_clock_slew.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst
