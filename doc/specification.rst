@@ -961,6 +961,11 @@ The RTL is frozen at commit 0bb05f6, whose synthesis gives 7,563 um2 of
 cells. The same derivation would narrow the core by 0.76 um (0.3%). The
 outline above is kept, at a starting utilization of 53.8%.
 
+Synthesis maps each prefix adder in an ABC run of its own, because ABC's
+area recovery on the flat design slowed every adder whose path was shorter
+than the worst one. The netlist then has 8,763 um2 of cells, which
+fill 57.8% of the same core at the start of placement.
+
 The macro placement fixes the channels. Every macro pin edge faces 24 um of
 rows, 4 um more than the 20 um minimum, and every macro is flush with a core
 edge or at least 14 um from it. The two
