@@ -802,10 +802,11 @@ with extracted parasitics where the record says so.
    * - T19 and T20
      - ``f8a557d`` with ``runs/t19_t20_clock_slew.patch``
      - 3
-     - clock tree only, from T16's placement, 2 and 3 threads: slow tree
-       nets split; T20 0 of 8,512 clock inputs above 60 ps at SS (estimate,
-       30 without); not in the flow
-     - n/a
+     - clock tree from T16's placement, 2 and 3 threads, T20 on to global
+       route: slow tree nets split; T20 0 of 8,512 clock inputs above 60 ps
+       at SS (estimate, 30 without), setup -50.0 ps at global route (R20
+       -25.4 ps); not in the flow
+     - -50.0 (T20)
      - n/a
      - n/a
      - n/a

@@ -56,11 +56,26 @@ tree nets came out slow in T19.
 T20 clears every input at SS for about 21 ps more insertion (the limit is
 350 ps) and a spread of flop arrivals 2.6 ps wider.
 
+T20 was then taken through the tree's repair and global routing (``make
+groute`` at 3 threads). Its setup at SS fell behind run R20, which has the
+same placement and no split, at the enable of the decision unit's clock
+gate. The unit gates sit beside the clock entry, so the insertion that the
+split adds below them comes off their enable paths in full:
+
+.. code-block:: text
+
+   stage                         R20 (no split)             T20
+   clock tree, after repair      -14.3 ps, 2 endpoints      -42.1 ps, 2 endpoints
+   global route, after repair    -17.2 ps, 2 endpoints      -46.1 ps, 3 endpoints
+   global route, final           -25.4 ps                   -50.0 ps
+
 Status
 ------
 
 The change is kept as ``runs/t19_t20_clock_slew.patch`` against
 ``f8a557d`` and is not in the flow, because run R20 builds that commit and
-a release run of it needs the same scripts. Neither trial was routed, so
-the slew at TT after routing, and what the added insertion does to setup,
-hold and the schedule's offsets, are not measured.
+a release run of it needs the same scripts, and because it costs about
+30 ps of setup at the unit gates' enables. Neither trial was routed in
+detail, so the slew at TT after routing, hold and the schedule's offsets
+are not measured. A split that keeps the insertion, for example by taking
+the added stage out of the trunk pads, is not tried.
