@@ -813,10 +813,23 @@ with extracted parasitics where the record says so.
      - n/a
      - n/a
      - `T19 and T20`_
+   * - R20
+     - ``f8a557d``, release 1.4 rework, prefix adders mapped alone
+     - 3
+     - ``make signoff`` from a clean clone, 12 threads; recorded through ECO
+       round 1
+     - -4.8 (ECO round 1, extracted)
+     - -4.8
+     - +2.6
+     - 0
+     - 0
+     - n/a
+     - `R20`_
 
 .. _T9, R18 and R19: r19_rework.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
+.. _R20: r20_adders.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst
