@@ -816,11 +816,11 @@ with extracted parasitics where the record says so.
    * - R20
      - ``f8a557d``, release 1.4 rework, prefix adders mapped alone
      - 3
-     - ``make signoff`` from a clean clone, 12 threads; recorded through ECO
-       round 1
-     - -4.8 (ECO round 1, extracted)
-     - -4.8
-     - +2.6
+     - ``make signoff`` from a clean clone, 12 threads; stopped in ECO
+       round 3 at the end of the session, no sign-off
+     - -3.9 (ECO round 2, extracted)
+     - -3.9
+     - +5.0 (FF)
      - 0
      - 0
      - n/a

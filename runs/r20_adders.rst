@@ -26,6 +26,7 @@ estimated; from detailed routing on they are extracted.
    detailed route                     -              -          -      0 violations
    ECO round 0, extracted            -8.6          -26.8        6      hold +1.1 SS, -13.9 FF (19); slew 112 at SS
    ECO round 1, extracted            -4.8           -4.8        1      hold +19.1 SS, +2.6 FF; slew 0; 287 hold buffers
+   ECO round 2, extracted            -3.9           -3.9        1      hold +19.1 SS, +5.0 FF; slew 0; 14 hold buffers, 4 Vt swaps, 5 pin swaps
 
 R19 had -49.0 ps at placement, -69.7 ps after the tree's repair, -101.0 ps
 at global route and -61.1 ps at the ECO's round 0. The placement and the
@@ -55,3 +56,20 @@ Round 1's setup session resized 51 cells (47 of them to a faster Vt) and
 swapped pins on 14, and its own estimate ended at +11.2 ps. After
 extraction the smoother's paths, worst at global route, met, and the
 sequencer's gate enable missed by 4.8 ps.
+
+Round 2 started its setup session at -4.84 ps on that endpoint, as
+extraction had given, swapped the Vt of 4 cells and the pins of 5, and
+estimated +11.2 ps. Extraction after rerouting gave -3.9 ps on the same
+path. The session times the nets that it changes with parasitics
+estimated from placement, and R19 and R20 both show that estimate to be
+optimistic by 15 to 37 ps after routing, more than the round's 20 ps
+margin.
+
+R20 was stopped in its third ECO round, at the end of the session, so it
+has no final database, views or sign-off. What it shows is that the
+synthesis change removed the second pass's misses: after two rounds a
+single input path, ``dec_kind`` to the enable of the sequencer's clock
+gate, is 3.9 ps short at SS, and hold, slew, capacitance and fanout are
+met in the ECO's checks of both modes at SS, TT and FF (worst hold
++5.0 ps at FF). Its figures come from the ECO's own checks, not from
+sign-off, and no own check ran on it.
