@@ -282,7 +282,9 @@ is out of reset. A core reset ends an active sector with cause 6, which sets
 DONE and leaves FAULT as it was, and an ADC reset ends it with cause 3, which
 sets both. A status that is still on its way to ``hclk`` when the core reset
 asserts is dropped, so such a sector also ends with cause 6 and FAULT is not
-set. ``hresetn`` and ``adc_rst_n`` abort a sector only until it leaves
+set. The same holds for a sector that ``hresetn`` aborted, if the core reset
+asserts before its closing beat is taken or before its status reaches
+``hclk``. ``hresetn`` and ``adc_rst_n`` abort a sector only until it leaves
 the sequencer's RUN state. A sector that has already taken its last beat or
 been aborted keeps its recorded cause, and FAULT follows that cause. Its
 status is reported once the AHB side is out of reset if the register file

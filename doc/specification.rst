@@ -594,7 +594,11 @@ acknowledge toggle, which the core reset also clears, arrive before the
 register file has seen the reset. STATUS.CORE_RESET reads 1 from the first
 ``hclk`` rising edge after ``core_rst_n`` falls until the third or fourth
 after it rises. STATUS.BUSY falls with cause 6 and IRQ_STATUS.DONE is set at
-the edge after CORE_RESET rises. START, ABORT and TAPCMD addressed while
+the edge after CORE_RESET rises. The register file decides this from its own
+mark of a sector held by the core, which is set by an accepted start and
+cleared by the sector's status or a core reset, and which ``hresetn`` does not
+clear. A sector that ``hresetn`` aborted and that a core reset ends before
+its status reaches ``hclk`` therefore also ends with cause 6. START, ABORT and TAPCMD addressed while
 CORE_RESET reads 1, or waiting for the core when it rises, get ERROR.
 
 What a reset of one domain alone does:
@@ -632,7 +636,7 @@ What a reset of one domain alone does:
        IRQ_STATUS.DONE but not FAULT. After ``hresetn``, STATUS.BUSY reads 0
        until the next accepted start, also while the aborted sector waits
        for its closing beat to be taken, and a START in that time is
-       refused. The decision arrays and the tap store keep their contents.
+       refused. A core reset in that time ends the sector with cause 6. The decision arrays and the tap store keep their contents.
      - ``hreadyout`` is high in reset. The register file takes a transfer
        whose address is sampled at or after the third ``hclk`` rising edge
        after ``hresetn`` rises. An earlier transfer is ignored (a write has no

@@ -342,6 +342,22 @@ def run(command, log, environment):
         raise ReportError(f"{' '.join(command)} ended with status {status}, see {log}")
 
 
+def run_together(jobs):
+    started = []
+    for command, log, environment in jobs:
+        print(f"{' '.join(command)} > {log}", flush=True)
+        handle = open(log, "w")
+        started.append((command, log, handle, subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT,
+                                                               env=environment)))
+    failed = []
+    for command, log, handle, process in started:
+        if process.wait():
+            failed.append(f"{' '.join(command)} ended with status {process.returncode}, see {log}")
+        handle.close()
+    if failed:
+        raise ReportError("; ".join(failed))
+
+
 # The router stops when one of a cell's pins has no access point beside its
 # neighbours. The round's repair is then run again from its input with that
 # cell and its row neighbours kept where they were routed, and with the
@@ -402,14 +418,19 @@ def loop():
         spef = os.path.join(work, f"round_{index}.spef")
         environment = dict(os.environ, EXTRACT_DB=database, EXTRACT_SPEF=spef)
         run(openroad + ["flow/extract.tcl"], os.path.join(logs, f"eco_round_{index}_extract.log"), environment)
+        # the six checks only read the round's database, so they run side by side
+        checks = []
         for mode in MODES:
             for corner in CORNERS:
                 figures_file = check_path(rounds_dir, index, mode, corner)
                 environment = dict(os.environ, ECO_MODE=mode, ECO_CORNER=corner, ECO_CHECK_DB=database,
                                    ECO_PARASITICS=spef, ECO_CLOCKS="propagated", ECO_FIGURES=figures_file)
-                run(openroad + ["flow/eco_check.tcl"],
-                    os.path.join(logs, f"eco_round_{index}_check_{mode}_{corner}.log"), environment)
-                read_check(figures_file, mode, corner)
+                checks.append((openroad + ["flow/eco_check.tcl"],
+                               os.path.join(logs, f"eco_round_{index}_check_{mode}_{corner}.log"), environment))
+        run_together(checks)
+        for mode in MODES:
+            for corner in CORNERS:
+                read_check(check_path(rounds_dir, index, mode, corner), mode, corner)
         figures = read_round(rounds_dir, index)
         with open(os.path.join(rounds_dir, f"round_{index}.txt"), "w") as handle:
             handle.write(round_report(figures, limit))

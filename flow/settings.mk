@@ -152,16 +152,16 @@ FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
 # eco: repair rounds on the routed design, each checked on its own extraction.
-# A round with its six checks took about 30 minutes at 8 threads in run F6.
+# The six checks of a round run side by side.
 # Run F10 met its checks only after its second round, and a clean build on
 # another machine started that stage further from them, so a third round
 # is allowed. The rounds stop as soon as every check is met.
 export ECO_ROUNDS = 3
 # The setup session estimates its slack on the round's SPEF with the changed
-# nets unrouted, so it repairs to a margin. In run R17 it estimated +5.2 and
-# +2.6 ps, and the next extractions gave -10.3 and -12.6 ps, about 15 ps
-# less in both rounds.
-export ECO_SETUP_MARGIN_PS = 20
+# nets unrouted, so it repairs to a margin. The next extraction gave about
+# 15 ps less than the estimate in runs R17 and R20 and 37 ps less in R19,
+# and at 20 ps R20 kept one endpoint at -3.9 ps after two rounds.
+export ECO_SETUP_MARGIN_PS = 40
 # A round whose router finds a pin without access point is repeated with
 # that cell and its row neighbours within the margin kept in place and the
 # pin's net unrouted. Pins named in ECO_UNROUTE_PINS have their nets

@@ -76,6 +76,7 @@ module register_file (
   logic [5:0]  entry;
   logic        writeback;
   logic        busy;
+  logic        sector_held;
   logic [2:0]  cause;
   logic        done_flag;
   logic        done_enable;
@@ -224,7 +225,7 @@ module register_file (
       done_flag <= 1'b1;
       beats <= status_beats;
       phase <= status_phase;
-    end else if (core_in_reset && busy) begin
+    end else if (core_in_reset && sector_held) begin
       busy <= 1'b0;
       cause <= 3'd6;
       done_flag <= 1'b1;
@@ -232,6 +233,20 @@ module register_file (
       busy <= 1'b1;
     end else if (state == ACCESS && data_write && address == IRQ_STATUS_ADDRESS && hwdata[0]) begin
       done_flag <= 1'b0;
+    end
+  end
+
+  // The core holds a sector from an accepted START until its status arrives
+  // or a core reset ends it. hresetn clears BUSY but not this mark, because
+  // the core runs an aborted sector on to its closing beat and a core reset
+  // in that time must still report cause 6.
+  always_ff @(posedge hclk) begin
+    if (core_in_reset) begin
+      sector_held <= 1'b0;
+    end else if (reset_n && status_new) begin
+      sector_held <= 1'b0;
+    end else if (reset_n && state == WAIT && command_answered && !command_error && command_kind == START) begin
+      sector_held <= 1'b1;
     end
   end
 
