@@ -2754,6 +2754,106 @@ module limequat_srt_tb;
     end
   endtask
 
+  // hresetn aborts a sector whose closing beat is held, then a core reset ends it
+  task automatic test_reset_host_core();
+    string cases [0:5] = '{"b2b_0", "b2b_1", "b2b_2", "booth_3", "saturation", "odd_aligned_1000"};
+    logic [31:0] pick;
+    int host_cycles;
+    int core_cycles;
+    int read_delay;
+    int core_gap;
+    int limit;
+    longint reset_edge;
+    string what;
+
+    pick = next_random(32'h6C8E_9CF5 ^ (seed * 32'h0103_0007));
+    load_case(cases[pick % 6]);
+    pick = next_random(pick);
+    host_cycles = 2 + int'(pick % 6);
+    pick = next_random(pick);
+    core_cycles = 2 + int'(pick % 8);
+    pick = next_random(pick);
+    read_delay = 2 + int'(pick % 37);
+    pick = next_random(pick);
+    core_gap = int'(pick % 8);
+    pick = next_random(pick);
+    ready_stop_at = 8 + int'(pick % (case_beats / 2 - 8));
+    what = $sformatf("%s, hresetn %0d and core_rst_n %0d hclk cycles, det_ready low from beat %0d", case_name,
+                     host_cycles, core_cycles, ready_stop_at);
+    $display("reset_host_core: %s", what);
+
+    // sector
+    ready_mode = READY_RANDOM;
+    stall_percent = 10;
+    write_tap_entry(case_entry, case_taps);
+    load_case_arrays(10);
+    write_sector_registers();
+    bus_write(ADDR_IRQ_ENABLE, IRQ_DONE);
+    open_output(1'b1);
+    start_sector(1'b1);
+    start_samples(-1, 0);
+
+    // beat held on offer
+    ready_stop = 1'b1;
+    wait_beats(ready_stop_at);
+    limit = 0;
+    forever begin
+      @(posedge core_clk);
+      #SKEW;
+      if (det_valid && !det_ready)
+        break;
+      limit++;
+      if (limit > 2000) begin
+        report_error({what, ": no beat held on offer with det_ready low"});
+        finish_run();
+      end
+    end
+
+    // host reset, so the sector ends with cause 7 once its closing beat is taken
+    @(posedge hclk);
+    #0.9 hresetn = 1'b0;
+    repeat (host_cycles) @(posedge hclk);
+    #1.3 hresetn = 1'b1;
+    repeat (read_delay) @(posedge hclk);
+    check_register(ADDR_STATUS, 32'h0, {what, ", STATUS after hresetn with the closing beat held"});
+    check_register(ADDR_IRQ_STATUS, 32'h0, {what, ", IRQ_STATUS after hresetn with the closing beat held"});
+    if (!det_valid)
+      report_error({what, ": nothing on offer to the detector before the core reset"});
+
+    // core reset ends the sector before its status reaches hclk
+    repeat (core_gap) @(posedge hclk);
+    @(posedge hclk);
+    #1.7;
+    reset_edge = hclk_count;
+    irq_quiet = 1'b0;
+    output_open = 1'b0;
+    sector_running = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (core_cycles) @(posedge hclk);
+    #1.3 core_rst_n = 1'b1;
+    ready_stop = 1'b0;
+
+    forever begin
+      bus_call(BUS_OKAY, 1'b0, ADDR_IRQ_STATUS, 32'h0, 3'd2, 1'b0, 32'h0, {what, ", IRQ_STATUS poll"});
+      if (bus_result_data[0] || hclk_count - reset_edge > 100)
+        break;
+    end
+    if (bus_result_data !== IRQ_DONE)
+      report_error($sformatf("%s: IRQ_STATUS 0x%08h %0d hclk cycles after core_rst_n asserted, expected 0x%08h (DONE for cause 6)",
+                             what, bus_result_data, hclk_count - reset_edge, IRQ_DONE));
+    bus_call(BUS_OKAY, 1'b0, ADDR_STATUS, 32'h0, 3'd2, 1'b0, 32'h0, {what, ", STATUS"});
+    if ((bus_result_data & ~32'h2) !== 32'(CAUSE_CORE_RESET << 4))
+      report_error($sformatf("%s: STATUS 0x%08h after the core reset, expected BUSY 0 and CAUSE 6", what, bus_result_data));
+    wait_status(1, 1'b0, {what, ", STATUS.CORE_RESET after core_rst_n rose"});
+    check_register(ADDR_STATUS, 32'(CAUSE_CORE_RESET << 4), {what, ", STATUS after the core reset"});
+    check_register(ADDR_BEATS, 32'h0, {what, ", BEATS kept through cause 6"});
+    check_register(ADDR_PHASE, 32'h0, {what, ", PHASE kept through cause 6"});
+
+    // nothing is offered to the detector after the core reset
+    repeat (200) @(posedge core_clk);
+    wait_samples_done();
+  endtask
+
   // main
   initial begin
     #0.01;
@@ -2766,6 +2866,7 @@ module limequat_srt_tb;
       "reset_core": test_reset_core();
       "reset_adc": test_reset_adc();
       "reset_host": test_reset_host();
+      "reset_host_core": test_reset_host_core();
       "registers": begin
         test_registers();
 
