@@ -826,10 +826,26 @@ with extracted parasitics where the record says so.
      - n/a
      - `R20`_
 
+   * - T21
+     - ``f8a557d`` with ``runs/t21_tree_spans.patch``
+     - 3
+     - clock tree from R20's placement, 3 threads: top level at 120 um
+       span, trunk end copies, ungated gates copied and at the strongest
+       size; 9 of 8,515 clock inputs above 60 ps at SS (estimate, 30
+       without), worst 133.5 ps at a trunk end; not in the flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `T21`_
+
 .. _T9, R18 and R19: r19_rework.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
 .. _R20: r20_adders.rst
+.. _T21: t21_tree_spans.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst
