@@ -86,7 +86,6 @@
       "+test=reset_core +seed=7",
       "+test=reset_adc +seed=11",
       "+test=reset_host +seed=13",
-      "+test=reset_host_core +seed=41",
       "+test=registers +seed=17",
       "+test=decisions +seed=19",
       "+test=lengths +seed=23",

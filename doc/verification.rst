@@ -33,12 +33,10 @@ Runs
        reset ends, then an exact sector; ``reset_core`` also breaks a
        decision load with a tap-store read waiting, ``reset_adc`` starts a
        sector during the ADC reset (cause 3), and ``reset_host`` also resets
-       an idle block
-   * - ``reset_host_core``
-     - ``hresetn`` aborts a sector whose closing beat is held with
-       ``det_ready`` low, then a core reset that does not overlap it ends the
-       sector: IRQ_STATUS.DONE and cause 6, BEATS and PHASE at 0, nothing
-       offered afterwards
+       an idle block, then aborts a sector whose closing beat is held with
+       ``det_ready`` low and ends it with a core reset that does not overlap
+       ``hresetn``: IRQ_STATUS.DONE and cause 6, BEATS and PHASE at 0,
+       nothing offered afterwards
    * - ``registers``
      - register map, access types, ERROR cases, refused starts, tap store
        access and the write-back merge

@@ -2865,7 +2865,10 @@ module limequat_srt_tb;
       "overflow": test_overflow();
       "reset_core": test_reset_core();
       "reset_adc": test_reset_adc();
-      "reset_host": test_reset_host();
+      "reset_host": begin
+        test_reset_host();
+        test_reset_host_core();
+      end
       "reset_host_core": test_reset_host_core();
       "registers": begin
         test_registers();
