@@ -241,7 +241,7 @@ burst_rate (1,000) at each; neither is part of ``make signoff``.
 Mutant survivors
 ----------------
 
-Sign-off's draw leaves three survivors (its mutants 8, 93 and 101). The bench
+Sign-off's draw leaves three survivors (its mutants 9, 93 and 102). The bench
 cannot catch any of them, because none of them can change an output. The
 checks in ``tests/formal``, which ``make formal-mutants`` runs and CI runs
 on every landing, prove this for the first at the design's EQ_TAPS of 3, and
@@ -349,7 +349,7 @@ Smoother end of slopes
   the RTL and are not checked.
 
 Coefficient load at the write-back
-  With ``state == LOAD`` stuck at 1 (``sequencer.sv``, line 199) the
+  With ``state == LOAD`` stuck at 1 (``sequencer.sv``, line 197) the
   coefficient registers also take the entry that the write-back reads.
   ``writeback_coefficients`` holds the original and the mutated sequencer with
   one tap store. It proves that every other output is equal and that the
