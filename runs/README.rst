@@ -841,11 +841,26 @@ with extracted parasitics where the record says so.
      - n/a
      - `T21`_
 
+   * - R21
+     - ``533bb81``, release 1.4 rework with the core reset status mended
+     - 3
+     - ``make signoff`` from a clean clone, 12 threads, no restart; met
+       after ECO round 1; sign-off failed on a stale pending row and
+       ``rebuilt`` only, and passed at the head on the same build
+     - +3.6 (sign-off)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 10,673.1
+     - `R21`_
+
 .. _T9, R18 and R19: r19_rework.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
 .. _R20: r20_adders.rst
 .. _T21: t21_tree_spans.rst
+.. _R21: r21_release_run.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst
