@@ -92,3 +92,13 @@ sign-off (``runs/signoff.csv`` unchanged). ``lock``, ``frozen``,
 The own checks gave the same results, the clock slew at TT failing as
 before. ``doc/skew_schedule.rst`` was written from these summaries with
 ``scripts/skew_schedule.py --run R21 --commit 533bb81``.
+
+The same ``make signoff`` repeated at ``e1b226a``, which changes documents,
+run records and the reasons in ``signoff/pending`` only, gave SIGNOFF FAIL
+with 27 checks passed, on ``rtl`` alone. That check matched 7,500 registers
+instead of 7,539, left 36 registers of the RTL
+(``u_second_pass.carry_previous_valid[*][2]`` and others) without a
+partner, and found 84 next states that differ, among them
+``u_second_pass.u_canceller.gradient``. It ended in 1,645 s against 2,461
+and 2,476 s in the two passing runs. The netlist, the RTL and the
+sign-off configuration were the same in all three.
