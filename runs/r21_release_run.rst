@@ -101,4 +101,5 @@ instead of 7,539, left 36 registers of the RTL
 partner, and found 84 next states that differ, among them
 ``u_second_pass.u_canceller.gradient``. It ended in 1,645 s against 2,461
 and 2,476 s in the two passing runs. The netlist, the RTL and the
-sign-off configuration were the same in all three.
+sign-off configuration were the same in all three. ``signoff run --only rtl`` on the same clone right after passed, with 7
+of 7 items in 937 s.
