@@ -198,6 +198,27 @@ proc drive_parts {block sizes prefix loads max_loads max_span} {
   return $inputs
 }
 
+# A top buffer sits at the middle of its loads. On the first unit branch
+# that put four of them up to 105 um of wire from the trunk's last buffer, a
+# star that read 64 ps of slew at TT after routing (run R21), while the
+# level below had slew to spare. A top buffer farther than CTS_TOP_REACH_UM
+# from the trunk's end moves toward it on the line between the two, so that
+# the rest of the way is its own net's wire.
+proc pull_top_buffers {trunk inputs} {
+  set reach [expr {$::env(CTS_TOP_REACH_UM) * [ord::microns_to_dbu 1]}]
+  set end [lrange [[net_driver $trunk] getAvgXY] 1 2]
+  foreach input $inputs {
+    set inst [$input getInst]
+    set xy [$inst getLocation]
+    set distance [distance_dbu $end $xy]
+    if {$distance > $reach} {
+      place_at $inst [lmap a $end b $xy {expr {int($a + ($b - $a) * $reach / double($distance))}}]
+      puts [format "top buffer %s moved %.1f um toward its trunk's end" [$inst getName] \
+        [expr {($distance - $reach) / double([ord::microns_to_dbu 1])}]]
+    }
+  }
+}
+
 # Below each trunk the same number of stages is built on every branch: a
 # leaf buffer for each group of flops without a bank gate, then one level of
 # buffers for each entry of CTS_TREE_SPANS over the gate copies and leaf
@@ -246,6 +267,7 @@ foreach {name trunk} $trunk_nets {
   foreach iterm $loads {
     $iterm connect $trunk
   }
+  pull_top_buffers $trunk $loads
   puts [format "branch %s: %d gates, %d direct flops in %d leaves, %d buffers at the top level" \
     $name [llength $gates] [llength $flops] [llength $leaves] [llength $loads]]
 }

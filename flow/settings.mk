@@ -116,6 +116,11 @@ export CTS_TRUNK_STAGE_PS = 20
 export CTS_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_TREE_FANOUT = 8
 export CTS_TREE_SPANS = 40 80 160
+# farthest that a top tree buffer sits from its trunk's last buffer: 50 um
+# took the first branch's top inputs from 87.8 to 55.1 ps at SS at the
+# clock-tree stage (trial T22 on run R21's placement; 70 um left them at
+# 66.5 ps)
+export CTS_TOP_REACH_UM = 50
 export CTS_LEAF_SINKS = 20
 export CTS_LEAF_DIAMETER_UM = 40
 export CTS_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
