@@ -855,12 +855,29 @@ with extracted parasitics where the record says so.
      - 10,673.1
      - `R21`_
 
+   * - T22
+     - ``7cc7e81`` (``CTS_TOP_REACH_UM`` 50, 60 and 70 um)
+     - 3
+     - clock tree from R21's placement, 4 threads: top tree buffers moved
+       to at most the reach from their trunk's end; at 50 um the first
+       branch's top inputs 55.1 ps at SS (estimate, R21 87.8 ps), worst
+       clock input 73.3 ps at a sequencer gate's leaf; 50 um taken into
+       the flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `T22`_
+
 .. _T9, R18 and R19: r19_rework.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
 .. _R20: r20_adders.rst
 .. _T21: t21_tree_spans.rst
 .. _R21: r21_release_run.rst
+.. _T22: t22_top_reach.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst
