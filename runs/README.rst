@@ -871,6 +871,22 @@ with extracted parasitics where the record says so.
      - n/a
      - `T22`_
 
+   * - R22
+     - ``7cc7e81``, release 1.4 rework with the top tree buffers at most
+       50 um from their trunk's end
+     - 3
+     - ``make signoff``, 12 threads, from the clock tree on R21's
+       placement; met after ECO round 2; stopped before sign-off to commit
+       its views, then SIGNOFF PASS; clock slew at TT 65.6 ps at 2 other
+       inputs (own check)
+     - +12.0 (sign-off)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 10,672.4
+     - `R22`_
+
 .. _T9, R18 and R19: r19_rework.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
@@ -878,6 +894,7 @@ with extracted parasitics where the record says so.
 .. _T21: t21_tree_spans.rst
 .. _R21: r21_release_run.rst
 .. _T22: t22_top_reach.rst
+.. _R22: r22_top_reach_run.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst

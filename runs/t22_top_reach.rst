@@ -90,4 +90,6 @@ Status
 ------
 
 In the flow from commit ``7cc7e81`` with ``CTS_TOP_REACH_UM = 50``. Run
-R22 lays it out from R21's placement.
+R22 (``runs/r22_top_reach_run.rst``) laid it out from R21's placement:
+after routing the first branch's worst clock input read 53.8 ps at TT and
+``clktree_u_gate_first_3_1/A`` 49.3 ps (R21 64.0 ps).
