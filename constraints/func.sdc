@@ -123,7 +123,8 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks adc_clk] -to $first_st
 set_false_path -hold -from [get_clocks adc_clk] -to $first_stages
 
 # The Gray read pointer and the capture arm enter adc_clk, and the command
-# acknowledge and status toggles enter hclk, through two-flop synchronizers.
+# acknowledge, start accept and status toggles enter hclk, through two-flop
+# synchronizers.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages
 

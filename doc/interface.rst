@@ -284,8 +284,9 @@ sets both. A status that is still on its way to ``hclk`` when the core reset
 asserts is dropped, so such a sector also ends with cause 6 and FAULT is not
 set. The same holds for a sector that ``hresetn`` aborted, if the core reset
 asserts before its closing beat is taken or before its status reaches
-``hclk``. ``hresetn`` and ``adc_rst_n`` abort a sector only until it leaves
-the sequencer's RUN state. A sector that has already taken its last beat or
+``hclk``, also when ``hresetn`` asserted before the START's answer did.
+``hresetn`` and ``adc_rst_n`` abort a sector only until it leaves the
+sequencer's RUN state. A sector that has already taken its last beat or
 been aborted keeps its recorded cause, and FAULT follows that cause. Its
 status is reported once the AHB side is out of reset if the register file
 has not taken it yet. A status that the register file takes in the ``hclk``
@@ -370,7 +371,9 @@ Where requests meet
      - An ABORT that arrives after the last beat has been taken has no
        effect, and the sector ends with cause 0.
    * - Core reset and a waiting command
-     - The command gets ERROR, and the sector, if any, ends with cause 6.
+     - The command gets ERROR. If the sequencer accepted a START in that
+       time, its sector ends with cause 6 when the acceptance reached
+       ``hclk`` before the core reset did, and with no status otherwise.
    * - End of a sector and a write of 1 to IRQ_STATUS.DONE or FAULT at the
        same ``hclk`` edge
      - The set has priority, so a bit that the end of the sector sets stays

@@ -595,11 +595,17 @@ register file has seen the reset. STATUS.CORE_RESET reads 1 from the first
 ``hclk`` rising edge after ``core_rst_n`` falls until the third or fourth
 after it rises. STATUS.BUSY falls with cause 6 and IRQ_STATUS.DONE is set at
 the edge after CORE_RESET rises. The register file decides this from its own
-mark of a sector held by the core, which is set by an accepted start and
-cleared by the sector's status or a core reset, and which ``hresetn`` does not
-clear. A sector that ``hresetn`` aborted and that a core reset ends before
-its status reaches ``hclk`` therefore also ends with cause 6. START, ABORT and TAPCMD addressed while
-CORE_RESET reads 1, or waiting for the core when it rises, get ERROR.
+mark of a sector held by the core. The sequencer toggles a signal at each
+start that it accepts, and the mark is set when that toggle has passed a
+two-stage ``hclk`` synchronizer, whatever the register file saw of the
+START's answer. The sector's status or a core reset clears the mark, and
+``hresetn`` does not. A sector that ``hresetn`` aborted, also one whose START
+answer ``hresetn`` cut, and that a core reset ends before its status reaches
+``hclk`` therefore also ends with cause 6. A start that the sequencer accepts
+less than three ``hclk`` periods before ``core_rst_n`` falls may not have
+reached the mark, and its sector then ends with no status.
+START, ABORT and TAPCMD addressed while CORE_RESET reads 1, or waiting for
+the core when it rises, get ERROR.
 
 What a reset of one domain alone does:
 

@@ -188,6 +188,7 @@ module limequat_srt #(
   logic [255:0] response_data;
   logic         status_ack;
   logic         status_toggle;
+  logic         accept_toggle;
   logic [2:0]   status_cause;
   logic [16:0]  status_beats;
   logic [15:0]  status_phase;
@@ -658,6 +659,7 @@ module limequat_srt #(
     .coefficients         (coefficients),
     .sector_abort         (sector_abort),
     .sector_running       (sector_running),
+    .accept_toggle        (accept_toggle),
     .decision_load_enable (decision_load_enable),
     .output_done          (output_done),
     .beats_taken          (beats_taken),
@@ -734,6 +736,7 @@ module limequat_srt #(
     .command_ack       (command_ack),
     .command_error     (command_error),
     .response_data     (response_data),
+    .accept_toggle     (accept_toggle),
     .status_toggle     (status_toggle),
     .status_cause      (status_cause),
     .status_beats      (status_beats),

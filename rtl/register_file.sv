@@ -24,6 +24,7 @@ module register_file (
   input  logic         command_ack,
   input  logic         command_error,
   input  logic [255:0] response_data,
+  input  logic         accept_toggle,
   input  logic         status_toggle,
   input  logic [2:0]   status_cause,
   input  logic [16:0]  status_beats,
@@ -69,6 +70,9 @@ module register_file (
   logic        command_answered;
   logic        ack_synced;
   logic        status_synced;
+  logic        accept_synced;
+  logic        accept_seen;
+  logic        accept_new;
   logic        status_new;
   logic [31:0] read_value;
 
@@ -94,6 +98,12 @@ module register_file (
     .clk      (hclk),
     .data_in  (command_ack),
     .data_out (ack_synced)
+  );
+
+  sync_bit u_accept_sync (
+    .clk      (hclk),
+    .data_in  (accept_toggle),
+    .data_out (accept_synced)
   );
 
   sync_bit u_status_sync (
@@ -236,17 +246,26 @@ module register_file (
     end
   end
 
-  // The core holds a sector from an accepted START until its status arrives
-  // or a core reset ends it. hresetn clears BUSY but not this mark, because
-  // the core runs an aborted sector on to its closing beat and a core reset
-  // in that time must still report cause 6.
+  // The core holds a sector from the sequencer's acceptance of a START until
+  // its status arrives or a core reset ends it. The mark follows the accept
+  // toggle rather than the START's answer, which hresetn can cut, and hresetn
+  // leaves it set because the core runs an aborted sector on to its closing
+  // beat. A sector's accept toggle changes well before its status toggle and
+  // passes an equal synchronizer, so at most both arrive at one edge, where
+  // the status wins.
+  assign accept_new = accept_synced != accept_seen;
+
   always_ff @(posedge hclk) begin
     if (core_in_reset) begin
+      accept_seen <= 1'b0;
       sector_held <= 1'b0;
-    end else if (reset_n && status_new) begin
-      sector_held <= 1'b0;
-    end else if (reset_n && state == WAIT && command_answered && !command_error && command_kind == START) begin
-      sector_held <= 1'b1;
+    end else begin
+      accept_seen <= accept_synced;
+      if (reset_n && status_new) begin
+        sector_held <= 1'b0;
+      end else if (accept_new) begin
+        sector_held <= 1'b1;
+      end
     end
   end
 

@@ -28,6 +28,7 @@ module sequencer (
   output logic [255:0] coefficients,
   output logic         sector_abort,
   output logic         sector_running,
+  output logic         accept_toggle,
   output logic         decision_load_enable,
   input  logic         output_done,
   input  logic [16:0]  beats_taken,
@@ -180,6 +181,16 @@ module sequencer (
       if (capture_reset) begin
         capture_arm <= 1'b0;
       end
+    end
+  end
+
+  // Toggles at each accepted start. The register file marks a sector held by
+  // the core from it, also when hresetn has cut the start's acknowledge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_toggle <= 1'b0;
+    end else if (state == IDLE && start_request && start_legal) begin
+      accept_toggle <= ~accept_toggle;
     end
   end
 
