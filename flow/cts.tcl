@@ -71,6 +71,45 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
+# The tree builder gave two adc_clk gates 69 and 83 um apart one leaf buffer
+# between them, and the farther gate's clock input read 61.6 ps at TT after
+# routing in run R22. A gate farther than CTS_GATE_REACH_UM from the buffer
+# that drives it takes its clock through a repeater halfway along.
+set repeater_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER_LARGE)]
+foreach net [$block getNets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set from [[$driver getInst] getLocation]
+  foreach iterm [load_iterms $net] {
+    set gate [$iterm getInst]
+    set to [$gate getLocation]
+    if {![string match ICG* [[$gate getMaster] getName]]
+        || [distance_dbu $from $to] <= $::env(CTS_GATE_REACH_UM) * $um} {
+      continue
+    }
+    set name clkreach_[$gate getName]
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $iterm connect $output
+    $repeater setLocation {*}[lmap a $from b $to {expr {($a + $b) / 2}}]
+    $repeater setPlacementStatus PLACED
+    puts [format "%s: %.1f um from %s, repeater halfway" [$gate getName] \
+      [expr {[distance_dbu $from $to] / double($um)}] [[$driver getInst] getName]]
+  }
+}
+detailed_placement
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source flow/skew_schedule.tcl

@@ -128,12 +128,17 @@ export CTS_LEAF_BUFFER_PS = 20
 export CTS_LEAF_BUFFER_LARGE = BUFx8_ASAP7_75t_SL
 export CTS_LEAF_LARGE_SINKS = 10
 export CTS_LEAF_ROUNDS = 3
+# farthest that a clock gate sits from the tree buffer that drives it before
+# it takes a repeater halfway
+export CTS_GATE_REACH_UM = 50
 # pads in front of early first-level tree buffers: a BUFx4f that drives one
 # tree buffer's input adds about 15 ps at SS
 export CTS_PAD_BUFFER = BUFx4f_ASAP7_75t_SL
 export CTS_PAD_PS = 15
 export CTS_PAD_ROUNDS = 2
-export CTS_HANG_MAX_UM = 60
+# a hang repeater's stage: 55.9 um read 65.6 ps at TT after routing in run
+# R22, and 48.2 um passed in R21
+export CTS_HANG_MAX_UM = 45
 export CTS_HANG_MAX_LOADS = 10
 export CTS_HANG_REPEATER = BUFx12f_ASAP7_75t_SL
 export CTS_HANG_MAX_CORRECTION_PS = 60
