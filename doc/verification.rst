@@ -36,7 +36,11 @@ Runs
        an idle block, then aborts a sector whose closing beat is held with
        ``det_ready`` low and ends it with a core reset that does not overlap
        ``hresetn``: IRQ_STATUS.DONE and cause 6, BEATS and PHASE at 0,
-       nothing offered afterwards
+       nothing offered afterwards. Last, ``hresetn`` is asserted 0 to 20 ns
+       after the address phase of each of 24 STARTs with ``det_ready`` low,
+       and a core reset follows. It must give cause 6 and DONE where a
+       closing beat is on offer and no status and ``irq`` low where none is,
+       and the sweep must give at least 3 rounds of each
    * - ``registers``
      - register map, access types, ERROR cases, refused starts, tap store
        access and the write-back merge
@@ -401,9 +405,15 @@ a clock gate, is checked by ``make own-targets``.
 Not covered
 -----------
 
-- A reset pulse shorter than those simulated: 24 ``core_clk`` cycles of
-  ``core_rst_n``, 8 ``adc_clk`` cycles of ``adc_rst_n`` and 2 ``hclk`` cycles
-  of ``hresetn``.
+- A reset pulse shorter than those simulated: 2 ``hclk`` periods (9
+  ``core_clk`` cycles) of ``core_rst_n``, 8 ``adc_clk`` cycles of
+  ``adc_rst_n`` and 2 ``hclk`` cycles of ``hresetn``.
+- A core reset that asserts less than three ``hclk`` periods after the
+  sequencer accepts a START, where the specification allows the sector to end
+  with no status. In the ``hresetn`` sweep of ``reset_host`` the core reset
+  comes at least 4 ``hclk`` cycles after ``hresetn`` is released.
+- A core reset after the closing beat of an ``hresetn`` abort is taken but
+  before its status reaches ``hclk``.
 - Two or three resets asserted or released together during traffic. The
   bench asserts one at a time. The four-state reset check asserts all three
   together and releases them together and in three orders, with no traffic,
@@ -412,13 +422,14 @@ Not covered
   ``core_rst_n``, ``hresetn``, ``adc_rst_n``.
 - An abort of any cause in the sequencer's LOAD state, and a host reset
   during the end-of-sector write-back. A core reset there is run only by the
-  reset phase bench.
+  reset phase bench. The ``hresetn`` sweep of ``reset_host`` meets the
+  sequencer in ARM or RUN, never in LOAD.
 - The beat at which the closing beat comes after an ADC reset, a host reset,
   a capture gap or an overflow. For these the bench checks the beats before
   it and the closing beat itself, wherever it comes. Only the software abort
   with a beat on offer has its closing beat at a known index.
 - A core reset while a TAPCMD write waits for the core (the bench breaks a
-  TAPCMD read), and ``hresetn`` while a CMD or TAPCMD write waits.
+  TAPCMD read), and ``hresetn`` while a TAPCMD write waits.
 - ``adc_rst_n`` with no sector active, and during the wait for the arm.
 - A sample stream that starts before the last allowed point. The bench always
   raises ``adc_valid`` 64 ``adc_clk`` cycles after START completes.

@@ -2854,6 +2854,123 @@ module limequat_srt_tb;
     wait_samples_done();
   endtask
 
+  // hresetn swept across the acceptance of a START whose sector is held, then a core reset
+  localparam int START_CUT_ROUNDS = 24;
+  localparam int START_CUT_SPAN_PS = 20000;
+  localparam int START_CUT_MINIMUM = 3;
+
+  task automatic test_reset_host_start();
+    logic [31:0] pick;
+    logic [31:0] value;
+    int length;
+    int words;
+    int delay_ps;
+    int host_cycles;
+    int read_delay;
+    int core_cycles;
+    bit started;
+    int started_rounds;
+    int cut_rounds;
+    string what;
+
+    pick = next_random(32'h5851_F42D ^ (seed * 32'h0109_0003));
+    started_rounds = 0;
+    cut_rounds = 0;
+    ready_mode = READY_HIGH;
+    clear_irq_status();
+    for (int round = 0; round < START_CUT_ROUNDS; round++) begin
+      pick = next_random(pick);
+      length = 200 + 2 * int'(pick % 401);
+      pick = next_random(pick);
+      delay_ps = 100 + (round * (START_CUT_SPAN_PS - 100) + int'(pick % (START_CUT_SPAN_PS - 100))) / START_CUT_ROUNDS;
+      pick = next_random(pick);
+      host_cycles = 2 + int'(pick % 5);
+      pick = next_random(pick);
+      read_delay = 4 + int'(pick % 37);
+      pick = next_random(pick);
+      core_cycles = 2 + int'(pick % 7);
+      what = $sformatf("hresetn %0.3f ns after the address phase of START (L %0d) for %0d hclk cycles, round %0d",
+                       delay_ps / 1000.0, length, host_cycles, round);
+
+      // sector set up with det_ready held low
+      ready_stop_at = 0;
+      ready_stop = 1'b1;
+      write_tap_entry(case_entry, case_taps);
+      words = (length + 127) / 128;
+      load_arrays(0, words, 1'b1, 0, words, 1'b1, 10);
+      bus_write(ADDR_LENGTH, 32'(length));
+      bus_write(ADDR_TAPSEL, 32'(case_entry));
+      bus_write(ADDR_IRQ_ENABLE, IRQ_DONE);
+
+      // START cut by hresetn
+      fork
+        bus_call(BUS_RAW, 1'b1, ADDR_CMD, CMD_START, 3'd2, 1'b0, 32'h0, what);
+        begin
+          @(address_taken);
+          #(delay_ps / 1000.0);
+          hresetn = 1'b0;
+        end
+      join
+      #(host_cycles * HCLK_PERIOD);
+      hresetn = 1'b1;
+      repeat (read_delay) @(posedge hclk);
+      check_register(ADDR_STATUS, 32'h0, {what, ", STATUS after hresetn"});
+      check_register(ADDR_IRQ_STATUS, 32'h0, {what, ", IRQ_STATUS after hresetn"});
+      bus_write(ADDR_IRQ_ENABLE, IRQ_DONE);
+
+      // a closing beat on offer shows that the sequencer took the START
+      @(posedge core_clk);
+      #SKEW;
+      started = det_valid;
+      if (det_valid && (det_data !== 16'h0000 || det_last !== 1'b1))
+        report_error($sformatf("%s: det_data 0x%04h det_last %0d on offer, expected the closing beat", what, det_data,
+                               det_last));
+      if (started && dec_ready)
+        report_error({what, ": dec_ready high while the aborted sector waits for its closing beat"});
+      if (!started && !dec_ready)
+        report_error({what, ": dec_ready low with no closing beat on offer"});
+      if (started)
+        started_rounds++;
+      else
+        cut_rounds++;
+      sector_running = started;
+
+      // core reset clear of hresetn
+      @(posedge hclk);
+      #1.7;
+      irq_quiet = !started;
+      sector_running = 1'b0;
+      core_rst_n = 1'b0;
+      #(core_cycles * HCLK_PERIOD);
+      core_rst_n = 1'b1;
+      ready_stop = 1'b0;
+      wait_status(1, 1'b0, {what, ", STATUS.CORE_RESET after core_rst_n rose"});
+
+      // cause 6 where the sector started, nothing where it did not
+      $display("%s: %0s, core_rst_n %0d hclk cycles", what, started ? "closing beat on offer" : "no sector",
+               core_cycles);
+      bus_read(ADDR_IRQ_STATUS, value);
+      if (value !== (started ? IRQ_DONE : 32'h0))
+        report_error($sformatf("%s: IRQ_STATUS 0x%08h after the core reset, expected 0x%08h (%0s)", what, value,
+                               started ? IRQ_DONE : 32'h0, started ? "DONE for cause 6" : "no sector"));
+      if (irq !== started)
+        report_error($sformatf("%s: irq %0d after the core reset with IRQ_ENABLE.DONE set, expected %0d", what, irq,
+                               started));
+      bus_read(ADDR_STATUS, value);
+      if (value !== (started ? 32'(CAUSE_CORE_RESET << 4) : 32'h0))
+        report_error($sformatf("%s: STATUS 0x%08h after the core reset, expected 0x%08h", what, value,
+                               started ? 32'(CAUSE_CORE_RESET << 4) : 32'h0));
+      check_register(ADDR_BEATS, 32'h0, {what, ", BEATS after the core reset"});
+      check_register(ADDR_PHASE, 32'h0, {what, ", PHASE after the core reset"});
+      clear_irq_status();
+    end
+
+    $display("hresetn across START: %0d sectors started, %0d STARTs cut", started_rounds, cut_rounds);
+    if (started_rounds < START_CUT_MINIMUM || cut_rounds < START_CUT_MINIMUM)
+      report_error($sformatf("hresetn across START: the sweep gave %0d started sectors and %0d cut STARTs, expected at least %0d of each",
+                             started_rounds, cut_rounds, START_CUT_MINIMUM));
+  endtask
+
   // main
   initial begin
     #0.01;
@@ -2868,6 +2985,7 @@ module limequat_srt_tb;
       "reset_host": begin
         test_reset_host();
         test_reset_host_core();
+        test_reset_host_start();
       end
       "reset_host_core": test_reset_host_core();
       "registers": begin
