@@ -887,6 +887,22 @@ with extracted parasitics where the record says so.
      - 10,672.4
      - `R22`_
 
+   * - T23
+     - ``0e98868`` with the flow of ``6d0f9d1`` (``CTS_GATE_REACH_UM`` 50,
+       ``CTS_HANG_MAX_UM`` 45)
+     - 3
+     - clock tree from R21's placement, 4 threads: the two capture-control
+       gates (68.6 and 82.7 um from their leaf buffer) took a repeater
+       each, worst gate input 39.6 ps at SS (estimate, R22 51.0 ps); 32
+       hang repeaters (R22 21), schedule worst error 14.7 ps (R22 14.5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+
 .. _T9, R18 and R19: r19_rework.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
