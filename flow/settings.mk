@@ -115,7 +115,10 @@ export CTS_TRUNK_REPEAT_UM = 150
 export CTS_TRUNK_STAGE_PS = 20
 export CTS_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_TREE_FANOUT = 8
-export CTS_TREE_SPANS = 40 80 160
+# The top level groups over 120 um, not 160. On run R23's placement the
+# first branch then took four top buffers in place of two, and the clock
+# tree stage's worst input at FF fell from 69.8 to 60.0 ps (trial T24).
+export CTS_TREE_SPANS = 40 80 120
 # farthest that a top tree buffer sits from its trunk's last buffer: 50 um
 # took the first branch's top inputs from 87.8 to 55.1 ps at SS at the
 # clock-tree stage (trial T22 on run R21's placement; 70 um left them at
