@@ -903,6 +903,36 @@ with extracted parasitics where the record says so.
      - n/a
      - none
 
+   * - R23
+     - ``6d0f9d1``, accept-toggle RTL, gate repeaters, 45 um hang stages
+     - 3
+     - ``make signoff``, 12 threads, fresh clone: 67,373 cells after
+       synthesis; clock-tree stage 23 of 8,573 inputs above 60 ps at SS,
+       69.8 ps at FF at a first-branch level-two input; stopped in global
+       routing for T24's tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `T24 and T25`_
+
+   * - T24, T25
+     - ``6d0f9d1`` with ``CTS_TREE_SPANS`` 40 80 120; T25 also copies wide
+       ungated gates
+     - 3
+     - clock tree from R23's placement, 3 threads: worst input at FF 60.0
+       and 58.8 ps, 14 and 2 inputs above 60 ps at SS (estimates), schedule
+       worst error 15.3 and 18.2 ps; T24 taken into the flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `T24 and T25`_
+
 .. _T9, R18 and R19: r19_rework.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
@@ -911,6 +941,7 @@ with extracted parasitics where the record says so.
 .. _R21: r21_release_run.rst
 .. _T22: t22_top_reach.rst
 .. _R22: r22_top_reach_run.rst
+.. _T24 and T25: t24_t25_tree_spans.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst
