@@ -25,7 +25,8 @@ Changes
 - T25: T24, and a whole gate on the ungated branch with more than 8 leaf
   buffers, or leaves spread over more than 80 um, is copied for each part
   of its leaves, each copy sized by its own leaf count
-  (``runs/t25_free_gate_copies.patch``). Not in the flow.
+  (``runs/t25_free_gate_copies.patch``, which applies to ``44894dd``).
+  Not in the flow.
 
 Results
 -------
