@@ -916,7 +916,7 @@ with extracted parasitics where the record says so.
      - n/a
      - n/a
      - n/a
-     - `T24 and T25`_
+     - `R23 and R24`_
 
    * - T24, T25
      - ``6d0f9d1`` with ``CTS_TREE_SPANS`` 40 80 120; T25 also copies wide
@@ -933,6 +933,22 @@ with extracted parasitics where the record says so.
      - n/a
      - `T24 and T25`_
 
+   * - R24
+     - ``44894dd``, accept-toggle RTL with T24's tree
+     - 3
+     - ``make signoff``, 12 threads, from the clock tree on R23's
+       placement: global route -33.9 ps, detailed route 0 violations, ECO
+       rounds 0 to 2 at -20.6, -22.1 and -21.3 ps on the start check's path
+       from ``dec_valid`` to ``u_sequencer.clock_gate_1/ENA``; stopped in
+       round 3
+     - -21.3 (ECO round 2)
+     - -33.5
+     - +5.0 (FF)
+     - 0
+     - 0
+     - n/a
+     - `R24`_
+
 .. _T9, R18 and R19: r19_rework.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
@@ -942,6 +958,8 @@ with extracted parasitics where the record says so.
 .. _T22: t22_top_reach.rst
 .. _R22: r22_top_reach_run.rst
 .. _T24 and T25: t24_t25_tree_spans.rst
+.. _R23 and R24: r24_accept_toggle_run.rst
+.. _R24: r24_accept_toggle_run.rst
 .. _P1 and P2: p1_p2_first_placement.rst
 .. _R17: r17_release_candidate.rst
 .. _T6 and T7: t6_t7_subtree_pads.rst
