@@ -145,7 +145,11 @@ $(BUILD_DIR)/droute/$(TOP).odb: $(STAMPS)/droute
 # both modes, then repair (scan_en buffered and hold at SS and FF in one
 # session, setup at SS in the next) with the changed nets routed again, until
 # the checks pass or ECO_ROUNDS repairs have run. Misses left at the limit
-# are written in the summary and do not fail the stage.
+# are written in the summary and do not fail the stage. A repair session
+# that OpenROAD ends with an error of its own, after the retries that
+# flow/eco_rounds.py allows, ends the rounds with the last checked round's
+# database; the summary names the error and lists that round's misses, and
+# the stage does not fail, so that sign-off judges the result.
 export ECO_DB = $(BUILD_DIR)/eco/$(TOP).odb
 export ECO_SPEF = $(BUILD_DIR)/eco/$(TOP).spef
 ECO_SCRIPTS = flow/load.tcl flow/load_corners.tcl flow/extract.tcl flow/eco_check.tcl flow/eco_nets.tcl flow/eco.tcl \
@@ -160,7 +164,7 @@ $(ECO_DB): $(STAMPS)/eco
 	@cat $(REPORTS)/eco_rounds.txt
 
 # The round summary must fail on a broken or truncated report.
-ECO_BAD_CASES = eco_report_unparsed eco_report_truncated
+ECO_BAD_CASES = eco_report_unparsed eco_report_truncated eco_report_failed_not_last
 .PHONY: eco-summary-bad
 eco-summary-bad: $(addprefix eco-summary-bad-,$(ECO_BAD_CASES))
 eco-summary-bad-%:

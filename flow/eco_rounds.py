@@ -14,12 +14,23 @@ CORNERS = ("slow", "typical", "fast")
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 ELECTRICAL = ("slew", "capacitance", "fanout")
 HOLD_COUNTS = {"shift_hold": 1, "changed": 1, "kept": 1}
-SETUP_COUNTS = {"changed": 1, "routed": 1, "markers": 1, "kept": 1}
+SETUP_COUNTS = {"changed": 1, "routed": 1, "markers": 1, "kept": 1, "buffering": 1}
 NO_ACCESS = re.compile(r"^\[ERROR DRT-1231\] Pin ((\S+)/[^/\s]+) does not have access point", re.M)
+TOOL_ERROR = re.compile(r"^\[ERROR ([A-Z]+-\d+)\].*$", re.M)
+# the rebuffering's stop on a net whose global route misses one of its pins
+BUFFERED_TREE = "RSZ-0074"
 
 
 class ReportError(Exception):
     pass
+
+
+# A repair session that OpenROAD stopped with an error of its own, after the
+# retries that the round allows for it.
+class RepairFailed(Exception):
+    def __init__(self, session, log, error):
+        super().__init__(f"the {session} session ended with {error}, see {log}")
+        self.session, self.log, self.error = session, log, error
 
 
 def number(text, where):
@@ -132,6 +143,8 @@ def read_repair(rounds_dir, index):
     setup = read_session(setup_path(rounds_dir, index), "setup", SETUP_COUNTS)
     if hold["shift_hold"] not in (0, 1):
         raise ReportError(f"{hold['path']}: shift_hold {hold['shift_hold']} is neither 0 nor 1")
+    if setup["buffering"] not in (0, 1):
+        raise ReportError(f"{setup['path']}: buffering {setup['buffering']} is neither 0 nor 1")
     if (setup["input"], setup["parasitics"], setup["cells"][0]) != (hold["output"], hold["parasitics"], hold["cells"][1]):
         raise ReportError(f"{setup['path']}: the setup session did not start from the hold session's database, "
                           "parasitics and cells")
@@ -139,7 +152,30 @@ def read_repair(rounds_dir, index):
             "cells_before": hold["cells"][0], "cells_hold": hold["cells"][1], "cells_after": setup["cells"][1],
             "shift_hold": hold["shift_hold"] == 1, "hold_changed": hold["changed"],
             "setup_changed": setup["changed"], "routed": setup["routed"], "markers": setup["markers"],
-            "kept": setup["kept"]}
+            "kept": setup["kept"], "buffering": setup["buffering"] == 1}
+
+
+# a round whose repair stopped with a tool error, written by this script
+def read_failed(path):
+    shapes = {"format": 2, "session": 1, "log": 1, "error": 1, "end": 0}
+    records = read_records(path, shapes, "failed repair record")
+    values, where = records["format"]
+    if values != ["eco_failed", "1"]:
+        raise ReportError(f"{where}: format {' '.join(values)} is not eco_failed 1")
+    values, where = records["session"]
+    if values[0] not in ("hold", "setup"):
+        raise ReportError(f"{where}: session '{values[0]}' is neither hold nor setup")
+    values, where = records["error"]
+    if not TOOL_ERROR.match(values[0]):
+        raise ReportError(f"{where}: '{values[0]}' is not a tool error")
+    return {"session": records["session"][0][0], "log": records["log"][0][0], "error": values[0]}
+
+
+def write_failed(rounds_dir, index, failure):
+    with open(failed_path(rounds_dir, index), "w") as handle:
+        for record in (("format", "eco_failed", "1"), ("session", failure.session), ("log", failure.log),
+                       ("error", failure.error.replace("\t", " ")), ("end",)):
+            handle.write("\t".join(record) + "\n")
 
 
 def check_path(rounds_dir, index, mode, corner):
@@ -154,8 +190,17 @@ def setup_path(rounds_dir, index):
     return os.path.join(rounds_dir, f"round_{index}", "setup.txt")
 
 
+def failed_path(rounds_dir, index):
+    return os.path.join(rounds_dir, f"round_{index}", "failed.txt")
+
+
 def read_round(rounds_dir, index):
-    figures = {"index": index, "repair": None, "checks": {}}
+    figures = {"index": index, "repair": None, "checks": {}, "failed": None}
+    if index > 0 and os.path.exists(failed_path(rounds_dir, index)):
+        figures["failed"] = read_failed(failed_path(rounds_dir, index))
+        if glob.glob(check_path(rounds_dir, index, "*", "*")):
+            raise ReportError(f"round {index}: checks of a round whose repair failed")
+        return figures
     if index > 0:
         figures["repair"] = read_repair(rounds_dir, index)
     if figures["repair"] is not None and unchanged(figures["repair"]):
@@ -205,6 +250,14 @@ def signed(value):
 def round_report(figures, limit):
     index = figures["index"]
     lines = []
+    if figures["failed"] is not None:
+        failed = figures["failed"]
+        lines += [f"ECO round {index} of at most {limit}: repair on round {index - 1}'s parasitics", ""]
+        lines += textwrap.wrap(f"The repair's {failed['session']} session ended with a tool error and wrote no "
+                               "database, so the round was not routed or checked. The database and checks of "
+                               f"round {index - 1} stand.", 100)
+        lines += ["", f"error               {failed['error']}", f"log                 {failed['log']}"]
+        return "\n".join(lines) + "\n"
     if figures["repair"] is None:
         lines.append(f"ECO round {index}: the routed design, checks only")
     else:
@@ -218,7 +271,8 @@ def round_report(figures, limit):
             f"hold session        {repair['cells_hold'] - repair['cells_before']} cells added, "
             f"{repair['hold_changed']} nets changed, scan hold step {'yes' if repair['shift_hold'] else 'no'}",
             f"setup session       {repair['cells_after'] - repair['cells_hold']} cells added, "
-            f"{repair['setup_changed']} nets changed",
+            f"{repair['setup_changed']} nets changed"
+            + ("" if repair["buffering"] else f", without rebuffering or load splitting after {BUFFERED_TREE}"),
             f"cells added         {repair['cells_after'] - repair['cells_before']} "
             f"({repair['cells_before']} to {repair['cells_after']}, without fill)",
             f"nets routed again   {repair['routed']}",
@@ -258,6 +312,10 @@ def round_report(figures, limit):
     return "\n".join(lines) + "\n"
 
 
+def error_code(failed):
+    return TOOL_ERROR.match(failed["error"]).group(1)
+
+
 def worst_of(figures, record):
     (mode, corner), check = min(figures["checks"].items(), key=lambda item: item[1][record][0])
     return f"{signed(check[record][0])} ({mode} {CORNER_NAMES[corner]})"
@@ -276,6 +334,10 @@ def summary(rounds, limit):
     ]
     for figures in rounds:
         repair = figures["repair"]
+        if figures["failed"] is not None:
+            lines.append(f"{figures['index']:<6} {'-':>6} {'-':>6} {'-':>7}  not checked, the "
+                         f"{figures['failed']['session']} session ended with {error_code(figures['failed'])}")
+            continue
         if repair is None:
             done = f"{'-':>6} {'-':>6} {'-':>7}"
         else:
@@ -293,7 +355,13 @@ def summary(rounds, limit):
     last = checked[-1]
     found = misses(last)
     final = rounds[-1]
-    if not found:
+    if final["failed"] is not None:
+        if not found:
+            raise ReportError(f"round {final['index']} repaired a round without misses")
+        result = (f"Result: not met. Round {final['index']}'s {final['failed']['session']} session ended with a "
+                  f"tool error ({final['failed']['error']}, see {final['failed']['log']}), so the rounds "
+                  f"stopped with the misses of round {last['index']} left:")
+    elif not found:
         result = (f"Result: met after round {last['index']}. Setup, hold, slew, capacitance and fanout pass at "
                   "SS, TT and FF in both modes on the round's own parasitics.")
     elif final["repair"] is not None and unchanged(final["repair"]):
@@ -324,6 +392,8 @@ def write_reports(rounds_dir, out_dir, summary_file, limit):
         raise ReportError(f"{rounds_dir}: rounds {indices} are not numbered from 0 without a gap")
     rounds = []
     for index in indices:
+        if rounds and rounds[-1]["failed"] is not None:
+            raise ReportError(f"round {index} follows round {index - 1}, whose repair failed")
         figures = read_round(rounds_dir, index)
         with open(os.path.join(out_dir, f"round_{index}.txt"), "w") as handle:
             handle.write(round_report(figures, limit))
@@ -358,38 +428,73 @@ def run_together(jobs):
         raise ReportError("; ".join(failed))
 
 
+def tool_errors(log):
+    with open(log) as handle:
+        return [match.group(0) for match in TOOL_ERROR.finditer(handle.read())]
+
+
 # The router stops when one of a cell's pins has no access point beside its
 # neighbours. The round's repair is then run again from its input with that
 # cell and its row neighbours kept where they were routed, and with the
 # pin's net stripped of its wires, since in run R17 keeping the cell alone
 # gave the same stop on the same pin.
+# OpenROAD's rebuffering in the setup session stops with RSZ-0074 where it
+# finds a net whose global route reaches only some of its pins. The session
+# is then run again from the same hold database without rebuffering or load
+# splitting, which leaves sizing, pin swaps and buffer removal. A session
+# that still ends with a tool error raises RepairFailed, and the rounds end
+# with the last checked round, whose misses the summary lists.
 def repair_round(openroad, index, database, spef, held, repaired, shift_hold, rounds_dir, logs):
     kept = []
     stripped = os.environ.get("ECO_UNROUTE_PINS", "").split()
     retries = int(os.environ["ECO_ACCESS_RETRIES"])
-    for attempt in range(retries + 1):
-        environment = dict(os.environ, ECO_INPUT_DB=database, ECO_INPUT_SPEF=spef, ECO_HOLD_DB=held,
-                           ECO_SHIFT_HOLD=str(int(shift_hold)), ECO_FIGURES=hold_path(rounds_dir, index),
-                           ECO_KEEP=" ".join(kept))
-        run(openroad + ["flow/eco.tcl"], os.path.join(logs, f"eco_round_{index}_hold.log"), environment)
-        read_session(hold_path(rounds_dir, index), "hold", HOLD_COUNTS)
+    access_stops = 0
+    buffering = 1
+    hold_done = False
+    while True:
+        if not hold_done:
+            environment = dict(os.environ, ECO_INPUT_DB=database, ECO_INPUT_SPEF=spef, ECO_HOLD_DB=held,
+                               ECO_SHIFT_HOLD=str(int(shift_hold)), ECO_FIGURES=hold_path(rounds_dir, index),
+                               ECO_KEEP=" ".join(kept))
+            log = os.path.join(logs, f"eco_round_{index}_hold.log")
+            try:
+                run(openroad + ["flow/eco.tcl"], log, environment)
+            except ReportError:
+                errors = tool_errors(log)
+                if errors:
+                    raise RepairFailed("hold", log, errors[0]) from None
+                raise
+            read_session(hold_path(rounds_dir, index), "hold", HOLD_COUNTS)
+            hold_done = True
         environment = dict(os.environ, ECO_HOLD_DB=held, ECO_INPUT_SPEF=spef, ECO_OUTPUT_DB=repaired,
                            ECO_FIGURES=setup_path(rounds_dir, index), ECO_KEEP=" ".join(kept),
-                           ECO_UNROUTE=" ".join(stripped))
+                           ECO_UNROUTE=" ".join(stripped), ECO_SETUP_BUFFERING=str(buffering))
         log = os.path.join(logs, f"eco_round_{index}_setup.log")
         try:
             run(openroad + ["flow/eco_setup.tcl"], log, environment)
             return
-        except ReportError:
+        except ReportError as error:
+            stop = error
+            errors = tool_errors(log)
             with open(log) as handle:
                 pins = [pin for pin, name in NO_ACCESS.findall(handle.read()) if pin not in stripped]
-            if not pins or attempt == retries:
-                raise
-        shutil.copyfile(log, os.path.join(logs, f"eco_round_{index}_setup_no_access_{attempt}.log"))
-        print(f"round {index}: no access point at {' '.join(pins)}, repeating the repair with "
-              "these cells and their row neighbours kept in place and these pins' nets unrouted", flush=True)
-        stripped += pins
-        kept += [pin.rsplit("/", 1)[0] for pin in pins if pin.rsplit("/", 1)[0] not in kept]
+        if pins and access_stops < retries:
+            shutil.copyfile(log, os.path.join(logs, f"eco_round_{index}_setup_no_access_{access_stops}.log"))
+            print(f"round {index}: no access point at {' '.join(pins)}, repeating the repair with "
+                  "these cells and their row neighbours kept in place and these pins' nets unrouted", flush=True)
+            access_stops += 1
+            stripped += pins
+            kept += [pin.rsplit("/", 1)[0] for pin in pins if pin.rsplit("/", 1)[0] not in kept]
+            hold_done = False
+        elif buffering and any(line.startswith(f"[ERROR {BUFFERED_TREE}]") for line in errors):
+            shutil.copyfile(log, os.path.join(logs, f"eco_round_{index}_setup_buffering.log"))
+            print(f"round {index}: {BUFFERED_TREE} in the setup session, repeating it without rebuffering "
+                  "or load splitting", flush=True)
+            buffering = 0
+        elif errors:
+            raise RepairFailed("setup", log, errors[0])
+        else:
+            raise stop
 
 
 def loop():
@@ -444,7 +549,12 @@ def loop():
         held = os.path.join(work, f"round_{index}_hold.odb")
         repaired = os.path.join(work, f"round_{index}.odb")
         os.makedirs(os.path.join(rounds_dir, f"round_{index}"), exist_ok=True)
-        repair_round(openroad, index, database, spef, held, repaired, shift_hold, rounds_dir, logs)
+        try:
+            repair_round(openroad, index, database, spef, held, repaired, shift_hold, rounds_dir, logs)
+        except RepairFailed as failure:
+            print(f"round {index}: {failure}; the rounds end with round {index - 1}", flush=True)
+            write_failed(rounds_dir, index, failure)
+            break
         repair = read_repair(rounds_dir, index)
         if unchanged(repair):
             break

@@ -26,8 +26,17 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 
 # Setup is repaired at the slow corner alone, as after the tree, where the
-# repair took over ten times as long with two corners loaded.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_gate_cloning -max_utilization $::env(MAX_UTILIZATION_PCT)
+# repair took over ten times as long with two corners loaded. With
+# ECO_SETUP_BUFFERING at 0 the repair neither rebuffers nor splits loads:
+# flow/eco_rounds.py repeats a session that way when the rebuffering stopped
+# it (RSZ-0074).
+set buffering $::env(ECO_SETUP_BUFFERING)
+if {$buffering ni {0 1}} {
+  utl::error FLW 325 "ECO_SETUP_BUFFERING is '$buffering', neither 0 nor 1."
+}
+set buffering_args [expr {$buffering ? {} : {-skip_buffering}}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_gate_cloning -max_utilization $::env(MAX_UTILIZATION_PCT) \
+  {*}$buffering_args
 restore_kept_masters $kept
 detailed_placement
 release_kept $kept
@@ -74,5 +83,6 @@ puts $out [join [list changed $changed] \t]
 puts $out [join [list routed $unrouted] \t]
 puts $out [join [list markers $markers] \t]
 puts $out [join [list kept [dict size [lindex $kept 0]]] \t]
+puts $out [join [list buffering $buffering] \t]
 puts $out end
 close $out
