@@ -14,10 +14,10 @@ CORNERS = ("slow", "typical", "fast")
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 ELECTRICAL = ("slew", "capacitance", "fanout")
 HOLD_COUNTS = {"shift_hold": 1, "changed": 1, "kept": 1}
-SETUP_COUNTS = {"changed": 1, "routed": 1, "markers": 1, "kept": 1, "buffering": 1}
+SETUP_COUNTS = {"changed": 1, "routed": 1, "markers": 1, "kept": 1, "buffer_moves": 1}
 NO_ACCESS = re.compile(r"^\[ERROR DRT-1231\] Pin ((\S+)/[^/\s]+) does not have access point", re.M)
 TOOL_ERROR = re.compile(r"^\[ERROR ([A-Z]+-\d+)\].*$", re.M)
-# the rebuffering's stop on a net whose global route misses one of its pins
+# OpenROAD's stop on a net whose global route misses one of its pins
 BUFFERED_TREE = "RSZ-0074"
 
 
@@ -28,9 +28,9 @@ class ReportError(Exception):
 # A repair session that OpenROAD stopped with an error of its own, after the
 # retries that the round allows for it.
 class RepairFailed(Exception):
-    def __init__(self, session, log, error):
+    def __init__(self, session, log, error, buffer_moves):
         super().__init__(f"the {session} session ended with {error}, see {log}")
-        self.session, self.log, self.error = session, log, error
+        self.session, self.log, self.error, self.buffer_moves = session, log, error, buffer_moves
 
 
 def number(text, where):
@@ -143,8 +143,8 @@ def read_repair(rounds_dir, index):
     setup = read_session(setup_path(rounds_dir, index), "setup", SETUP_COUNTS)
     if hold["shift_hold"] not in (0, 1):
         raise ReportError(f"{hold['path']}: shift_hold {hold['shift_hold']} is neither 0 nor 1")
-    if setup["buffering"] not in (0, 1):
-        raise ReportError(f"{setup['path']}: buffering {setup['buffering']} is neither 0 nor 1")
+    if setup["buffer_moves"] not in (0, 1):
+        raise ReportError(f"{setup['path']}: buffer_moves {setup['buffer_moves']} is neither 0 nor 1")
     if (setup["input"], setup["parasitics"], setup["cells"][0]) != (hold["output"], hold["parasitics"], hold["cells"][1]):
         raise ReportError(f"{setup['path']}: the setup session did not start from the hold session's database, "
                           "parasitics and cells")
@@ -152,12 +152,12 @@ def read_repair(rounds_dir, index):
             "cells_before": hold["cells"][0], "cells_hold": hold["cells"][1], "cells_after": setup["cells"][1],
             "shift_hold": hold["shift_hold"] == 1, "hold_changed": hold["changed"],
             "setup_changed": setup["changed"], "routed": setup["routed"], "markers": setup["markers"],
-            "kept": setup["kept"], "buffering": setup["buffering"] == 1}
+            "kept": setup["kept"], "buffer_moves": setup["buffer_moves"] == 1}
 
 
 # a round whose repair stopped with a tool error, written by this script
 def read_failed(path):
-    shapes = {"format": 2, "session": 1, "log": 1, "error": 1, "end": 0}
+    shapes = {"format": 2, "session": 1, "buffer_moves": 1, "log": 1, "error": 1, "end": 0}
     records = read_records(path, shapes, "failed repair record")
     values, where = records["format"]
     if values != ["eco_failed", "1"]:
@@ -165,15 +165,22 @@ def read_failed(path):
     values, where = records["session"]
     if values[0] not in ("hold", "setup"):
         raise ReportError(f"{where}: session '{values[0]}' is neither hold nor setup")
+    session = values[0]
+    values, where = records["buffer_moves"]
+    if values[0] not in (("0", "1") if session == "setup" else ("-",)):
+        raise ReportError(f"{where}: buffer_moves '{values[0]}' in a {session} session")
+    buffer_moves = values[0] == "1"
     values, where = records["error"]
     if not TOOL_ERROR.match(values[0]):
         raise ReportError(f"{where}: '{values[0]}' is not a tool error")
-    return {"session": records["session"][0][0], "log": records["log"][0][0], "error": values[0]}
+    return {"session": session, "buffer_moves": buffer_moves, "log": records["log"][0][0], "error": values[0]}
 
 
 def write_failed(rounds_dir, index, failure):
     with open(failed_path(rounds_dir, index), "w") as handle:
-        for record in (("format", "eco_failed", "1"), ("session", failure.session), ("log", failure.log),
+        moves = "-" if failure.buffer_moves is None else str(int(failure.buffer_moves))
+        for record in (("format", "eco_failed", "1"), ("session", failure.session), ("buffer_moves", moves),
+                       ("log", failure.log),
                        ("error", failure.error.replace("\t", " ")), ("end",)):
             handle.write("\t".join(record) + "\n")
 
@@ -253,9 +260,11 @@ def round_report(figures, limit):
     if figures["failed"] is not None:
         failed = figures["failed"]
         lines += [f"ECO round {index} of at most {limit}: repair on round {index - 1}'s parasitics", ""]
-        lines += textwrap.wrap(f"The repair's {failed['session']} session ended with a tool error and wrote no "
-                               "database, so the round was not routed or checked. The database and checks of "
-                               f"round {index - 1} stand.", 100)
+        repeated = ("" if failed["session"] == "hold" or failed["buffer_moves"] else
+                    f", repeated without buffer insertion or removal after {BUFFERED_TREE},")
+        lines += textwrap.wrap(f"The repair's {failed['session']} session{repeated} ended with a tool error and "
+                               "wrote no database, so the round was not routed or checked. The database and checks "
+                               f"of round {index - 1} stand.", 100)
         lines += ["", f"error               {failed['error']}", f"log                 {failed['log']}"]
         return "\n".join(lines) + "\n"
     if figures["repair"] is None:
@@ -272,7 +281,7 @@ def round_report(figures, limit):
             f"{repair['hold_changed']} nets changed, scan hold step {'yes' if repair['shift_hold'] else 'no'}",
             f"setup session       {repair['cells_after'] - repair['cells_hold']} cells added, "
             f"{repair['setup_changed']} nets changed"
-            + ("" if repair["buffering"] else f", without rebuffering or load splitting after {BUFFERED_TREE}"),
+            + ("" if repair["buffer_moves"] else f", without buffer insertion or removal after {BUFFERED_TREE}"),
             f"cells added         {repair['cells_after'] - repair['cells_before']} "
             f"({repair['cells_before']} to {repair['cells_after']}, without fill)",
             f"nets routed again   {repair['routed']}",
@@ -438,18 +447,18 @@ def tool_errors(log):
 # cell and its row neighbours kept where they were routed, and with the
 # pin's net stripped of its wires, since in run R17 keeping the cell alone
 # gave the same stop on the same pin.
-# OpenROAD's rebuffering in the setup session stops with RSZ-0074 where it
-# finds a net whose global route reaches only some of its pins. The session
-# is then run again from the same hold database without rebuffering or load
-# splitting, which leaves sizing, pin swaps and buffer removal. A session
-# that still ends with a tool error raises RepairFailed, and the rounds end
-# with the last checked round, whose misses the summary lists.
+# OpenROAD's buffer insertion and buffer removal in the setup session stop
+# with RSZ-0074 where they meet a net whose global route reaches only some
+# of its pins. The session is then run again from the same hold database
+# without either, which leaves sizing, threshold-voltage swaps and pin swaps.
+# A session that still ends with a tool error raises RepairFailed, and the
+# rounds end with the last checked round, whose misses the summary lists.
 def repair_round(openroad, index, database, spef, held, repaired, shift_hold, rounds_dir, logs):
     kept = []
     stripped = os.environ.get("ECO_UNROUTE_PINS", "").split()
     retries = int(os.environ["ECO_ACCESS_RETRIES"])
     access_stops = 0
-    buffering = 1
+    buffer_moves = 1
     hold_done = False
     while True:
         if not hold_done:
@@ -462,13 +471,13 @@ def repair_round(openroad, index, database, spef, held, repaired, shift_hold, ro
             except ReportError:
                 errors = tool_errors(log)
                 if errors:
-                    raise RepairFailed("hold", log, errors[0]) from None
+                    raise RepairFailed("hold", log, errors[0], None) from None
                 raise
             read_session(hold_path(rounds_dir, index), "hold", HOLD_COUNTS)
             hold_done = True
         environment = dict(os.environ, ECO_HOLD_DB=held, ECO_INPUT_SPEF=spef, ECO_OUTPUT_DB=repaired,
                            ECO_FIGURES=setup_path(rounds_dir, index), ECO_KEEP=" ".join(kept),
-                           ECO_UNROUTE=" ".join(stripped), ECO_SETUP_BUFFERING=str(buffering))
+                           ECO_UNROUTE=" ".join(stripped), ECO_SETUP_BUFFER_MOVES=str(buffer_moves))
         log = os.path.join(logs, f"eco_round_{index}_setup.log")
         try:
             run(openroad + ["flow/eco_setup.tcl"], log, environment)
@@ -486,13 +495,13 @@ def repair_round(openroad, index, database, spef, held, repaired, shift_hold, ro
             stripped += pins
             kept += [pin.rsplit("/", 1)[0] for pin in pins if pin.rsplit("/", 1)[0] not in kept]
             hold_done = False
-        elif buffering and any(line.startswith(f"[ERROR {BUFFERED_TREE}]") for line in errors):
-            shutil.copyfile(log, os.path.join(logs, f"eco_round_{index}_setup_buffering.log"))
-            print(f"round {index}: {BUFFERED_TREE} in the setup session, repeating it without rebuffering "
-                  "or load splitting", flush=True)
-            buffering = 0
+        elif buffer_moves and any(line.startswith(f"[ERROR {BUFFERED_TREE}]") for line in errors):
+            shutil.copyfile(log, os.path.join(logs, f"eco_round_{index}_setup_buffer_moves.log"))
+            print(f"round {index}: {BUFFERED_TREE} in the setup session, repeating it without buffer insertion "
+                  "or removal", flush=True)
+            buffer_moves = 0
         elif errors:
-            raise RepairFailed("setup", log, errors[0])
+            raise RepairFailed("setup", log, errors[0], buffer_moves == 1)
         else:
             raise stop
 

@@ -27,16 +27,16 @@ set cells_before [llength [$block getInsts]]
 
 # Setup is repaired at the slow corner alone, as after the tree, where the
 # repair took over ten times as long with two corners loaded. With
-# ECO_SETUP_BUFFERING at 0 the repair neither rebuffers nor splits loads:
-# flow/eco_rounds.py repeats a session that way when the rebuffering stopped
-# it (RSZ-0074).
-set buffering $::env(ECO_SETUP_BUFFERING)
-if {$buffering ni {0 1}} {
-  utl::error FLW 325 "ECO_SETUP_BUFFERING is '$buffering', neither 0 nor 1."
+# ECO_SETUP_BUFFER_MOVES at 0 the repair neither inserts nor removes
+# buffers: flow/eco_rounds.py repeats a session that way when OpenROAD
+# stopped it with RSZ-0074.
+set buffer_moves $::env(ECO_SETUP_BUFFER_MOVES)
+if {$buffer_moves ni {0 1}} {
+  utl::error FLW 325 "ECO_SETUP_BUFFER_MOVES is '$buffer_moves', neither 0 nor 1."
 }
-set buffering_args [expr {$buffering ? {} : {-skip_buffering}}]
+set buffer_args [expr {$buffer_moves ? {} : {-skip_buffering -skip_buffer_removal}}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_gate_cloning -max_utilization $::env(MAX_UTILIZATION_PCT) \
-  {*}$buffering_args
+  {*}$buffer_args
 restore_kept_masters $kept
 detailed_placement
 release_kept $kept
@@ -83,6 +83,6 @@ puts $out [join [list changed $changed] \t]
 puts $out [join [list routed $unrouted] \t]
 puts $out [join [list markers $markers] \t]
 puts $out [join [list kept [dict size [lindex $kept 0]]] \t]
-puts $out [join [list buffering $buffering] \t]
+puts $out [join [list buffer_moves $buffer_moves] \t]
 puts $out end
 close $out
