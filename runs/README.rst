@@ -949,7 +949,36 @@ with extracted parasitics where the record says so.
      - n/a
      - `R24`_
 
+   * - R25
+     - ``a849fdc``, ECO scripts of ``667d27d``
+     - 3
+     - ``make signoff``, 8 threads, fresh clone: stages as R24 to ECO
+       round 2; round 3's setup session stopped with RSZ-0074 twice and
+       the rounds ended with round 2's database; SIGNOFF FAIL on slack,
+       crossings (the accept toggle's synchronizer unlisted) and rebuilt
+     - -21.3 (sign-off)
+     - -33.5
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 10,922.3
+     - `R25 and T26`_
+
+   * - T26
+     - ``2610bbb`` (trial)
+     - 3
+     - R25's round 3 setup session by hand, 4 threads, without buffer
+       insertion or removal: no stop, then extraction and checks
+     - -22.7 (ECO round 3)
+     - -37.4
+     - +5.0 (FF)
+     - n/a
+     - 0
+     - n/a
+     - `R25 and T26`_
+
 .. _T9, R18 and R19: r19_rework.rst
+.. _R25 and T26: r25_eco_tool_stop_run.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
 .. _R20: r20_adders.rst
