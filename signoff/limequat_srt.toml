@@ -74,6 +74,12 @@ scheme = "synchroniser"
 from = ["u_register_file.command_toggle_reg", "u_host_bridge.command_ack_reg", "u_host_bridge.status_toggle_reg", "u_register_file.status_ack_reg"]
 reason = "Request and acknowledge toggles of the command and status handshakes between hclk and core_clk. Each changes once per transfer and then holds until the other side has answered."
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.accept_toggle_reg"]
+to = ["u_register_file.u_accept_sync.stage1_reg"]
+reason = "The sequencer's accept toggle changes once for each START that it accepts. The next START reaches the sequencer only after this one's answer has passed the acknowledge synchronizer on hclk and a new command has crossed back to core_clk, so the toggle holds for at least two hclk cycles after each change. The register file takes it through two hclk flops and marks the sector as held by the core on each change that it sees."
+
 # reset synchronizers
 [[crossing]]
 scheme = "reset"
