@@ -153,9 +153,9 @@ $(BUILD_DIR)/droute/$(TOP).odb: $(STAMPS)/droute
 export ECO_DB = $(BUILD_DIR)/eco/$(TOP).odb
 export ECO_SPEF = $(BUILD_DIR)/eco/$(TOP).spef
 ECO_SCRIPTS = flow/load.tcl flow/load_corners.tcl flow/extract.tcl flow/eco_check.tcl flow/eco_nets.tcl flow/eco.tcl \
-  flow/eco_setup.tcl flow/eco_rounds.py
+  flow/eco_setup.tcl flow/eco_clock_pads.tcl flow/eco_rounds.py
 $(STAMPS)/eco: $(DROUTE_DB) FORCE
-	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS),$(REPAIR_SETTINGS) $(DROUTE_SETTINGS) SLEW_MARGIN_PCT TYPICAL_LIBS RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN_PS ECO_ACCESS_RETRIES ECO_KEEP_MARGIN_UM ECO_UNROUTE_PINS)
+	$(call stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS),$(REPAIR_SETTINGS) $(DROUTE_SETTINGS) SLEW_MARGIN_PCT TYPICAL_LIBS RCX_RULES ECO_ROUNDS ECO_SETUP_MARGIN_PS ECO_ACCESS_RETRIES ECO_KEEP_MARGIN_UM ECO_UNROUTE_PINS ECO_CLOCK_PADS CTS_PAD_BUFFER)
 
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco

@@ -8,6 +8,14 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# The nets that the repair changes lose their parasitics from the SPEF. With
+# no estimate set, OpenROAD then times them by wire load models, which count
+# no wire (EST-0027): in run R25 the repair read +5.7 ps at the start
+# check's gate where the next extraction read -21.3 ps. Placement estimates
+# are therefore set first and the SPEF read over them, so that the repair
+# judges each change by its estimated wires.
+estimate_parasitics -placement
+
 # The round's parasitics predate the hold session, so the nets that it split
 # keep their old wires here, and the pins that it moved to new nets are not
 # reported one by one. Those nets lie on short paths. They are read on both

@@ -183,3 +183,13 @@ export ECO_SETUP_MARGIN_PS = 40
 export ECO_ACCESS_RETRIES = 3
 export ECO_KEEP_MARGIN_UM = 2
 export ECO_UNROUTE_PINS ?=
+# Clock pads that the first repair round puts in, PIN:STAGES, each stage a
+# CTS_PAD_BUFFER of about 15 ps at SS (flow/eco_clock_pads.tcl). The start
+# check ends at these three sinks in the cycle that the decision port's
+# inputs arrive, 445 ps into it: the gate of the sequencer's configuration
+# bank, on the ungated trunk, and the accept toggle and command error flops,
+# on the trunk's leaf. Run R25 read -21.3, -6.8 and -5.4 ps there at SS in
+# func after its ECO, while the paths from these sinks had 208, 677 and
+# 504 ps of slack and their inputs held by 26 ps or more at SS.
+export ECO_CLOCK_PADS = u_sequencer.clock_gate_1/CLK:3 u_sequencer.accept_toggle_reg/CLK:2 \
+  u_host_bridge.command_error_reg/CLK:2
