@@ -34,10 +34,12 @@ set kept [keep_in_place $block [split $::env(ECO_KEEP)] [ord::microns_to_dbu $::
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 
-# Clock pads at the pins that ECO_CLOCK_PADS names, in the first round. The
-# pads delay the flops behind them, whose scan inputs then lose hold, so the
-# session that adds them repairs hold along the scan chains as well.
-set clock_pads [eco_clock_pads $block $::env(ECO_CLOCK_PADS) $::env(CTS_PAD_BUFFER)]
+# Clock pads and repeaters at the pins that ECO_CLOCK_PADS and
+# ECO_CLOCK_REPEATERS name, in the first round. Both delay the flops behind
+# them, whose scan inputs then lose hold, so the session that adds them
+# repairs hold along the scan chains as well.
+set clock_cells [eco_clock_pads $block $::env(ECO_CLOCK_PADS) $::env(CTS_PAD_BUFFER)]
+incr clock_cells [eco_clock_repeaters $block $::env(ECO_CLOCK_REPEATERS) $::env(CTS_HANG_REPEATER)]
 
 # The functional constraints hold scan_en and test_mode at 0, and the repair
 # leaves a constant net alone, so both are freed for the electrical repair.
@@ -51,10 +53,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 
 # Hold along the scan chains, only after the round's checks found a miss in
-# shift mode or where clock pads went in. The flops select their scan
+# shift mode or where clock cells went in. The flops select their scan
 # inputs on the functional clocks, which give the same hold checks as the
 # shift clocks within one clock.
-set shift_hold [expr {$::env(ECO_SHIFT_HOLD) || $clock_pads}]
+set shift_hold [expr {$::env(ECO_SHIFT_HOLD) || $clock_cells}]
 if {$shift_hold} {
   set scan_enables {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *]] {

@@ -190,6 +190,17 @@ export ECO_UNROUTE_PINS ?=
 # bank, on the ungated trunk, and the accept toggle and command error flops,
 # on the trunk's leaf. Run R25 read -21.3, -6.8 and -5.4 ps there at SS in
 # func after its ECO, while the paths from these sinks had 208, 677 and
-# 504 ps of slack and their inputs held by 26 ps or more at SS.
-export ECO_CLOCK_PADS = u_sequencer.clock_gate_1/CLK:3 u_sequencer.accept_toggle_reg/CLK:2 \
-  u_host_bridge.command_error_reg/CLK:2
+# 504 ps of slack and their inputs held by 26 ps or more at SS. The two
+# flops are port registers, which stay within 30 ps of their clock's mean
+# arrival: with two pads each, run R26 put the command error flop 32.2 ps
+# after it at SS, so they take one.
+export ECO_CLOCK_PADS = u_sequencer.clock_gate_1/CLK:3 u_sequencer.accept_toggle_reg/CLK:1 \
+  u_host_bridge.command_error_reg/CLK:1
+# Clock repeaters that the first repair round puts in, each a
+# CTS_HANG_REPEATER halfway from the net's driver to the pin. The whole
+# coefficient gate of the sequencer drives twelve leaf buffers over 93 by
+# 51 um, and its farthest leaf, 68 um from the gate, read 61.9 and 62.6 ps
+# of clock slew at TT in runs R25 and R26, the only clock input over 60 ps.
+# Its 18 coefficient flops launch and take paths with over 500 ps of slack
+# at SS.
+export ECO_CLOCK_REPEATERS = clkleaf__060172__11/A
