@@ -904,6 +904,22 @@ Macro clock pins take early or zero offsets, because each macro input
 already needs about 20 ps of hold delay at FF and a late macro clock adds
 to it. No port register and no synchronizer stage has an offset.
 
+The ECO stage moves three clock sinks of the start check later, in its
+first round on the routed database. The start check's path runs from
+``dec_valid``, whose input delay counts from the port registers' mean
+arrival, to the enable of the sequencer's bank gate
+``u_sequencer.clock_gate_1``, which sits on the ungated trunk about
+100 ps before the flops' mean, and to the accept toggle and command error
+flops. Three BUFx4f pads at the gate's clock pin and one at each flop's
+give these sinks the clock later. In run R29's final database the paths
+that they launch keep 162 ps or more of setup slack at SS, and their
+inputs hold by 6.4 ps or more at FF. One pad keeps each of the two port registers
+within 30 ps of the mean. The farthest of the twelve leaf buffers that
+the sequencer's whole coefficient gate drives, 68 um from the gate, takes
+a BUFx12f repeater halfway, since its input was the tree's only one above
+the slew limit at TT in runs R25 and R26. The ECO stage names each of
+these sinks in its settings, with the reason.
+
 The specification's clock slew limit of 60 ps at TT applies to every input
 on a clock network, which includes the tree's buffers and gates as well as
 the register and macro clock pins. Most of a trunk's slew comes from the RC

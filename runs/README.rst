@@ -977,8 +977,80 @@ with extracted parasitics where the record says so.
      - n/a
      - `R25 and T26`_
 
+   * - R26
+     - ``773225a``, clock pads
+     - 3
+     - ``make signoff``, 8 threads, fresh clone with R25's results to
+       detailed routing: ECO with seven clock pads met after round 1;
+       own checks by hand failed the port register spread (32.2 ps at
+       ``u_host_bridge.command_error_reg``) and the clock slew at TT
+       (62.6 ps); ended by an environment restart before sign-off
+     - +5.3 (ECO round 1)
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0
+     - n/a
+     - `R26 to R29`_
+
+   * - R27
+     - ``773225a``
+     - 3
+     - ``make signoff``, 8 threads, fresh clone, empty build: netlist and
+       clock-tree, repaired-tree and global-route databases byte for byte
+       R25's; ended by the restart in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `R26 to R29`_
+
+   * - R28
+     - ``f44620c``
+     - 3
+     - as R26 with one pad at each port register and a clock repeater;
+       ended by the restart in the ECO's first rounds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `R26 to R29`_
+
+   * - R29
+     - ``f44620c``
+     - 3
+     - ``make signoff``, 8 threads, fresh clone, empty build: stages as R25
+       to ECO round 0; ECO met after round 2 with five clock pads and one
+       clock repeater; stopped once the hand-off models were written
+     - +4.7 (ECO round 2)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - n/a
+     - `R26 to R29`_
+
+   * - S29
+     - ``37dc05e``, R29's views
+     - 3
+     - ``make signoff``, 8 threads, fresh clone whose build folder was a
+       copy of R29's: no flow stage rerun; every own check passed, and
+       SIGNOFF PASS with 28 checks passed
+     - +4.7 (sign-off)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 10,947.1
+     - `R26 to R29`_
+
 .. _T9, R18 and R19: r19_rework.rst
 .. _R25 and T26: r25_eco_tool_stop_run.rst
+.. _R26 to R29: r26_r29_clock_pads_run.rst
 .. _T10 to T16: t10_t16_synthesis.rst
 .. _T19 and T20: t19_t20_clock_slew.rst
 .. _R20: r20_adders.rst
